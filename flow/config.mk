@@ -1,0 +1,70 @@
+# Fabric router flow settings
+
+FLOW_REPO := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+FLOW_BUILD ?= $(FLOW_REPO)/build/flow
+FLOW_SCRIPTS = $(FLOW_REPO)/flow/scripts
+
+# Design
+export DESIGN_NAME = fabric_router
+export DESIGN_NICKNAME = fabric_router
+export PLATFORM = asap7
+export PLATFORM_DIR = $(FLOW_BUILD)/platform/asap7
+export SYNTH_NETLIST_FILES = $(FLOW_BUILD)/synth/fabric_router.v
+export VERILOG_FILES = $(SYNTH_NETLIST_FILES)
+export SDC_FILE = $(FLOW_REPO)/constraints/fabric_router.sdc
+export FLOW_MODE ?= func
+export NUM_CORES ?= 4
+
+# Corners: slow for setup, fast for hold, the macro's typical view in both
+export CORNERS = slow fast
+export BUFFER_MACRO = fakeregfile_128x64
+export ADDITIONAL_LEFS += $(PLATFORM_DIR)/lef/$(BUFFER_MACRO).lef
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(RVT_SLOW_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/$(BUFFER_MACRO).lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(RVT_FAST_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/$(BUFFER_MACRO).lib
+export GDS_ALLOW_EMPTY = $(BUFFER_MACRO)
+
+# Outline: the L's bounding box in um, set from the scan netlist for 50% utilization
+export FLOORPLAN_WIDTH ?= 238.59
+export FLOORPLAN_HEIGHT ?= 149.12
+export CORE_MARGIN ?= 1.08
+export TARGET_UTILIZATION = 50
+export OUTLINE_ASPECT = 1.6
+export NOTCH_WIDTH_SHARE = 0.4
+export NOTCH_HEIGHT_SHARE = 0.45
+export DIE_AREA = 0 0 $(FLOORPLAN_WIDTH) $(FLOORPLAN_HEIGHT)
+export CORE_AREA = $(CORE_MARGIN) $(CORE_MARGIN) \
+  $(shell echo "$(FLOORPLAN_WIDTH) $(CORE_MARGIN)" | awk '{print $$1 - $$2}') \
+  $(shell echo "$(FLOORPLAN_HEIGHT) $(CORE_MARGIN)" | awk '{print $$1 - $$2}')
+
+# Floorplan hooks
+export PRE_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/dont_use.tcl
+export FOOTPRINT_TCL = $(FLOW_SCRIPTS)/floorplan.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/post_floorplan.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/macros.tcl
+export TAPCELL_TCL = $(FLOW_SCRIPTS)/tapcell.tcl
+export PDN_TCL = $(FLOW_SCRIPTS)/pdn.tcl
+export PIN_CORNER_CLEARANCE = 2.0
+export PIN_LENGTH = 0.24
+export CORNER_KEEPOUT_RADIUS = 15
+export CORNER_KEEPOUT_DENSITY = 40
+export NOTCH_OBSTRUCTION_GAP = 0.1
+export MACRO_CHANNEL = 15
+
+# An x halo of 8 sites leaves the channel's rows 14.1 um long; shorter rows get no taps
+export MACRO_HALO_X = 0.432
+export MACRO_HALO_Y = 0.54
+export TAP_DISTANCE = 25
+export PDN_M5_PITCH = 5.4
+export PDN_MESH_PITCH = 20
+
+# Placement
+export PLACE_DENSITY ?= 0.62
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_enable_tree.tcl
+export PRE_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/corner_release.tcl
+export SCAN_CHAINS = 16
+export SCAN_ENABLE_BUFFER = BUFx4_ASAP7_75t_L
+export SCAN_ENABLE_INVERTER = INVx2_ASAP7_75t_L
+export SCAN_ENABLE_FANOUT = 24

@@ -1,0 +1,105 @@
+# Buffer tiles, two macros each
+
+source [file join [file dirname [info script]] outline.tcl]
+global outline
+outline_read
+set block [ord::get_db_block]
+lassign $outline(die) die_x1 die_y1 die_x2 die_y2
+lassign $outline(core) core_x1 core_y1 core_x2 core_y2
+lassign $outline(core_notch) core_notch_x core_notch_y
+set site_width $outline(site_width)
+set row_height $outline(row_height)
+
+proc snap {value step origin} {
+  return [expr {$origin + int(round(double($value - $origin) / $step)) * $step}]
+}
+proc snap_down {value step origin} {
+  return [expr {$origin + int(floor(double($value - $origin) / $step)) * $step}]
+}
+proc snap_up {value step origin} {
+  return [expr {$origin + int(ceil(double($value - $origin) / $step)) * $step}]
+}
+
+# Find the input port that feeds a pin, walking back through cells
+proc source_port {iterm pattern} {
+  set frontier [list [$iterm getNet]]
+  set seen {}
+  for {set depth 0} {$depth < 12 && [llength $frontier]} {incr depth} {
+    set next {}
+    foreach net $frontier {
+      if {$net eq "NULL" || [dict exists $seen [$net getName]]} continue
+      dict set seen [$net getName] 1
+      foreach bterm [$net getBTerms] {
+        if {[string match $pattern [$bterm getName]]} { return [$bterm getName] }
+      }
+      foreach driver [$net getITerms] {
+        if {![$driver isOutputSignal]} continue
+        foreach input [[$driver getInst] getITerms] {
+          if {[$input isInputSignal] && [[$input getMTerm] getSigType] ne "CLOCK"} { lappend next [$input getNet] }
+        }
+      }
+    }
+    set frontier $next
+  }
+  return ""
+}
+
+# Find the macros and tell each one's port and half by its write data
+set tiles {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $::env(BUFFER_MACRO)} continue
+  set port ""
+  set half ""
+  foreach bit {0 63} {
+    set iterm [$inst findITerm "wdata_in\[$bit\]"]
+    set source [source_port $iterm {*_rx_data\[*\]}]
+    if {![regexp {^([a-z0-9]+)_rx_data\[([0-9]+)\]$} $source -> prefix index]} {
+      error "macros.tcl: no receive data port feeds [$inst getName] wdata_in\[$bit\]"
+    }
+    set this_half [expr {$index < 64 ? "low" : "high"}]
+    if {($port ne "" && $port ne $prefix) || ($half ne "" && $half ne $this_half)} {
+      error "macros.tcl: [$inst getName] is fed by more than one port or half"
+    }
+    set port $prefix
+    set half $this_half
+  }
+  if {[dict exists $tiles $port $half]} { error "macros.tcl: two $half macros for port $port" }
+  dict set tiles $port $half $inst
+  puts "Macros: [$inst getName] holds the $half half of port $port"
+}
+if {[dict size $tiles] != 5} { error "macros.tcl: [dict size $tiles] buffer tiles found, 5 expected" }
+
+# Tile size: the low macro is mirrored so that both pin edges face the channel
+set master [[dict get $tiles ll0 low] getMaster]
+set macro_width [$master getWidth]
+set macro_height [$master getHeight]
+set channel [um $::env(MACRO_CHANNEL)]
+set right_offset [expr {[snap_up [expr {$macro_width + $channel}] $site_width 0]}]
+set tile_width [expr {$right_offset + $macro_width}]
+set tile_height $macro_height
+set width $outline(width)
+set height $outline(height)
+
+# Tile places, lower-left corners on the site and row grid
+set places [dict create \
+  tw  [list $core_x1 [snap [expr {$die_y1 + 0.45 * $height - $tile_height / 2}] $row_height $core_y1]] \
+  mc0 [list [snap [expr {$die_x1 + 0.2 * $width - $tile_width / 2}] $site_width $core_x1] $core_y1] \
+  mc1 [list [snap [expr {$die_x1 + 0.6 * $width - $tile_width / 2}] $site_width $core_x1] $core_y1] \
+  ll0 [list [snap [expr {$die_x1 + 0.8 * $width - $tile_width / 2}] $site_width $core_x1] \
+            [snap_down [expr {$core_notch_y - $tile_height}] $row_height $core_y1]] \
+  ll1 [list [snap_down [expr {$core_notch_x - $tile_width}] $site_width $core_x1] \
+            [snap [expr {$die_y1 + 0.75 * $height - $tile_height / 2}] $row_height $core_y1]]]
+
+set halo_x [um $::env(MACRO_HALO_X)]
+set halo_y [um $::env(MACRO_HALO_Y)]
+dict for {port place} $places {
+  lassign $place x y
+  foreach {half orient offset} [list low MY 0 high R0 $right_offset] {
+    set inst [dict get $tiles $port $half]
+    $inst setOrient $orient
+    $inst setLocation [expr {$x + $offset}] $y
+    $inst setPlacementStatus FIRM
+    odb::dbBox_create $inst $halo_x $halo_y $halo_x $halo_y
+  }
+  puts "Macros: tile $port at ([to_um $x], [to_um $y]) um, [to_um $tile_width] x [to_um $tile_height] um"
+}

@@ -1,0 +1,4 @@
+# After the outline
+
+source [file join [file dirname [info script]] scan_swap.tcl]
+source [file join [file dirname [info script]] outline_report.tcl]
