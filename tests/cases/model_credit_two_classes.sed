@@ -1,0 +1,3 @@
+# model: credit
+# expect: pass
+s/^  NCLASS: 1;$/  NCLASS: 2;/
