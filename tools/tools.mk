@@ -40,8 +40,8 @@ EQUIV_LIBS = $(wildcard $(FLOW_PLATFORM)/lib/NLDM/asap7sc7p5t_*_LVT_SS_nldm_*.li
   $(FLOW_PLATFORM)/lib/NLDM/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib \
   $(FLOW_PLATFORM)/lib/NLDM/fakeregfile_128x64.lib
 
-.PHONY: ci-eqcheck
-ci-eqcheck: $(FLOW_GP_NETLIST) $(FLOW_NETLIST)
+.PHONY: ci-equivalence
+ci-equivalence: $(FLOW_GP_NETLIST) $(FLOW_NETLIST)
 	@case "$(FLOW_EQUIV)" in /?*/eqcheck) ;; *) echo "Error: no build folder for the equivalence check"; exit 1;; esac
 	@rm -rf $(FLOW_EQUIV) && mkdir -p $(FLOW_EQUIV)/in/lib $(FLOW_LOGS)
 	@for lib in $(filter-out %fakeram% %FAKE%,$(EQUIV_LIBS)); do \
