@@ -1,0 +1,2 @@
++incdir+.
+tb/fabric_router_tb.sv

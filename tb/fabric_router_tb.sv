@@ -1,0 +1,1534 @@
+// Fabric router testbench
+
+`timescale 1ns / 1ps
+
+`include "tb/rtr_tb_pkg.sv"
+
+module fabric_router_tb;
+
+  import rtr_ref_model_pkg::*;
+  import rtr_tb_pkg::*;
+
+  // Clock, reset and test pins
+  real period_ns = 1.111;
+  logic clk = 1'b0;
+  logic rst_n = 1'b0;
+  logic scan_clk = 1'b0;
+  logic test_mode = 1'b0;
+  logic scan_en = 1'b0;
+  logic [15:0] scan_in = '0;
+  logic [15:0] scan_out;
+
+  // Network pins by port index
+  logic rx_valid [NUM_PORTS];
+  logic rx_eop [NUM_PORTS];
+  logic [2:0] rx_vc [NUM_PORTS];
+  logic [127:0] rx_data [NUM_PORTS];
+  logic [7:0] rx_credit [NUM_PORTS];
+  logic tx_valid [NUM_PORTS];
+  logic tx_eop [NUM_PORTS];
+  logic [2:0] tx_vc [NUM_PORTS];
+  logic [127:0] tx_data [NUM_PORTS];
+  logic [7:0] tx_credit [NUM_PORTS];
+
+  // AHB-Lite pins
+  logic ahb_hsel = 1'b0;
+  logic [11:0] ahb_haddr = '0;
+  logic [1:0] ahb_htrans = 2'b00;
+  logic ahb_hwrite = 1'b0;
+  logic [2:0] ahb_hsize = 3'b010;
+  logic [31:0] ahb_hwdata = '0;
+  logic ahb_hready = 1'b1;
+  logic [31:0] ahb_hrdata;
+  logic ahb_hreadyout;
+  logic ahb_hresp;
+
+  fabric_router dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .scan_clk(scan_clk),
+    .test_mode(test_mode),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out),
+    .ll0_rx_valid(rx_valid[0]),
+    .ll0_rx_eop(rx_eop[0]),
+    .ll0_rx_vc(rx_vc[0]),
+    .ll0_rx_data(rx_data[0]),
+    .ll0_rx_credit(rx_credit[0]),
+    .ll0_tx_valid(tx_valid[0]),
+    .ll0_tx_eop(tx_eop[0]),
+    .ll0_tx_vc(tx_vc[0]),
+    .ll0_tx_data(tx_data[0]),
+    .ll0_tx_credit(tx_credit[0]),
+    .ll1_rx_valid(rx_valid[1]),
+    .ll1_rx_eop(rx_eop[1]),
+    .ll1_rx_vc(rx_vc[1]),
+    .ll1_rx_data(rx_data[1]),
+    .ll1_rx_credit(rx_credit[1]),
+    .ll1_tx_valid(tx_valid[1]),
+    .ll1_tx_eop(tx_eop[1]),
+    .ll1_tx_vc(tx_vc[1]),
+    .ll1_tx_data(tx_data[1]),
+    .ll1_tx_credit(tx_credit[1]),
+    .tw_rx_valid(rx_valid[2]),
+    .tw_rx_eop(rx_eop[2]),
+    .tw_rx_vc(rx_vc[2]),
+    .tw_rx_data(rx_data[2]),
+    .tw_rx_credit(rx_credit[2]),
+    .tw_tx_valid(tx_valid[2]),
+    .tw_tx_eop(tx_eop[2]),
+    .tw_tx_vc(tx_vc[2]),
+    .tw_tx_data(tx_data[2]),
+    .tw_tx_credit(tx_credit[2]),
+    .mc0_rx_valid(rx_valid[3]),
+    .mc0_rx_eop(rx_eop[3]),
+    .mc0_rx_vc(rx_vc[3]),
+    .mc0_rx_data(rx_data[3]),
+    .mc0_rx_credit(rx_credit[3]),
+    .mc0_tx_valid(tx_valid[3]),
+    .mc0_tx_eop(tx_eop[3]),
+    .mc0_tx_vc(tx_vc[3]),
+    .mc0_tx_data(tx_data[3]),
+    .mc0_tx_credit(tx_credit[3]),
+    .mc1_rx_valid(rx_valid[4]),
+    .mc1_rx_eop(rx_eop[4]),
+    .mc1_rx_vc(rx_vc[4]),
+    .mc1_rx_data(rx_data[4]),
+    .mc1_rx_credit(rx_credit[4]),
+    .mc1_tx_valid(tx_valid[4]),
+    .mc1_tx_eop(tx_eop[4]),
+    .mc1_tx_vc(tx_vc[4]),
+    .mc1_tx_data(tx_data[4]),
+    .mc1_tx_credit(tx_credit[4]),
+    .ahb_hsel(ahb_hsel),
+    .ahb_haddr(ahb_haddr),
+    .ahb_htrans(ahb_htrans),
+    .ahb_hwrite(ahb_hwrite),
+    .ahb_hsize(ahb_hsize),
+    .ahb_hwdata(ahb_hwdata),
+    .ahb_hready(ahb_hready),
+    .ahb_hrdata(ahb_hrdata),
+    .ahb_hreadyout(ahb_hreadyout),
+    .ahb_hresp(ahb_hresp)
+  );
+
+  // Bench state
+  string test_name = "workload";
+  int seed = 1;
+  int cycle = 0;
+  bit started = 0;
+  int watchdog_cycles = 40000;
+  rtr_random rng;
+  rtr_ref_model model;
+  rtr_scoreboard scoreboard;
+  rtr_sender sender [NUM_PORTS];
+  rtr_receiver receiver [NUM_PORTS];
+  rtr_admission_model admission [NUM_PORTS];
+  rtr_ahb_master ahb_master;
+  rtr_ahb_checker ahb_checker;
+
+  // Reset sequencing
+  int reset_request = 0;
+  bit reset_active = 0;
+  bit reset_seen = 0;
+  int reset_cycle0 = 0;
+  int reset_length = 0;
+  bit check_topup = 1;
+  bit reset_garbage = 0;
+  int first_slot_port = -1;
+  int first_slot_vc = 0;
+  bit [NUM_VCS-1:0] hold_after_reset [NUM_PORTS];
+
+  // Autonomous packet streams, refilled each cycle
+  bit stream_on [NUM_PORTS];
+  bit [NUM_VCS-1:0] stream_vcs [NUM_PORTS];
+  // Fixed lists, because Verilator mishandles module-level arrays of queues
+  int stream_dests [NUM_PORTS][ROUTE_ENTRIES];
+  int stream_dest_count [NUM_PORTS];
+  int stream_len_min [NUM_PORTS];
+  int stream_len_max [NUM_PORTS];
+  int stream_depth = 3;
+
+  // Credit bound checks per input
+  bit bound_check = 1;
+
+  // Clock from the sign-off period
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 1.111;
+    clk = 1'b0;
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  always @(negedge clk) step();
+
+  // Hold the design's assertions off until the first reset has reached every
+  // register, because they judge state that is random before it
+  initial begin
+    $assertoff;
+    repeat (RESET_STAGES + 2) @(posedge clk);
+    $asserton;
+  end
+
+  // Per-cycle work: observe outputs of this cycle, then drive inputs of this cycle
+  task automatic step();
+    bit valid;
+    bit eop;
+    logic [2:0] vc;
+    logic [127:0] data;
+    if (!started) return;
+    cycle++;
+    rtr_log::cycle = cycle;
+    if (cycle > watchdog_cycles) begin
+      rtr_log::error($sformatf("watchdog: run still going after %0d cycles", watchdog_cycles));
+      rtr_log::finish();
+    end
+
+    control_reset();
+    check_reset_pins();
+
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      receiver[p].active = reset_seen && (cycle > reset_cycle0 + reset_length + 2);
+      receiver[p].observe(cycle, tx_valid[p] === 1'b1, tx_eop[p], tx_vc[p], tx_data[p]);
+      if (!reset_seen || cycle > reset_cycle0 + 2) sender[p].observe_credit(cycle, rx_credit[p]);
+    end
+
+    ahb_master.step(cycle, ahb_hreadyout, ahb_hresp, ahb_hrdata);
+    ahb_hsel = ahb_master.hsel;
+    ahb_haddr = ahb_master.haddr;
+    ahb_htrans = ahb_master.htrans;
+    ahb_hwrite = ahb_master.hwrite;
+    ahb_hsize = ahb_master.hsize;
+    ahb_hwdata = ahb_master.hwdata;
+    ahb_hready = ahb_hreadyout;
+    ahb_checker.step(cycle, ahb_hsel, ahb_haddr, ahb_htrans, ahb_hwrite, ahb_hsize, ahb_hwdata, ahb_hready,
+                     ahb_hreadyout, ahb_hresp, ahb_hrdata);
+
+    refill_streams();
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      if (reset_seen && cycle < reset_cycle0 + reset_length + FIRST_SLOT_AFTER_RELEASE) begin
+        drive_reset_slot(p);
+      end else if (reset_seen && cycle == reset_cycle0 + reset_length + FIRST_SLOT_AFTER_RELEASE &&
+                   p == first_slot_port) begin
+        drive_first_slot(p);
+      end else begin
+        sender[p].drive(cycle, valid, eop, vc, data);
+        rx_valid[p] = valid;
+        rx_eop[p] = eop;
+        rx_vc[p] = vc;
+        rx_data[p] = data;
+      end
+      tx_credit[p] = receiver[p].drive(cycle);
+    end
+
+    if (bound_check) check_credit_bound();
+  endtask
+
+  // Assert and release rst_n as requested by the run
+  task automatic control_reset();
+    if (reset_request > 0 && !reset_active) begin
+      reset_active = 1;
+      reset_seen = 1;
+      reset_cycle0 = cycle;
+      reset_length = reset_request;
+      reset_request = 0;
+      for (int p = 0; p < NUM_PORTS; p++) begin
+        sender[p].reset();
+        receiver[p].reset(cycle + reset_length + FIRST_CREDIT_AFTER_RELEASE);
+        receiver[p].hold = hold_after_reset[p];
+        stream_on[p] = 0;
+      end
+      scoreboard.flush();
+      model.reset();
+      ahb_master.reset(cycle + reset_length);
+      ahb_checker.reset_assert(cycle, reset_length);
+    end
+    if (reset_active) begin
+      if (cycle < reset_cycle0 + reset_length) begin
+        rst_n = 1'b0;
+      end else begin
+        rst_n = 1'b1;
+        reset_active = 0;
+      end
+    end
+  endtask
+
+  // Outputs from the cycle after rst_n is sampled low, per the reset table
+  task automatic check_reset_pins();
+    int release_cycle;
+    if (!reset_seen) return;
+    release_cycle = reset_cycle0 + reset_length;
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      if (cycle >= reset_cycle0 + RESET_STAGES + 1) begin
+        if ($isunknown(tx_valid[p]) || $isunknown(rx_credit[p])) begin
+          rtr_log::error($sformatf("port %0d: tx_valid %b rx_credit %b unknown after reset", p, tx_valid[p],
+                                   rx_credit[p]));
+        end
+      end
+      if (cycle >= reset_cycle0 + RESET_STAGES + 1 && cycle <= release_cycle + RESET_STAGES) begin
+        if (tx_valid[p] !== 1'b0) rtr_log::error($sformatf("port %0d: tx_valid %b during reset", p, tx_valid[p]));
+      end
+      if (cycle >= reset_cycle0 + RESET_STAGES + 1 && cycle < release_cycle + FIRST_CREDIT_AFTER_RELEASE) begin
+        if (rx_credit[p] !== 8'h00) begin
+          rtr_log::error($sformatf("port %0d: rx_credit %b before the first credit cycle %0d", p, rx_credit[p],
+                                   release_cycle + FIRST_CREDIT_AFTER_RELEASE));
+        end
+      end
+      if (check_topup && cycle >= release_cycle + FIRST_CREDIT_AFTER_RELEASE &&
+          cycle < release_cycle + FIRST_CREDIT_AFTER_RELEASE + VC_RESERVE_RESET + 1) begin
+        if (rx_credit[p] !== 8'hFF) begin
+          rtr_log::error($sformatf("port %0d: rx_credit %b in reserve issue cycle %0d, every VC should get one", p,
+                                   rx_credit[p], cycle - release_cycle - FIRST_CREDIT_AFTER_RELEASE));
+        end
+      end
+    end
+    if (cycle > reset_cycle0 + RESET_STAGES && (cycle > release_cycle + RESET_STAGES)) begin
+      if ($isunknown(ahb_hreadyout) || $isunknown(ahb_hresp)) rtr_log::error("AHB outputs unknown after reset");
+    end
+  endtask
+
+  // Slots at the rx pins while the router is in reset are ignored
+  task automatic drive_reset_slot(int p);
+    if (reset_garbage) begin
+      rx_valid[p] = 1'b1;
+      rx_eop[p] = rng.chance(300);
+      rx_vc[p] = 3'(rng.below(8));
+      rx_data[p] = rng.wide();
+    end else begin
+      rx_valid[p] = 1'b0;
+      rx_eop[p] = 1'b0;
+      rx_vc[p] = 3'd0;
+      rx_data[p] = '0;
+    end
+  endtask
+
+  // One unrouted slot in the first cycle that the router accepts
+  task automatic drive_first_slot(int p);
+    logic [127:0] data = rng.wide();
+    data[5:0] = 6'd63;
+    rx_valid[p] = 1'b1;
+    rx_eop[p] = 1'b1;
+    rx_vc[p] = 3'(first_slot_vc);
+    rx_data[p] = data;
+    model.count_discard(p);
+  endtask
+
+  task automatic refill_streams();
+    rtr_packet packet;
+    int dest;
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      if (!stream_on[p] || stream_dest_count[p] == 0) continue;
+      for (int v = 0; v < NUM_VCS; v++) begin
+        if (!stream_vcs[p][v]) continue;
+        while (sender[p].queue[v].size() < stream_depth) begin
+          dest = stream_dests[p][rng.below(stream_dest_count[p])];
+          packet = new(p, v, dest, rng.range(stream_len_min[p], stream_len_max[p]), rng);
+          sender[p].push(packet);
+        end
+      end
+    end
+  endtask
+
+  // Slots plus credits out, measured at the pins, never exceed the depth
+  task automatic check_credit_bound();
+    int measured [NUM_VCS];
+    string message;
+    if (!reset_seen || cycle < reset_cycle0 + reset_length + 3) return;
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      for (int v = 0; v < NUM_VCS; v++) begin
+        measured[v] = sender[p].credits_seen[v] - sender[p].discards_sent[v] - scoreboard.delivered_from[p][v];
+      end
+      message = admission[p].bound_error(measured, POPPED_IN_FLIGHT);
+      if (message != "") rtr_log::error($sformatf("input %0d: %s", p, message));
+    end
+  endtask
+
+  // Waits, register access and traffic
+  task automatic wait_cycles(int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  task automatic wait_until(int target);
+    while (cycle < target) @(posedge clk);
+  endtask
+
+  function automatic rtr_packet send(int source, int vc, int dest, int length, int not_before = 0);
+    rtr_packet packet = new(source, vc, dest, length, rng);
+    packet.not_before = not_before;
+    sender[source].push(packet);
+    return packet;
+  endfunction
+
+  function automatic void add_stream_dest(int source, int dest);
+    stream_dests[source][stream_dest_count[source]] = dest;
+    stream_dest_count[source]++;
+  endfunction
+
+  task automatic stream(int source, bit [NUM_VCS-1:0] vcs, int dest, int len_min, int len_max);
+    stream_vcs[source] = vcs;
+    stream_dest_count[source] = 0;
+    add_stream_dest(source, dest);
+    stream_len_min[source] = len_min;
+    stream_len_max[source] = len_max;
+    stream_on[source] = 1;
+  endtask
+
+  task automatic stop_streams();
+    for (int p = 0; p < NUM_PORTS; p++) stream_on[p] = 0;
+  endtask
+
+  task automatic reg_access(rtr_ahb_op op);
+    int start = cycle;
+    ahb_master.push(op);
+    while (!op.done) begin
+      if (cycle - start > 400) begin
+        rtr_log::error($sformatf("AHB access to 0x%03h never completed", op.address));
+        return;
+      end
+      @(posedge clk);
+    end
+  endtask
+
+  task automatic reg_write(logic [11:0] address, logic [31:0] data, bit expect_error = 0);
+    rtr_ahb_op op = new(address, 1, data);
+    reg_access(op);
+    if (op.error != expect_error) begin
+      rtr_log::error($sformatf("AHB write 0x%08h to 0x%03h: %s, expected %s", data, address,
+                               op.error ? "ERROR" : "OKAY", expect_error ? "ERROR" : "OKAY"));
+    end
+  endtask
+
+  task automatic reg_read(logic [11:0] address, output logic [31:0] data, input bit expect_error = 0);
+    rtr_ahb_op op = new(address, 0, 32'h0);
+    reg_access(op);
+    data = op.rdata;
+    if (op.error != expect_error) begin
+      rtr_log::error($sformatf("AHB read of 0x%03h: %s, expected %s", address, op.error ? "ERROR" : "OKAY",
+                               expect_error ? "ERROR" : "OKAY"));
+    end
+  endtask
+
+  task automatic reg_expect(logic [11:0] address, logic [31:0] expected, string what);
+    logic [31:0] value;
+    reg_read(address, value);
+    if (value !== expected) begin
+      rtr_log::error($sformatf("%s (0x%03h) reads %0d, expected %0d", what, address, value, expected));
+    end
+  endtask
+
+  task automatic set_route(int dest, int port);
+    reg_write(ADDR_ROUTE + 12'(4 * dest), 32'(port));
+  endtask
+
+  task automatic set_reserve(int vc, int value, bit expect_error = 0);
+    reg_write(ADDR_VC_RESERVE + 12'(4 * vc), 32'(value), expect_error);
+  endtask
+
+  task automatic set_threshold(int k);
+    reg_write(ADDR_THRESHOLD, 32'(k) & 32'h7);
+  endtask
+
+  // Reset at the given length; with settle, wait for the reserves and check them
+  task automatic reset_router(int length = MIN_RESET_CYCLES, bit settle = 1);
+    logic [31:0] value;
+    int release_cycle;
+    reset_request = length;
+    @(posedge clk);
+    while (reset_request != 0) @(posedge clk);
+    release_cycle = reset_cycle0 + length;
+    if (!settle) return;
+    wait_until(release_cycle + FIRST_CREDIT_AFTER_RELEASE + VC_RESERVE_RESET + 1 + 8);
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      if (sender[p].first_credit_cycle != release_cycle + FIRST_CREDIT_AFTER_RELEASE) begin
+        rtr_log::error($sformatf("input %0d: first credit in cycle %0d after release, expected %0d", p,
+                                 sender[p].first_credit_cycle - release_cycle, FIRST_CREDIT_AFTER_RELEASE));
+      end
+      for (int v = 0; v < NUM_VCS; v++) begin
+        if (sender[p].credits_seen[v] != VC_RESERVE_RESET + 1) begin
+          rtr_log::error($sformatf("input %0d VC %0d: %0d credits issued after reset, expected %0d", p, v,
+                                   sender[p].credits_seen[v], VC_RESERVE_RESET + 1));
+        end
+      end
+    end
+    read_info();
+  endtask
+
+  task automatic read_info();
+    logic [31:0] value;
+    reg_read(ADDR_INFO, value);
+    if (value < 64 || value > 128) rtr_log::error($sformatf("INFO reads %0d, outside 64 to 128", value));
+    model.depth = int'(value);
+    for (int p = 0; p < NUM_PORTS; p++) admission[p].depth = model.depth;
+  endtask
+
+  function automatic bit network_busy();
+    if (scoreboard.outstanding() > 0) return 1;
+    for (int p = 0; p < NUM_PORTS; p++) if (!sender[p].idle()) return 1;
+    return 0;
+  endfunction
+
+  // Wait until every slot has arrived and the credit sidebands are quiet
+  task automatic wait_drain(int timeout, string what);
+    int start = cycle;
+    int quiet = 0;
+    bit credit_quiet;
+    while (quiet < 20) begin
+      credit_quiet = 1;
+      for (int p = 0; p < NUM_PORTS; p++) begin
+        if (sender[p].last_credit_cycle >= cycle - 12) credit_quiet = 0;
+      end
+      quiet = (!network_busy() && credit_quiet) ? quiet + 1 : 0;
+      if (cycle - start > timeout) begin
+        rtr_log::error($sformatf("%s: traffic did not drain within %0d cycles (%0d slots outstanding)", what,
+                                 timeout, scoreboard.outstanding()));
+        scoreboard.report_missing(6);
+        for (int p = 0; p < NUM_PORTS; p++) begin
+          if (!sender[p].idle()) begin
+            rtr_log::info($sformatf("input %0d still has %0d packets queued", p, sender[p].queued()));
+          end
+        end
+        return;
+      end
+      @(posedge clk);
+    end
+  endtask
+
+  // After draining: every VC keeps its reserve, nothing is left in a buffer, counters agree
+  task automatic check_quiescent(string what);
+    int measured [NUM_VCS];
+    string message;
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      for (int v = 0; v < NUM_VCS; v++) measured[v] = sender[p].out_credits(v);
+      admission[p].configure(model);
+      message = admission[p].drained_error(measured);
+      if (message != "") rtr_log::error($sformatf("%s: input %0d: %s", what, p, message));
+      reg_expect(ADDR_OCCUPANCY + 12'(4 * p), 32'h0, $sformatf("%s: OCCUPANCY[%0d]", what, p));
+      reg_expect(ADDR_DISCARDED + 12'(4 * p), 32'(model.discarded[p]), $sformatf("%s: DISCARDED[%0d]", what, p));
+    end
+  endtask
+
+  // Deliveries at one sink between two cycles
+  function automatic int count_log(int sink, int from, int to);
+    int count = 0;
+    for (int i = 0; i < scoreboard.log_cycle.size(); i++) begin
+      if (scoreboard.log_sink[i] == sink && scoreboard.log_cycle[i] >= from && scoreboard.log_cycle[i] < to) count++;
+    end
+    return count;
+  endfunction
+
+  // Rate of one stream over a window after a warm-up
+  task automatic measure_rate(int sink, int warm, int window, string what);
+    int start;
+    int count;
+    scoreboard.clear_log();
+    scoreboard.log_enable = 1;
+    start = cycle;
+    wait_until(start + warm + window + 2);
+    count = count_log(sink, start + warm, start + warm + window);
+    rtr_log::info($sformatf("%s: %0d slots in %0d cycles at output %0d (%0.3f per cycle)", what, count, window, sink,
+                            real'(count) / real'(window)));
+    if (count < window) rtr_log::error($sformatf("%s: %0d slots in %0d cycles, below one per cycle", what, count,
+                                                 window));
+    scoreboard.log_enable = 0;
+  endtask
+
+  // Zero-load latency over every input, output and VC, then the saturated permutation
+  task automatic test_workload();
+    int start;
+    int window = 1000;
+    int warm = 200;
+    int counts [NUM_PORTS];
+    int fewest;
+    int worst;
+    real slots_per_cycle;
+    reset_router();
+    for (int o = 0; o < NUM_PORTS; o++) set_route(o, o);
+
+    rtr_log::info("zero-load latency, 200 input, output and VC combinations");
+    scoreboard.clear_latency();
+    scoreboard.required_latency = ZERO_LOAD_LATENCY;
+    start = cycle + 10;
+    for (int shift = 0; shift < NUM_PORTS; shift++) begin
+      for (int v = 0; v < NUM_VCS; v++) begin
+        for (int i = 0; i < NUM_PORTS; i++) void'(send(i, v, (i + shift) % NUM_PORTS, 1, start));
+        start += 12;
+      end
+    end
+    wait_drain(3000, "zero-load latency");
+    scoreboard.required_latency = -1;
+    worst = -1;
+    for (int i = 0; i < NUM_PORTS; i++) begin
+      for (int o = 0; o < NUM_PORTS; o++) begin
+        for (int v = 0; v < NUM_VCS; v++) begin
+          if (scoreboard.pair_latency[i][o][v] < 0) begin
+            rtr_log::error($sformatf("no latency sample from input %0d to output %0d on VC %0d", i, o, v));
+          end
+          if (scoreboard.pair_latency[i][o][v] > worst) worst = scoreboard.pair_latency[i][o][v];
+        end
+      end
+    end
+    rtr_log::info($sformatf("zero-load latency %0d to %0d cycles", scoreboard.min_latency, worst));
+
+    rtr_log::info("saturated permutation, input i to output i+1");
+    for (int i = 0; i < NUM_PORTS; i++) begin
+      stream_vcs[i] = '1;
+      stream_dest_count[i] = 0;
+      add_stream_dest(i, (i + 1) % NUM_PORTS);
+      stream_len_min[i] = 1;
+      stream_len_max[i] = 8;
+      stream_on[i] = 1;
+    end
+    scoreboard.clear_log();
+    scoreboard.log_enable = 1;
+    start = cycle;
+    wait_until(start + warm + window + 2);
+    stop_streams();
+    fewest = window;
+    for (int o = 0; o < NUM_PORTS; o++) begin
+      counts[o] = count_log(o, start + warm, start + warm + window);
+      rtr_log::info($sformatf("output %0d: %0d slots in %0d cycles", o, counts[o], window));
+      if (counts[o] < fewest) fewest = counts[o];
+    end
+    scoreboard.log_enable = 0;
+    wait_drain(4000, "saturated permutation");
+    check_quiescent("workload");
+
+    slots_per_cycle = real'(fewest) / real'(window);
+    $display("FIGURE latency_cycles %0d", worst);
+    $display("FIGURE port_slots_per_cycle %0.4f", slots_per_cycle);
+    if (worst > ZERO_LOAD_LATENCY) rtr_log::error($sformatf("zero-load latency %0d over the limit 7", worst));
+    if (fewest < window) rtr_log::error($sformatf("saturated output carried %0.4f slots per cycle", slots_per_cycle));
+  endtask
+
+  // DR-5 and R2-2: one slot per cycle in the four cases of the credit round trip
+  task automatic test_throughput();
+    rtr_log::info("case 1: every VC of one input active");
+    reset_router();
+    set_route(3, 3);
+    set_route(4, 4);
+    stream(0, 8'hFF, 3, 1, 8);
+    measure_rate(3, 80, 400, "every VC active");
+    stop_streams();
+    wait_drain(2000, "case 1");
+    check_quiescent("case 1");
+
+    rtr_log::info("case 2: one VC alone from reset");
+    reset_router();
+    set_route(3, 3);
+    stream(0, 8'h08, 3, 1, 8);
+    measure_rate(3, 60, 400, "VC 3 alone from reset");
+    stop_streams();
+    wait_drain(2000, "case 2");
+    check_quiescent("case 2");
+
+    rtr_log::info("case 3: one VC alone after every VC has held its full pool share");
+    hold_after_reset[4] = 8'hFF;
+    reset_router();
+    hold_after_reset[4] = 8'h00;
+    set_route(3, 3);
+    set_route(4, 4);
+    stream(0, 8'hFF, 4, 1, 1);
+    wait_cycles(250);
+    stop_streams();
+    rtr_log::info($sformatf("pool shares held: %0d %0d %0d %0d %0d %0d %0d %0d", sender[0].credits_seen[0],
+                            sender[0].credits_seen[1], sender[0].credits_seen[2], sender[0].credits_seen[3],
+                            sender[0].credits_seen[4], sender[0].credits_seen[5], sender[0].credits_seen[6],
+                            sender[0].credits_seen[7]));
+    receiver[4].hold = 8'h00;
+    wait_drain(2000, "case 3 fill");
+    stream(0, 8'h40, 3, 1, 8);
+    measure_rate(3, 60, 400, "VC 6 alone after every VC held its share");
+    stop_streams();
+    wait_drain(2000, "case 3");
+    check_quiescent("case 3");
+
+    rtr_log::info("case 4: VCs active one at a time, each going idle before the next");
+    reset_router();
+    set_route(3, 3);
+    for (int v = 0; v < NUM_VCS; v++) begin
+      stream(0, 8'(1 << v), 3, 1, 8);
+      measure_rate(3, 60, 160, $sformatf("VC %0d after VCs 0 to %0d went idle", v, v - 1));
+      stop_streams();
+      wait_drain(2000, $sformatf("case 4 VC %0d", v));
+    end
+    check_quiescent("case 4");
+  endtask
+
+  // Runs of each VC at one output while both are backlogged
+  task automatic check_dwrr(int vc_a, int weight_a, int vc_b, int weight_b, int sink, int window, string what);
+    int first;
+    int run_vc;
+    int run_length;
+    int count_a;
+    int total;
+    int bad_runs;
+    int idle_gaps;
+    string first_bad;
+    string line;
+    int want_a = (weight_a == 0) ? 1 : weight_a;
+    int want_b = (weight_b == 0) ? 1 : weight_b;
+    first = -1;
+    for (int i = 40; i < scoreboard.log_vc.size(); i++) begin
+      if (scoreboard.log_vc[i] == vc_a && i > 0 && scoreboard.log_vc[i - 1] == vc_b) begin
+        first = i;
+        break;
+      end
+    end
+    if (first < 0 || first + window > scoreboard.log_vc.size()) begin
+      rtr_log::error($sformatf("%s: too few slots logged (%0d)", what, scoreboard.log_vc.size()));
+      return;
+    end
+    count_a = 0;
+    total = 0;
+    bad_runs = 0;
+    idle_gaps = 0;
+    run_vc = vc_a;
+    run_length = 0;
+    for (int i = first; i < first + window; i++) begin
+      if (scoreboard.log_vc[i] != vc_a && scoreboard.log_vc[i] != vc_b) begin
+        rtr_log::error($sformatf("%s: slot on VC %0d", what, scoreboard.log_vc[i]));
+      end
+      if (i > first && scoreboard.log_cycle[i] != scoreboard.log_cycle[i - 1] + 1) idle_gaps++;
+      if (scoreboard.log_vc[i] == vc_a) count_a++;
+      total++;
+      if (scoreboard.log_vc[i] == run_vc) begin
+        run_length++;
+      end else begin
+        if (run_length != ((run_vc == vc_a) ? want_a : want_b)) begin
+          if (bad_runs == 0) first_bad = $sformatf("a run of %0d slots on VC %0d ending in cycle %0d, expected %0d",
+                                                   run_length, run_vc, scoreboard.log_cycle[i - 1],
+                                                   (run_vc == vc_a) ? want_a : want_b);
+          bad_runs++;
+        end
+        run_vc = scoreboard.log_vc[i];
+        run_length = 1;
+      end
+    end
+    line = "";
+    for (int i = first; i < first + 24; i++) line = {line, $sformatf(" %0d", scoreboard.log_vc[i])};
+    rtr_log::info($sformatf("%s: VC %0d carried %0d of %0d slots (expected %0d), VCs in order:%s", what, vc_a, count_a,
+                            total, total * want_a / (want_a + want_b), line));
+    if (bad_runs > 0) rtr_log::error($sformatf("%s: %0d runs of the wrong length, first %s", what, bad_runs, first_bad));
+    if (idle_gaps > 0) rtr_log::error($sformatf("%s: output idle %0d times while both VCs are backlogged", what,
+                                                idle_gaps));
+    if (count_a * (want_a + want_b) != total * want_a) begin
+      rtr_log::error($sformatf("%s: VC %0d carried %0d of %0d slots, expected %0d", what, vc_a, count_a, total,
+                               total * want_a / (want_a + want_b)));
+    end
+  endtask
+
+  task automatic dwrr_case(int source_a, int vc_a, int weight_a, int source_b, int vc_b, int weight_b, int length,
+                           string what);
+    int window;
+    int target;
+    rtr_log::info(what);
+    reg_write(ADDR_WEIGHT + 12'(4 * vc_a), 32'(weight_a));
+    reg_write(ADDR_WEIGHT + 12'(4 * vc_b), 32'(weight_b));
+    reg_expect(ADDR_WEIGHT + 12'(4 * vc_a), 32'(weight_a), "WEIGHT");
+    reg_expect(ADDR_WEIGHT + 12'(4 * vc_b), 32'(weight_b), "WEIGHT");
+    receiver[3].hold = 8'(1 << vc_a) | 8'(1 << vc_b);
+    if (source_a == source_b) begin
+      stream(source_a, 8'(1 << vc_a) | 8'(1 << vc_b), 3, length, length);
+    end else begin
+      stream(source_a, 8'(1 << vc_a), 3, length, length);
+      stream(source_b, 8'(1 << vc_b), 3, length, length);
+    end
+    wait_cycles(120);
+    scoreboard.clear_log();
+    scoreboard.log_enable = 1;
+    receiver[3].hold = 8'h00;
+    window = 100 * (((weight_a == 0) ? 1 : weight_a) + ((weight_b == 0) ? 1 : weight_b));
+    target = cycle + 40 + window + 100;
+    wait_until(target);
+    stop_streams();
+    scoreboard.log_enable = 0;
+    check_dwrr(vc_a, weight_a, vc_b, weight_b, 3, window, what);
+    wait_drain(3000, what);
+  endtask
+
+  // DR-3: weights act between the VCs of one input
+  task automatic test_dwrr();
+    reset_router();
+    set_route(3, 3);
+    set_threshold(3);
+    dwrr_case(0, 0, 1, 0, 3, 4, 1, "one input, VC 0 and VC 3, weights 1:4, one-slot packets");
+    dwrr_case(0, 0, 1, 0, 3, 4, 4, "one input, VC 0 and VC 3, weights 1:4, four-slot packets");
+    dwrr_case(0, 1, 0, 0, 2, 2, 3, "one input, VC 1 and VC 2, weights 0:2 (0 acts as 1)");
+    dwrr_case(0, 1, 3, 1, 5, 1, 2, "two inputs, VC 1 and VC 5, weights 3:1");
+    check_quiescent("dwrr");
+  endtask
+
+  // DR-13: heads past their age limit leave oldest first; STARVED counts them once
+  task automatic test_age();
+    rtr_packet order [$];
+    int sources [6] = '{4, 0, 1, 2, 3, 0};
+    int vcs [6] = '{6, 1, 2, 3, 1, 4};
+    int offsets [6] = '{0, 20, 24, 28, 32, 36};
+    int expected_order [6] = '{1, 2, 3, 4, 5, 0};
+    int starved [NUM_PORTS] = '{2, 1, 1, 1, 0};
+    int start;
+    logic [31:0] value;
+    hold_after_reset[4] = 8'hFF;
+    reset_router();
+    hold_after_reset[4] = 8'h00;
+    set_route(4, 4);
+    for (int v = 1; v <= 4; v++) reg_write(ADDR_AGE_LIMIT + 12'(4 * v), 32'd10);
+
+    rtr_log::info("six heads wait for output 4, five of them past their limit");
+    start = cycle + 5;
+    for (int i = 0; i < 6; i++) order.push_back(send(sources[i], vcs[i], 4, 1, start + offsets[i]));
+    wait_until(start + 140);
+    scoreboard.clear_log();
+    scoreboard.log_enable = 1;
+    receiver[4].hold = 8'h00;
+    wait_drain(1000, "age order");
+    scoreboard.log_enable = 0;
+    if (scoreboard.log_packet.size() != 6) begin
+      rtr_log::error($sformatf("%0d slots left output 4, expected 6", scoreboard.log_packet.size()));
+    end else begin
+      for (int i = 0; i < 6; i++) begin
+        if (scoreboard.log_packet[i] != order[expected_order[i]].id) begin
+          rtr_log::error($sformatf("departure %0d was packet %0d, expected %s", i, scoreboard.log_packet[i],
+                                   order[expected_order[i]].describe()));
+        end
+      end
+    end
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      reg_expect(ADDR_STARVED + 12'(4 * p), 32'(starved[p]), $sformatf("STARVED[%0d]", p));
+      reg_expect(ADDR_STARVED + 12'(4 * p), 32'(starved[p]), $sformatf("STARVED[%0d] read again", p));
+    end
+    reg_write(ADDR_STARVED, 32'h0000_1234);
+    reg_expect(ADDR_STARVED, 32'h0, "STARVED[0] after a write");
+    reg_expect(ADDR_STARVED + 12'h4, 32'd1, "STARVED[1] after writing STARVED[0]");
+
+    rtr_log::info("a head with the limit 255 waits 300 cycles and is never past it");
+    receiver[4].hold = 8'h40;
+    start = cycle + 2;
+    void'(send(1, 6, 4, 1, start));
+    wait_until(start + 300);
+    receiver[4].hold = 8'h00;
+    wait_drain(1000, "limit 255");
+    reg_expect(ADDR_STARVED + 12'h4, 32'd1, "STARVED[1] after a wait under the limit 255");
+    check_quiescent("age");
+  endtask
+
+  // Fill one input to an output that returns no credit and compare with the credit rules
+  task automatic admission_fill(int k, int reserves [NUM_VCS], int class_reserves [NUM_CLASSES], string what);
+    int sum;
+    int predicted [NUM_VCS];
+    int fits;
+    int total;
+    int last_credit;
+    int value;
+    string message;
+    rtr_log::info($sformatf("%s: k %0d, reserves %0d %0d %0d %0d %0d %0d %0d %0d, class %0d %0d %0d %0d", what, k,
+                            reserves[0], reserves[1], reserves[2], reserves[3], reserves[4], reserves[5],
+                            reserves[6], reserves[7], class_reserves[0], class_reserves[1], class_reserves[2],
+                            class_reserves[3]));
+    hold_after_reset[3] = 8'hFF;
+    reset_router();
+    hold_after_reset[3] = 8'h00;
+    set_route(3, 3);
+    set_threshold(k);
+    for (int v = 0; v < NUM_VCS; v++) set_reserve(v, 0);
+    for (int c = 0; c < NUM_CLASSES; c++) reg_write(ADDR_CLASS_RESERVE + 12'(4 * c), 32'(class_reserves[c]));
+    for (int v = 0; v < NUM_VCS; v++) set_reserve(v, reserves[v]);
+    wait_cycles(60);
+
+    // Holdings after the reserve writes
+    fits = 0;
+    for (int v = 0; v < NUM_VCS; v++) begin
+      predicted[v] = (reserves[v] + 1 > VC_RESERVE_RESET + 1) ? reserves[v] + 1 : VC_RESERVE_RESET + 1;
+      fits += predicted[v];
+    end
+    total = 0;
+    for (int v = 0; v < NUM_VCS; v++) total += sender[0].credits_seen[v];
+    for (int v = 0; v < NUM_VCS; v++) begin
+      if (fits <= model.depth && sender[0].credits_seen[v] != predicted[v]) begin
+        rtr_log::error($sformatf("%s: VC %0d holds %0d credits after the reserve writes, expected %0d", what, v,
+                                 sender[0].credits_seen[v], predicted[v]));
+      end
+    end
+    if (fits > model.depth && total != model.depth) begin
+      rtr_log::error($sformatf("%s: reserves do not fit, yet only %0d of %0d slots were issued", what, total,
+                               model.depth));
+    end
+
+    // Arrival-order model from the measured holdings
+    admission[0].configure(model);
+    for (int v = 0; v < NUM_VCS; v++) admission[0].held[v] = sender[0].credits_seen[v];
+    sender[0].admission = admission[0];
+    sender[0].track_admission = 1;
+    stream(0, 8'hFF, 3, 1, 1);
+    last_credit = cycle;
+    while (cycle - last_credit < 60 || cycle - sender[0].last_slot_cycle < 30) begin
+      if (sender[0].last_credit_cycle > last_credit) last_credit = sender[0].last_credit_cycle;
+      if (cycle > last_credit + 2000) break;
+      @(posedge clk);
+    end
+    stop_streams();
+    for (int v = 0; v < NUM_VCS; v++) sender[0].queue[v].delete();
+    sender[0].track_admission = 0;
+
+    sum = 0;
+    for (int v = 0; v < NUM_VCS; v++) begin
+      sum += sender[0].credits_seen[v];
+      if (sender[0].credits_seen[v] != admission[0].held[v]) begin
+        rtr_log::error($sformatf("%s: VC %0d received %0d credits, the credit rules give %0d", what, v,
+                                 sender[0].credits_seen[v], admission[0].held[v]));
+      end
+      if (sender[0].credit[v] != 0) begin
+        rtr_log::error($sformatf("%s: VC %0d still holds %0d credits after filling", what, v, sender[0].credit[v]));
+      end
+    end
+    message = admission[0].fixed_point_error(8'hFF);
+    if (message != "") rtr_log::error($sformatf("%s: %s", what, message));
+    if (sum > model.depth) rtr_log::error($sformatf("%s: %0d credits issued against %0d slots", what, sum, model.depth));
+    value = 0;
+    for (int v = 0; v < NUM_VCS; v++) value += admission[0].earned[v];
+    rtr_log::info($sformatf("%s: %0d slots buffered, %0d of them on pool credits earned by arrivals", what, sum,
+                            value));
+    reg_expect(ADDR_OCCUPANCY, 32'(sum), $sformatf("%s: OCCUPANCY[0] when full", what));
+    receiver[3].hold = 8'h00;
+    wait_drain(3000, what);
+    check_quiescent(what);
+  endtask
+
+  // DR-4, DR-9, R2-3 and R2-4
+  task automatic test_admission();
+    int reserves [NUM_VCS];
+    int class_reserves [NUM_CLASSES];
+    int budget;
+    int value;
+    int discards;
+    logic [31:0] data;
+
+    // Pool nearly empty with every VC eligible
+    reset_router();
+    budget = model.depth - 8;
+    for (int round = 0; round < 3; round++) begin
+      int sum = 0;
+      for (int c = 0; c < NUM_CLASSES; c++) class_reserves[c] = (round == 0) ? rng.below(2) : rng.below(4);
+      for (int v = 0; v < NUM_VCS; v++) begin
+        reserves[v] = (round == 0) ? VC_RESERVE_RESET + rng.below(3) : rng.below(20);
+        if (round == 2) reserves[v] = VC_RESERVE_RESET;
+      end
+      for (int c = 0; c < NUM_CLASSES; c++) sum += class_reserves[c];
+      for (int v = 0; v < NUM_VCS; v++) sum += reserves[v];
+      while (sum > budget - rng.below(4)) begin
+        value = rng.below(NUM_VCS);
+        if (reserves[value] > 0) begin
+          reserves[value]--;
+          sum--;
+        end
+      end
+      admission_fill(rng.range(-3, 3), reserves, class_reserves, $sformatf("fill %0d", round));
+    end
+
+    // DR-9 on one router: every reserve at 0 still makes progress
+    rtr_log::info("every VC_RESERVE at 0, random traffic on every VC");
+    reset_router();
+    for (int d = 0; d < NUM_PORTS; d++) set_route(d, d);
+    for (int v = 0; v < NUM_VCS; v++) set_reserve(v, 0);
+    set_threshold(-3);
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      stream_vcs[p] = '1;
+      stream_dest_count[p] = 0;
+      for (int d = 0; d < NUM_PORTS; d++) add_stream_dest(p, d);
+      stream_len_min[p] = 1;
+      stream_len_max[p] = 8;
+      stream_on[p] = 1;
+      receiver[p].jitter = 6;
+    end
+    wait_cycles(1200);
+    stop_streams();
+    wait_drain(4000, "reserves at 0");
+    check_quiescent("reserves at 0");
+    for (int p = 0; p < NUM_PORTS; p++) receiver[p].jitter = 0;
+
+    // R2-4: reserves lowered on five VCs and raised on VC 7 while the credits are out
+    rtr_log::info("reserve writes while credits are out");
+    hold_after_reset[3] = 8'h60;
+    reset_request = MIN_RESET_CYCLES;
+    check_topup = 0;
+    @(posedge clk);
+    while (reset_request != 0) @(posedge clk);
+    for (int v = 0; v < NUM_VCS; v++) begin
+      rtr_ahb_op op = new(ADDR_VC_RESERVE + 12'(4 * v), 1, 32'd11);
+      ahb_master.push(op);
+    end
+    hold_after_reset[3] = 8'h00;
+    wait_until(reset_cycle0 + reset_length + FIRST_CREDIT_AFTER_RELEASE + 30);
+    check_topup = 1;
+    read_info();
+    for (int v = 0; v < NUM_VCS; v++) begin
+      if (sender[0].credits_seen[v] != 12) begin
+        rtr_log::error($sformatf("VC %0d holds %0d credits after VC_RESERVE 11 was written from the first cycle, expected 12",
+                                 v, sender[0].credits_seen[v]));
+      end
+    end
+    set_route(3, 3);
+    set_route(4, 4);
+    set_reserve(7, 59, 1);
+    reg_expect(ADDR_VC_RESERVE + 12'h1C, 32'd11, "VC_RESERVE[7] after a rejected write");
+    for (int v = 0; v <= 4; v++) set_reserve(v, 0);
+    set_reserve(7, 59);
+    for (int i = 0; i < 12; i++) begin
+      void'(send(0, 5, 3, 1));
+      void'(send(0, 6, 3, 1));
+    end
+    for (int v = 0; v <= 4; v++) for (int i = 0; i < 12; i++) void'(send(0, v, 4, 5));
+    begin
+      int start = cycle;
+      while (sender[0].credits_seen[7] < 60) begin
+        if (sender[0].credits_seen[5] > 12 || sender[0].credits_seen[6] > 12) begin
+          rtr_log::error($sformatf("VC 5 or 6 earned a pool credit (%0d, %0d) while VC 7 is below its reserve",
+                                   sender[0].credits_seen[5], sender[0].credits_seen[6]));
+          break;
+        end
+        if (cycle - start > 3000) begin
+          rtr_log::error($sformatf("VC 7 holds %0d credits, its raised reserve of 60 was never issued",
+                                   sender[0].credits_seen[7]));
+          break;
+        end
+        @(posedge clk);
+      end
+    end
+    rtr_log::info($sformatf("VC 7 reached %0d credits", sender[0].credits_seen[7]));
+    receiver[3].hold = 8'h00;
+    wait_drain(3000, "reserve writes");
+    if (sender[0].out_credits(7) != 60) begin
+      rtr_log::error($sformatf("VC 7 holds %0d credits at the end, expected 60", sender[0].out_credits(7)));
+    end
+    check_quiescent("reserve writes");
+
+    // R2-3: discards behind a draining backlog on one VC, with no pool at all
+    rtr_log::info("discards behind a draining backlog, pool of 0");
+    hold_after_reset[3] = 8'h04;
+    reset_router();
+    hold_after_reset[3] = 8'h00;
+    set_route(3, 3);
+    value = (model.depth - 8) / NUM_VCS;
+    for (int v = 0; v < NUM_VCS; v++) set_reserve(v, value);
+    wait_cycles(30);
+    for (int v = 0; v < NUM_VCS; v++) begin
+      if (sender[0].credits_seen[v] != value + 1) begin
+        rtr_log::error($sformatf("VC %0d holds %0d credits after VC_RESERVE %0d, expected %0d", v,
+                                 sender[0].credits_seen[v], value, value + 1));
+      end
+    end
+    for (int i = 0; i < value + 1; i++) void'(send(0, 2, 3, 1));
+    wait_cycles(40);
+    discards = 0;
+    for (int i = 0; i < 60; i++) begin
+      if (i % 3 == 2) begin
+        void'(send(0, 2, 3, 1));
+      end else begin
+        void'(send(0, 2, 50, 1 + (i % 2)));
+        discards += 1 + (i % 2);
+      end
+    end
+    receiver[3].hold = 8'h00;
+    wait_drain(3000, "discards behind a backlog");
+    for (int v = 0; v < NUM_VCS; v++) begin
+      if (sender[0].out_credits(v) != value + 1) begin
+        rtr_log::error($sformatf("VC %0d holds %0d credits after the discards, expected exactly %0d", v,
+                                 sender[0].out_credits(v), value + 1));
+      end
+    end
+    if (model.discarded[0] != discards) rtr_log::error("bench discard count mismatch");
+    check_quiescent("discards behind a backlog");
+  endtask
+
+  // Unrouted packets never appear, are counted in slots and give their credits back
+  task automatic test_discard();
+    int start;
+    int sent;
+    int first_counted;
+    int results [11];
+    logic [31:0] value;
+    reset_router();
+    for (int d = 0; d < NUM_PORTS; d++) set_route(d, d);
+    for (int d = 10; d < 15; d++) set_route(d, 5);
+    for (int d = 20; d < 25; d++) set_route(d, 6);
+    for (int d = 30; d < 35; d++) set_route(d, 7);
+
+    rtr_log::info("mixed routed and unrouted packets from every input");
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      stream_vcs[p] = '1;
+      stream_dest_count[p] = 0;
+      for (int d = 0; d < NUM_PORTS; d++) add_stream_dest(p, d);
+      for (int d = 10; d < 15; d++) add_stream_dest(p, d);
+      for (int d = 20; d < 25; d++) add_stream_dest(p, d);
+      for (int d = 30; d < 35; d++) add_stream_dest(p, d);
+      add_stream_dest(p, 63);
+      stream_len_min[p] = 1;
+      stream_len_max[p] = 8;
+      stream_on[p] = 1;
+    end
+    wait_cycles(700);
+    stop_streams();
+    wait_drain(3000, "mixed discards");
+    check_quiescent("mixed discards");
+
+    rtr_log::info("unrouted one-slot packets at full rate on one VC");
+    stream(1, 8'h10, 63, 1, 1);
+    wait_cycles(60);
+    start = sender[1].total_sent;
+    wait_cycles(300);
+    sent = sender[1].total_sent - start;
+    rtr_log::info($sformatf("%0d discarded slots sent in 300 cycles", sent));
+    if (sent < 300) rtr_log::error($sformatf("discards ran at %0d slots in 300 cycles, below one per cycle", sent));
+    stop_streams();
+    wait_drain(2000, "discard stream");
+    check_quiescent("discard stream");
+
+    // Find the first discard that a clear no longer removes, one slot at a time
+    rtr_log::info("DISCARDED cleared next to single discards");
+    first_counted = 99;
+    for (int offset = -4; offset <= 6; offset++) begin
+      rtr_ahb_op clear;
+      rtr_packet packet;
+      int address_cycle;
+      reg_write(ADDR_DISCARDED + 12'h8, 32'h0);
+      address_cycle = cycle + 20;
+      ahb_master.hold_until = address_cycle;
+      clear = new(ADDR_DISCARDED + 12'h8, 1, 32'hFFFF_FFFF);
+      ahb_master.push(clear);
+      packet = send(2, 0, 63, 1, address_cycle + offset);
+      while (!clear.done) @(posedge clk);
+      wait_cycles(16);
+      if (clear.address_cycle != address_cycle || packet.sent_cycle[0] != address_cycle + offset) begin
+        rtr_log::error($sformatf("clear placed in cycle %0d and discard in cycle %0d, wanted %0d and %0d",
+                                 clear.address_cycle, packet.sent_cycle[0], address_cycle, address_cycle + offset));
+      end
+      reg_read(ADDR_DISCARDED + 12'h8, value);
+      results[offset + 4] = int'(value);
+      model.discarded[2] = int'(value);
+      if (value > 1) rtr_log::error($sformatf("DISCARDED[2] reads %0d after a single discard", value));
+      if (value == 1 && first_counted == 99) first_counted = offset;
+      if (value == 0 && first_counted != 99) begin
+        rtr_log::error($sformatf("a discard %0d cycles after the clear's address phase was removed, one %0d cycles after it was kept",
+                                 offset, first_counted));
+      end
+    end
+    if (first_counted == 99) begin
+      rtr_log::error("no single discard survived a clear up to 6 cycles after its address phase");
+      first_counted = 0;
+    end
+    rtr_log::info($sformatf("a discard at the pins survives a clear whose address phase is %0d or more cycles earlier",
+                            first_counted));
+
+    // A discard every cycle across the clear keeps exactly those on the later side
+    begin
+      rtr_ahb_op clear;
+      rtr_packet packets [$];
+      int address_cycle;
+      int expected;
+      reg_write(ADDR_DISCARDED + 12'h8, 32'h0);
+      address_cycle = cycle + 24;
+      ahb_master.hold_until = address_cycle;
+      clear = new(ADDR_DISCARDED + 12'h8, 1, 32'h0);
+      ahb_master.push(clear);
+      for (int offset = -8; offset <= 9; offset++) packets.push_back(send(2, 0, 63, 1, address_cycle + offset));
+      while (!clear.done || !sender[2].idle()) @(posedge clk);
+      wait_cycles(16);
+      for (int i = 0; i < packets.size(); i++) begin
+        if (packets[i].sent_cycle[0] != address_cycle - 8 + i) begin
+          rtr_log::error($sformatf("discard %0d sent in cycle %0d, wanted %0d", i, packets[i].sent_cycle[0],
+                                   address_cycle - 8 + i));
+        end
+      end
+      expected = 9 - first_counted + 1;
+      reg_read(ADDR_DISCARDED + 12'h8, value);
+      rtr_log::info($sformatf("DISCARDED[2] counts %0d of 18 discards around a clear, expected %0d", value, expected));
+      if (int'(value) != expected) begin
+        rtr_log::error($sformatf("DISCARDED[2] counts %0d discards around a clear, expected %0d", value, expected));
+      end
+      model.discarded[2] = int'(value);
+    end
+    check_quiescent("discard clear");
+  endtask
+
+  // DR-10: wait states, every register, every error, read-only and clear-on-write
+  task automatic test_ahb();
+    logic [31:0] value;
+    logic [31:0] pattern;
+    logic [11:0] unmapped [12] = '{12'h174, 12'h178, 12'h17C, 12'h194, 12'h19C, 12'h1B4, 12'h1BC, 12'h1D4, 12'h1E4,
+                                   12'h200, 12'h800, 12'hFFC};
+    int sum;
+    reset_router();
+
+    rtr_log::info("IDLE and BUSY get a zero-wait OKAY");
+    wait_cycles(40);
+    if (ahb_checker.idle_checked < 30) rtr_log::error("the checker saw too few idle cycles");
+
+    rtr_log::info("reset values of every register, back-to-back reads");
+    for (int d = 0; d < ROUTE_ENTRIES; d++) reg_expect(ADDR_ROUTE + 12'(4 * d), ROUTE_RESET, "ROUTE reset value");
+    for (int v = 0; v < NUM_VCS; v++) begin
+      reg_expect(ADDR_WEIGHT + 12'(4 * v), WEIGHT_RESET, "WEIGHT reset value");
+      reg_expect(ADDR_AGE_LIMIT + 12'(4 * v), AGE_LIMIT_RESET, "AGE_LIMIT reset value");
+      reg_expect(ADDR_VC_RESERVE + 12'(4 * v), VC_RESERVE_RESET, "VC_RESERVE reset value");
+    end
+    for (int c = 0; c < NUM_CLASSES; c++) reg_expect(ADDR_CLASS_RESERVE + 12'(4 * c), 0, "CLASS_RESERVE reset value");
+    reg_expect(ADDR_THRESHOLD, THRESHOLD_RESET, "THRESHOLD reset value");
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      reg_expect(ADDR_OCCUPANCY + 12'(4 * p), 0, "OCCUPANCY reset value");
+      reg_expect(ADDR_STARVED + 12'(4 * p), 0, "STARVED reset value");
+      reg_expect(ADDR_DISCARDED + 12'(4 * p), 0, "DISCARDED reset value");
+    end
+
+    rtr_log::info("write and read back every writable register");
+    for (int d = 0; d < ROUTE_ENTRIES; d++) begin
+      pattern = 32'(rng.next());
+      reg_write(ADDR_ROUTE + 12'(4 * d), pattern);
+      reg_read(ADDR_ROUTE + 12'(4 * d), value);
+    end
+    for (int v = 0; v < NUM_VCS; v++) begin
+      reg_write(ADDR_WEIGHT + 12'(4 * v), 32'(rng.next()));
+      reg_read(ADDR_WEIGHT + 12'(4 * v), value);
+      reg_write(ADDR_AGE_LIMIT + 12'(4 * v), 32'(rng.next()));
+      reg_read(ADDR_AGE_LIMIT + 12'(4 * v), value);
+    end
+    for (int v = 0; v < NUM_VCS; v++) begin
+      reg_write(ADDR_VC_RESERVE + 12'(4 * v), 32'hFFFF_FF80 | 32'(rng.below(14)));
+      reg_read(ADDR_VC_RESERVE + 12'(4 * v), value);
+    end
+    for (int c = 0; c < NUM_CLASSES; c++) begin
+      reg_write(ADDR_CLASS_RESERVE + 12'(4 * c), 32'hFFFF_FF80 | 32'(rng.below(3)));
+      reg_read(ADDR_CLASS_RESERVE + 12'(4 * c), value);
+    end
+    for (int k = -3; k <= 3; k++) begin
+      reg_write(ADDR_THRESHOLD, 32'hFFFF_FFF8 | (32'(k) & 32'h7));
+      reg_read(ADDR_THRESHOLD, value);
+    end
+
+    rtr_log::info("error responses, none of them applied");
+    for (int i = 0; i < 12; i++) begin
+      reg_read(unmapped[i], value, 1);
+      reg_write(unmapped[i], 32'h5A5A_5A5A, 1);
+    end
+    for (int size = 0; size < 8; size++) begin
+      rtr_ahb_op op;
+      if (size == 2) continue;
+      op = new(ADDR_WEIGHT, 1, 32'h77, 3'(size));
+      reg_access(op);
+      if (!op.error) rtr_log::error($sformatf("write with hsize %0d got OKAY", size));
+      op = new(ADDR_WEIGHT, 0, 32'h0, 3'(size));
+      reg_access(op);
+      if (!op.error) rtr_log::error($sformatf("read with hsize %0d got OKAY", size));
+    end
+    for (int offset = 1; offset < 4; offset++) begin
+      reg_write(ADDR_WEIGHT + 12'(offset), 32'h66, 1);
+      reg_read(ADDR_ROUTE + 12'h10 + 12'(offset), value, 1);
+    end
+    reg_expect(ADDR_WEIGHT, 32'(model.weight[0]), "WEIGHT[0] after rejected writes");
+    for (int p = 0; p < NUM_PORTS; p++) reg_write(ADDR_OCCUPANCY + 12'(4 * p), 32'h1, 1);
+    reg_write(ADDR_INFO, 32'h40, 1);
+    reg_expect(ADDR_INFO, 32'(model.depth), "INFO after a rejected write");
+    reg_write(ADDR_THRESHOLD, 32'h4, 1);
+    reg_write(ADDR_THRESHOLD, 32'hFFFF_FFFC, 1);
+    reg_expect(ADDR_THRESHOLD, 32'(model.threshold_bits), "THRESHOLD after rejected writes");
+
+    rtr_log::info("reserve sum check at the limit");
+    for (int v = 0; v < NUM_VCS; v++) set_reserve(v, 0);
+    for (int c = 0; c < NUM_CLASSES; c++) reg_write(ADDR_CLASS_RESERVE + 12'(4 * c), 32'h0);
+    set_reserve(0, 127, 1);
+    set_reserve(0, model.depth - 8);
+    reg_write(ADDR_CLASS_RESERVE, 32'h1, 1);
+    set_reserve(1, 1, 1);
+    set_reserve(0, model.depth - 9);
+    reg_write(ADDR_CLASS_RESERVE + 12'hC, 32'h1);
+    set_reserve(2, 1, 1);
+    reg_expect(ADDR_VC_RESERVE + 12'h8, 32'h0, "VC_RESERVE[2] after a rejected write");
+    for (int v = 0; v < NUM_VCS; v++) set_reserve(v, VC_RESERVE_RESET - 1);
+    reg_write(ADDR_CLASS_RESERVE + 12'hC, 32'h0);
+    for (int v = 0; v < NUM_VCS; v++) set_reserve(v, VC_RESERVE_RESET);
+
+    rtr_log::info("counters: OCCUPANCY, DISCARDED and STARVED");
+    hold_after_reset[3] = 8'h01;
+    reset_router();
+    hold_after_reset[3] = 8'h00;
+    set_route(3, 3);
+    reg_write(ADDR_AGE_LIMIT, 32'h0);
+    for (int i = 0; i < 5; i++) void'(send(1, 0, 3, 2));
+    for (int i = 0; i < 3; i++) void'(send(4, 1, 40, 3));
+    wait_cycles(40);
+    reg_expect(ADDR_OCCUPANCY + 12'h4, 32'd10, "OCCUPANCY[1] with 10 slots held");
+    reg_expect(ADDR_DISCARDED + 12'h10, 32'd9, "DISCARDED[4] after 9 unrouted slots");
+    reg_expect(ADDR_DISCARDED + 12'h10, 32'd9, "DISCARDED[4] read again");
+    reg_expect(ADDR_STARVED + 12'h4, 32'd1, "STARVED[1] with one head past the limit 0");
+    reg_write(ADDR_DISCARDED + 12'h10, 32'hFFFF_FFFF);
+    reg_expect(ADDR_DISCARDED + 12'h10, 32'd0, "DISCARDED[4] after a write");
+    reg_write(ADDR_STARVED + 12'h4, 32'h0);
+    reg_expect(ADDR_STARVED + 12'h4, 32'd0, "STARVED[1] after a write");
+    reg_write(ADDR_AGE_LIMIT, 32'd255);
+    receiver[3].hold = 8'h00;
+    wait_drain(1000, "counters");
+    reg_expect(ADDR_STARVED + 12'h4, 32'd0, "STARVED[1] after the limit went back to 255");
+    check_quiescent("counters");
+
+    rtr_log::info("random accesses with idle, busy and deselected cycles");
+    ahb_master.idle_permille = 400;
+    for (int i = 0; i < 150; i++) begin
+      rtr_ahb_op op;
+      int choice = rng.below(10);
+      logic [11:0] address;
+      if (choice < 4) address = ADDR_ROUTE + 12'(4 * rng.below(64));
+      else if (choice < 6) address = ADDR_WEIGHT + 12'(4 * rng.below(16));
+      else if (choice < 7) address = 12'(rng.below(4096));
+      else if (choice < 8) address = ADDR_THRESHOLD;
+      else address = ADDR_OCCUPANCY + 12'(4 * rng.below(24));
+      op = new(address, rng.chance(500), 32'(rng.next()), rng.chance(900) ? 3'b010 : 3'(rng.below(8)));
+      if (op.write && address >= ADDR_OCCUPANCY && address < ADDR_INFO) op.wdata = 32'h0;
+      if (op.write && address == ADDR_THRESHOLD) op.wdata = 32'(rng.below(8));
+      op.idle_before = rng.below(3);
+      if (address >= ADDR_STARVED && address < ADDR_INFO && op.write && op.size == 3'b010 && address[1:0] == 0) begin
+        op.write = 0;
+      end
+      reg_access(op);
+    end
+    ahb_master.idle_permille = 0;
+    rtr_log::info($sformatf("%0d transfers checked, %0d error responses", ahb_checker.transfers,
+                            ahb_checker.error_responses));
+  endtask
+
+  // DR-6 and DR-8: reset in mid-packet, the first cycles after release, reset in mid-traffic
+  task automatic test_reset();
+    logic [31:0] value;
+    int release_cycle;
+    int seen;
+    reset_router();
+    set_route(3, 3);
+    set_route(5, 2);
+
+    rtr_log::info("input 2 owns output 3 VC 5 in mid-packet when reset is asserted");
+    void'(send(2, 5, 3, 8));
+    while (sender[2].slot_index[5] < 3) @(posedge clk);
+    sender[2].enable = 0;
+    wait_cycles(20);
+    reset_garbage = 1;
+    first_slot_port = 1;
+    first_slot_vc = 0;
+    reset_request = MIN_RESET_CYCLES;
+    @(posedge clk);
+    while (reset_request != 0) @(posedge clk);
+    release_cycle = reset_cycle0 + reset_length;
+    begin
+      rtr_ahb_op write = new(ADDR_ROUTE + 12'hC, 1, 32'h3);
+      ahb_master.push(write);
+      wait_until(release_cycle + 6);
+      if (write.address_cycle != release_cycle) begin
+        rtr_log::error($sformatf("first AHB write taken in cycle %0d after release, expected 0",
+                                 write.address_cycle - release_cycle));
+      end
+      if (!write.done || write.end_cycle != release_cycle + 3 || write.error) begin
+        rtr_log::error($sformatf("first AHB write after release ended in cycle %0d (error %0d), expected %0d",
+                                 write.end_cycle - release_cycle, write.error, 3));
+      end
+    end
+    wait_until(release_cycle + FIRST_CREDIT_AFTER_RELEASE + VC_RESERVE_RESET + 12);
+    reset_garbage = 0;
+    first_slot_port = -1;
+    read_info();
+    reg_expect(ADDR_ROUTE + 12'hC, 32'd3, "ROUTE[3] written in the first cycle after release");
+    reg_expect(ADDR_ROUTE + 12'h14, 32'd7, "ROUTE[5] after reset");
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      reg_expect(ADDR_DISCARDED + 12'(4 * p), (p == 1) ? 32'd1 : 32'd0,
+                 $sformatf("DISCARDED[%0d] after slots during reset and one in the first accepted cycle", p));
+    end
+    seen = sender[1].credits_seen[0];
+    rtr_log::info($sformatf("VC 0 of input 1 received %0d credits after the uncredited first slot", seen));
+    if (seen < VC_RESERVE_RESET + 1 || seen > VC_RESERVE_RESET + 2) begin
+      rtr_log::error($sformatf("VC 0 of input 1 received %0d credits, expected %0d or %0d", seen,
+                               VC_RESERVE_RESET + 1, VC_RESERVE_RESET + 2));
+    end
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      for (int v = 0; v < NUM_VCS; v++) begin
+        if (!(p == 1 && v == 0) && sender[p].credits_seen[v] != VC_RESERVE_RESET + 1) begin
+          rtr_log::error($sformatf("input %0d VC %0d: %0d credits after reset, expected %0d", p, v,
+                                   sender[p].credits_seen[v], VC_RESERVE_RESET + 1));
+        end
+      end
+    end
+
+    // Charge the uncredited slot to the sender when the router gave its credit back
+    if (seen == VC_RESERVE_RESET + 2) sender[1].slots_sent[0]++;
+
+    rtr_log::info("another input, then the same one, on output 3 VC 5");
+    void'(send(0, 5, 3, 4));
+    void'(send(2, 5, 3, 6));
+    void'(send(1, 5, 3, 1));
+    wait_drain(1000, "output VC after reset");
+    check_quiescent("mid-packet reset");
+
+    rtr_log::info("reset in mid-traffic on every port");
+    for (int d = 0; d < NUM_PORTS; d++) set_route(d, d);
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      stream_vcs[p] = '1;
+      stream_dest_count[p] = 0;
+      for (int d = 0; d < NUM_PORTS; d++) add_stream_dest(p, d);
+      stream_len_min[p] = 1;
+      stream_len_max[p] = 8;
+      stream_on[p] = 1;
+    end
+    wait_cycles(150 + rng.below(50));
+    reset_garbage = 1;
+    reset_router();
+    reset_garbage = 0;
+    for (int d = 0; d < NUM_PORTS; d++) set_route(d, d);
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      stream_vcs[p] = '1;
+      stream_on[p] = 1;
+    end
+    wait_cycles(300);
+    stop_streams();
+    wait_drain(3000, "traffic after a reset in mid-traffic");
+    check_quiescent("mid-traffic reset");
+  endtask
+
+  // Long random traffic with random routes, sizes, VCs, back-pressure and register changes
+  task automatic test_random();
+    int reserve_sum;
+    int dest;
+    int value;
+    logic [31:0] data;
+    reset_router();
+    for (int d = 0; d < ROUTE_ENTRIES; d++) begin
+      value = rng.below(10);
+      set_route(d, (value < 8) ? value % NUM_PORTS : 5 + rng.below(3));
+    end
+    for (int v = 0; v < NUM_VCS; v++) reg_write(ADDR_WEIGHT + 12'(4 * v), 32'(rng.below(9)));
+    for (int v = 0; v < NUM_VCS; v++) reg_write(ADDR_AGE_LIMIT + 12'(4 * v), rng.chance(500) ? 32'd255 :
+                                                32'(rng.range(20, 120)));
+    set_threshold(rng.range(-3, 3));
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      stream_vcs[p] = 8'(rng.range(1, 255));
+      stream_dest_count[p] = 0;
+      for (int d = 0; d < ROUTE_ENTRIES; d++) add_stream_dest(p, d);
+      stream_len_min[p] = 1;
+      stream_len_max[p] = 8;
+      stream_on[p] = 1;
+      sender[p].idle_permille = rng.below(300);
+      receiver[p].jitter = rng.below(12);
+    end
+    for (int round = 0; round < 16; round++) begin
+      int choice = rng.below(6);
+      wait_cycles(150);
+      for (int p = 0; p < NUM_PORTS; p++) begin
+        receiver[p].hold = rng.chance(300) ? 8'(rng.below(256)) : 8'h00;
+        if (rng.chance(300)) stream_vcs[p] = 8'(rng.range(1, 255));
+      end
+      case (choice)
+        0: reg_write(ADDR_WEIGHT + 12'(4 * rng.below(8)), 32'(rng.below(9)));
+        1: reg_write(ADDR_AGE_LIMIT + 12'(4 * rng.below(8)), 32'(rng.range(10, 255)));
+        2: set_threshold(rng.range(-3, 3));
+        3: begin
+          value = rng.below(NUM_VCS);
+          reserve_sum = model.reserve_sum() - model.vc_reserve[value];
+          data = 32'(rng.below(30));
+          set_reserve(value, int'(data), reserve_sum + int'(data) > model.depth - 8);
+        end
+        4: begin
+          value = rng.below(NUM_CLASSES);
+          reserve_sum = model.reserve_sum() - model.class_reserve[value];
+          data = 32'(rng.below(12));
+          reg_write(ADDR_CLASS_RESERVE + 12'(4 * value), data, reserve_sum + int'(data) > model.depth - 8);
+        end
+        default: begin
+          dest = rng.below(ROUTE_ENTRIES);
+          for (int p = 0; p < NUM_PORTS; p++) sender[p].freeze[dest] = 1;
+          wait_cycles(12);
+          set_route(dest, rng.below(8));
+          wait_cycles(12);
+          for (int p = 0; p < NUM_PORTS; p++) sender[p].freeze[dest] = 0;
+        end
+      endcase
+    end
+    stop_streams();
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      receiver[p].hold = 8'h00;
+      sender[p].idle_permille = 0;
+    end
+    wait_drain(6000, "random traffic");
+    check_quiescent("random traffic");
+    rtr_log::info($sformatf("latency %0d to %0d cycles over %0d slots", scoreboard.min_latency,
+                            scoreboard.max_latency, scoreboard.latency_samples));
+  endtask
+
+  // DR-2: one-slot packets at full rate on one VC, and a packet, a gap, a packet
+  task automatic test_single();
+    int start;
+    reset_router();
+    set_route(4, 4);
+    set_route(3, 3);
+
+    rtr_log::info("one-slot packets on VC 1 at full rate");
+    scoreboard.required_latency = ZERO_LOAD_LATENCY;
+    stream(0, 8'h02, 4, 1, 1);
+    measure_rate(4, 40, 300, "one-slot packets");
+    stop_streams();
+    wait_drain(1000, "one-slot packets");
+
+    rtr_log::info("a packet, a gap, then a packet, for gaps of 0 to 8 cycles");
+    for (int length = 1; length <= 3; length++) begin
+      for (int gap = 0; gap <= 8; gap++) begin
+        start = cycle + 4;
+        void'(send(1, 6, 3, length, start));
+        void'(send(1, 6, 3, 1 + (gap % 2), start + length + gap));
+        wait_cycles(length + gap + 20);
+      end
+    end
+    wait_drain(1000, "packet, gap, packet");
+    scoreboard.required_latency = -1;
+    check_quiescent("single");
+  endtask
+
+  initial begin
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      rx_valid[p] = 1'b0;
+      rx_eop[p] = 1'b0;
+      rx_vc[p] = 3'd0;
+      rx_data[p] = '0;
+      tx_credit[p] = 8'h00;
+      stream_on[p] = 0;
+      stream_vcs[p] = '0;
+      stream_dest_count[p] = 0;
+      stream_len_min[p] = 1;
+      stream_len_max[p] = 1;
+      hold_after_reset[p] = 8'h00;
+    end
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    rtr_log::test_name = test_name;
+    rng = new(longint'(seed));
+    model = new(BUFFER_DEPTH);
+    scoreboard = new(NUM_PORTS, NUM_PORTS);
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      sender[p] = new(p, p, rng, scoreboard, model);
+      receiver[p] = new(p, rng, scoreboard);
+      admission[p] = new(BUFFER_DEPTH);
+    end
+    ahb_master = new(rng);
+    ahb_checker = new(model);
+    @(posedge clk);
+    started = 1;
+    rtr_log::info($sformatf("seed %0d, clock period %0.3f ns", seed, period_ns));
+    case (test_name)
+      "workload": test_workload();
+      "throughput": test_throughput();
+      "dwrr": test_dwrr();
+      "age": test_age();
+      "admission": test_admission();
+      "discard": test_discard();
+      "ahb": test_ahb();
+      "reset": test_reset();
+      "random": test_random();
+      "single": test_single();
+      default: rtr_log::error($sformatf("unknown run %s", test_name));
+    endcase
+    rtr_log::info($sformatf("done after %0d cycles", cycle));
+    rtr_log::finish();
+  end
+
+endmodule

@@ -1,0 +1,2 @@
++incdir+.
+tb/twin_tb.sv
