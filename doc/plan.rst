@@ -1,0 +1,176 @@
+Fabric router specification
+===========================
+
+The fabric router is a five-port, input-buffered packet switch for the memory-semantic fabric expander. Two of them sit in the expander, one per die half, joined through their twin ports. Each port moves one 128-bit slot per cycle in each direction at 900 MHz, which is 14.4 GB/s per direction per port. Requests and responses form two virtual networks of four traffic classes each, so every link has eight VCs, and both networks share the links and one 5x5 crossbar. The block is ``fabric_router``, built flat in ASAP7 with ten 128x64 two-port register-file macros.
+
+What is seen at the ports and in the registers is given in :doc:`interface`. This document gives the design behind it: the pipeline, the two one-cycle loops, the credit round trip and the buffer depth, the clocks and resets, the floorplan and the budgets.
+
+Units
+-----
+
+=========================== ====== =====================================================================
+Unit                        Copies Job
+=========================== ====== =====================================================================
+``rtr_input_unit``          5      Receive register at the pins, header decode, route lookup, discard
+``rtr_buffer_manager``      5      Per-VC linked lists, free list, per-slot bits, macro write and read
+``rtr_admission``           5      Reserve, class and pool accounting, dynamic threshold, credit return
+``rtr_switch_allocator``    1      Separable allocator with DWRR and the age order
+``rtr_output_unit``         5      Credit counts, output VC ownership, DWRR deficits, transmit register
+``rtr_crossbar``            1      5x5 by 128 bits
+``rtr_ahb_regs``            1      AHB-Lite slave, configuration, route table, counters
+``rtr_switch``              1      Structure that joins the allocator, output units and crossbar
+``rtr_sram_2p``             10     Wrapper of one ``fakeregfile_128x64`` macro
+``rtr_clock_gate``          many   Wrapper of the ICG cell
+``rtr_clock_mux``           1      Selects ``scan_clk`` in test mode
+``rtr_reset_pipe``          1      Two registers from ``rst_n`` to the internal reset
+=========================== ====== =====================================================================
+
+Pipeline
+--------
+
+A slot passes seven register stages when there is no contention. Latency is counted from the cycle in which the slot is valid at the input pins to the cycle in which it is valid at the output pins, so one register between the pins counts as one cycle.
+
+===== ===== ====== ========================================================================================
+Edge  Cycle Stage  Work
+===== ===== ====== ========================================================================================
+E0    1     RX     Receive register at the pins
+E1    2     RC     Header decode, route table read, free slot taken, write command registered beside the macros
+E2    3     BW     Macro write, list append; the VC is visible to the allocator
+E3    4     SA     Input and output arbitration, grant registered, list popped, old head registered as read address
+E4    5     BR     Read address captured by the macros
+E5    6     RD     Read data registered beside the macros
+E6    7     TX     Crossbar and transmit register at the output pins
+===== ===== ====== ========================================================================================
+
+A slot valid at an input in cycle 0 is valid at its output in cycle 7, which is the limit. There is no spare stage, so the path from an RD register beside one tile's macros through the crossbar to another port's TX register closes in one cycle. The floorplan keeps it short by placing the crossbar at the elbow of the L.
+
+Buffers and lists
+-----------------
+
+Each input has a buffer of ``BUFFER_DEPTH`` slots held in a pair of macros, one for bits 63:0 and one for bits 127:64. The macros stay 128x64 at any depth. The slots are managed as linked lists: one free list and one list per VC, with next pointers, end-of-packet bits and route bits for every slot in registers. The input unit stamps the route of a packet's header onto every slot of the packet.
+
+The list of a VC is popped at the grant edge. The head and its successor, with their route and end-of-packet bits, are kept in registers beside the allocator, so one VC can be granted in consecutive cycles without a stale head. The successor's successor is looked up in the cycle after the grant, with a bypass for a slot appended in that cycle. A slot that leaves is read two edges after its grant, and it is not written again before that read.
+
+Admission and credits
+---------------------
+
+Every input keeps, for each VC *v*, the slots it holds in the buffer (*occ*), the credits held by the sender (*out*) and the credits granted but not yet sent (*owed*). Their sum is the VC's holding *h*\ :sub:`v`. The reserve of VC *v* is *R*\ :sub:`v` = ``VC_RESERVE[v]`` + 1, and class *c* has a shared reserve *C*\ :sub:`c` = ``CLASS_RESERVE[c]``. The register check keeps Σ\ *R* + Σ\ *C* ≤ ``BUFFER_DEPTH``.
+
+From the state at the start of each cycle the unit derives:
+
+* the physically free slots, *D* - Σ\ *h*, which is never negative,
+* each VC's use beyond its reserve, *s*\ :sub:`v` = max(0, *h*\ :sub:`v` - *R*\ :sub:`v`), and each class's use *X*\ :sub:`c` = *s*\ :sub:`c` + *s*\ :sub:`c+4`,
+* the pool's free count *F* = max(0, *P* - Σ max(0, *X*\ :sub:`c` - *C*\ :sub:`c`)), with pool size *P* = *D* - Σ\ *R* - Σ\ *C*,
+* the threshold *T* = *F* shifted left by *k* (right by -*k* when *k* is negative).
+
+A VC may take a pool credit when no VC is below its reserve, a physical slot is free, and either its class has room or *F* ≥ 1 and *s*\ :sub:`v` < *T*. The events of a cycle are then applied together.
+
+* An arrival on *v* moves a credit from *out* to *occ*. An unrouted slot is not written, and its credit is owed at once. If *v* may take a pool credit, the arrival earns one more.
+* A departure on *v* frees the slot. Its credit is owed back to *v* if *v* stays within its allowance after the departure, and otherwise the slot returns to the pool.
+* Every VC below its reserve is topped up by one owed credit, if the free slots cover all of them; otherwise only the lowest-numbered one is, if a slot is free.
+* Every VC with an owed credit sends one on its sideband bit.
+
+Free slots therefore go to unmet reserves before any pool credit, a raised reserve is issued as slots free up, and a lowered one is released only as its VC sends. The loop from the free count through the threshold, the compare and the grant back to the free count closes in one cycle.
+
+Credit round trip
+~~~~~~~~~~~~~~~~~
+
+The round trip is counted from the cycle in which a slot arrives at an input to the cycle in which a slot sent on the credit that it frees arrives at the same input. Between two routers it is built as follows.
+
+===== ==========================================================================
+Cycle Step
+===== ==========================================================================
+0     Slot valid at the input pins of router B
+3     Allocation in B; the list is popped and the credit is owed at edge 4
+4     B's credit register is loaded at edge 5
+5     Credit valid at B's ``rx_credit`` pins and at A's ``tx_credit`` pins
+6     A's credit pin register is loaded at edge 6, and A's count at edge 7
+7     Allocation in A on the new count, grant at edge 8
+11    The slot that used the credit is valid at A's ``tx`` pins and B's ``rx`` pins
+===== ==========================================================================
+
+So a VC that runs alone needs 11 credits to carry one slot per cycle. The bench's neighbor models return credits with the same delay as a twin router, and the two-router bench measures the round trip directly.
+
+Throughput cases and the buffer depth
+-------------------------------------
+
+A VC carries one slot per cycle when it holds at least 11 credits. Four cases decide the depth.
+
+1. Every VC of an input is active. The input accepts one slot per cycle in total, so 11 credits shared by the active VCs are enough, and every case below needs more.
+2. One VC alone from reset. It holds its reserve *R* and grows into the pool.
+3. One VC alone after every VC has held its full pool share. Idle VCs keep the credits they hold, so the lone VC may get only its reserve.
+4. VCs active one at a time, each going idle before the next starts. Each keeps what it grew to, and the last one again may get only its reserve.
+
+Cases 3 and 4 hold at every *k* only if each VC's own reserve covers the round trip, that is *R* ≥ 11. The reset value of ``VC_RESERVE`` is 13, so *R* = 14 with three credits of margin for a neighbor that is slower by a register. The register check then needs Σ ``VC_RESERVE`` = 104 ≤ ``BUFFER_DEPTH`` - 8, which gives a depth of at least 112. At depth 64 no setting of the reserves passes case 3: the largest legal reserve is 8 slots per VC.
+
+``BUFFER_DEPTH`` is the depth nearest 52,000 cells among those that keep one slot per cycle in all four cases at the reset values. The cell counts and the choice are in ``runs/README.rst``.
+
+Allocation
+----------
+
+The allocator is separable and input-first, with one iteration in the SA cycle. Each input picks one VC whose head has a credit at its output VC and whose output VC is free or already owned by this input. Each output then picks one of the inputs that chose it. The grant pops the list at the edge, decrements the credit count, and takes or releases the output VC's ownership at a header or an end-of-packet slot.
+
+Each output runs DWRR over its VCs, counting slots with the weight as the quantum. It serves its current VC while that VC has a request and a positive deficit, and then moves to the next requesting VC and refills its deficit. The state of every output is visible to the inputs, so an input prefers the VC that its target output favors, and the weights act between VCs of one input as well as between inputs.
+
+Ages override DWRR. The past-limit flags are computed a cycle ahead, and the relative age of the 40 heads is kept as an age matrix that changes only when a head changes, so the SA cycle only combines bits.
+
+Clocks, modes and resets
+------------------------
+
+========== ======= ========= =============
+Clock      Pin     Period    Mode
+========== ======= ========= =============
+``clk``    clk     1.111 ns  ``func``
+``scan_clk`` scan_clk 10 ns  ``shift``
+========== ======= ========= =============
+
+``rtr_clock_mux`` selects ``scan_clk`` when ``test_mode`` is 1. The two clocks never run together, so there is no functional crossing. Mode ``func`` holds ``test_mode`` and ``scan_en`` at 0, and mode ``shift`` holds both at 1. Setup uncertainty is 35 ps and hold uncertainty 8 ps in both modes.
+
+``rst_n`` is synchronous to ``clk`` and passes two registers to become the internal reset, which resets only the control state. Slot data, write commands and read data are not reset, and every use of them is qualified by a reset valid bit. The internal reset is part of every clock gate's enable, so gated registers see an edge while reset is asserted. The AHB front end is reset by ``rst_n`` directly, which lets it take an access in the first cycle after release and hold it until the internal reset ends. The reset timing at the pins is given in :doc:`interface`.
+
+The minimum reset length is 21 cycles. A router alone needs only the two reset stages and one gated edge, but a router and its neighbors must all be in reset together before any of them leaves it. Otherwise a router that leaves first can take a body slot of an old packet from a neighbor that is still running as a header. The expander's reset controller skews the routers' resets by at most 16 cycles, and two link registers can still hold old traffic, so 16 + 2 + 2 + 1 = 21.
+
+All registers are scan flip-flops in 16 chains, stitched by placement. The clock gates take ``scan_en`` as their test enable.
+
+Floorplan
+---------
+
+The outline is an L. The bounding box is *W* x *H* with *W* = 1.6 *H*, and its northeast corner, 0.4 *W* by 0.45 *H*, is cut out for the link-layer block. No cell, wire or pin of the router lies in the notch. The L's area is *W* *H* (1 - 0.4 x 0.45) = 0.82 *W* *H*.
+
+Each port has a buffer tile of two macros that face each other across a 15 um channel, with the macros' pins facing the channel. The channel holds the write command and read data registers. Rows shorter than 14 um beside a macro get no tap cells, so the channel is never narrower than 15 um.
+
+========= ================================================
+Tile      Place (origin at the southwest corner)
+========= ================================================
+``tw``    West edge, centered near 0.45 *H*
+``mc0``   South edge, near 0.2 *W*
+``mc1``   South edge, near 0.6 *W*
+``ll0``   Just south of the notch's horizontal edge, near 0.8 *W*
+``ll1``   Just west of the notch's vertical edge, near 0.75 *H*
+========= ================================================
+
+The crossbar, the allocator and the output units sit at the elbow, near (0.4 *W*, 0.35 *H*), southwest of the notch's inside corner. The read paths of all ten macros converge there, and the paths to ``ll0``, ``ll1`` and ``mc1`` leave from there around the corner. A partial placement blockage keeps the density low within about 15 um of the corner to leave routing room. The AHB slave sits under the north pins of the western leg.
+
+Pins: one link port on each inner edge of the notch (``ll0`` on the horizontal edge, ``ll1`` on the vertical one), ``tw`` on the west edge, ``mc0`` and ``mc1`` on the south edge (western and eastern half), and the AHB port, clocks, reset and test pins on the north edge of the western leg.
+
+Power grid
+----------
+
+Signals use M1 to M7, and the power grid uses M8 and M9. The grid has M1 and M2 rails, narrow M5 straps that also cross the macros' M4 supply pins, and an M8 and M9 mesh joined to M5 by via stacks. The block's supply pins are its M9 straps, fed from above as the chip grid does. The static drop limit is 2% of the supply per rail, with 2.0 mW for each macro.
+
+Timing budgets
+--------------
+
+The slow corner is SS at 0.63 V and 100 C, and hold is checked at FF too. OCV is 5% early and late on cells and nets, and the macros, which have only a typical view, are derated by 10%.
+
+============================ ============ ===============================================
+Interface                    Budget       Path inside
+============================ ============ ===============================================
+Link-layer ports             390 ps       Pin to receive register, transmit register to pin
+Media-controller ports       500 ps       As above
+Twin port                    610 ps       As above
+AHB-Lite inputs              555 ps       Address decode into the address-phase registers
+AHB-Lite outputs             555 ps       From registers
+============================ ============ ===============================================
+
+The AHB inputs leave 1,111 - 555 - 35 = 521 ps for the decode into the address-phase registers. The long paths inside are the admission loop, the SA cycle with the grant and the list pop, the successor lookup (a read of up to 128 ways), the route lookup (64 ways) and the crossbar path across the elbow. Before the outline is frozen, the worst placed slack at SS, with scan flip-flops, clock gates, OCV and uncertainty, must be within 5% of the period (-55 ps).
