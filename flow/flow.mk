@@ -22,7 +22,7 @@ FLOW_SETTINGS = FLOORPLAN_WIDTH=$(FLOORPLAN_WIDTH) FLOORPLAN_HEIGHT=$(FLOORPLAN_
 
 FLOW_ORFS = cd $(FLOW_WORK) && $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(FLOW_REPO)/flow/config.mk WORK_HOME=$(FLOW_WORK) FLOW_BUILD=$(FLOW_BUILD) \
-  NUM_CORES=$(FLOW_NUM_CORES) OPENROAD_EXE=$(PNR_EXE) \
+  NUM_CORES=$(FLOW_NUM_CORES) OPENROAD_EXE=$(PNR_EXE) CTS_TOOL_ARGS="$(CTS_TOOL_ARGS)" \
   $(if $(FLOORPLAN_WIDTH),FLOORPLAN_WIDTH=$(FLOORPLAN_WIDTH)) $(if $(FLOORPLAN_HEIGHT),FLOORPLAN_HEIGHT=$(FLOORPLAN_HEIGHT)) \
   $(if $(PLACE_DENSITY),PLACE_DENSITY=$(PLACE_DENSITY))
 
@@ -34,6 +34,10 @@ define flow_step
 	@( $(2) ) > $(FLOW_LOGS)/$(1).log 2>&1 || { echo "Flow: $(1) failed, see $(FLOW_LOGS)/$(1).log"; tail -20 $(FLOW_LOGS)/$(1).log; exit 1; }
 	@echo "Flow: $(1) done"
 endef
+
+# Settings of config.mk between two lines, for the key of the stages that read them.
+# $(1) first line, $(2) last line as sed addresses, or none for the end of the file
+flow_config_part = config:$(shell sed -n '$(1),$(if $(2),$(2),$$)p' $(FLOW_REPO)/flow/config.mk | sha256sum | cut -c1-16)
 
 # Stage keys: a stage is redone when the content of its inputs changes, not their dates.
 # The key file is only replaced when the new key differs.
@@ -77,7 +81,7 @@ FLOORPLAN_SCRIPTS = $(addprefix $(FLOW_REPO)/flow/scripts/,outline.tcl dont_use.
   post_floorplan.tcl scan_swap.tcl outline_report.tcl macros.tcl tapcell.tcl pdn.tcl)
 
 $(FLOW_STAMPS)/floorplan.key: $(FLOW_STAMPS)/synth.key flow-force
-	$(call flow_key,$(FLOW_REPO)/flow/config.mk $(FLOORPLAN_SCRIPTS),$(FLOW_SETTINGS),$(FLOW_STAMPS)/synth.key)
+	$(call flow_key,$(FLOORPLAN_SCRIPTS),$(FLOW_SETTINGS) $(call flow_config_part,1,/^# Clock tree$$/),$(FLOW_STAMPS)/synth.key)
 
 $(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_STAMPS)/floorplan.key $(FLOW_NETLIST)
 	@mkdir -p $(FLOW_WORK)
@@ -193,5 +197,172 @@ place-picture: $(FLOW_PLACED_DEF)
 	$(call flow_step,picture,QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(FLOW_PLATFORM) PLACED_DEF=$< \
 	  PICTURE=$(FLOW_VIEWS)/3_place.png $(FLOW_OPENROAD) $(FLOW_REPO)/flow/scripts/picture.tcl)
 
+# Clock tree, with timing repair behind it
+CTS_SCRIPTS = $(addprefix $(FLOW_REPO)/flow/scripts/,cts.tcl post_cts.tcl)
+
+$(FLOW_STAMPS)/cts.key: $(FLOW_STAMPS)/place.key flow-force
+	$(call flow_key,$(CTS_SCRIPTS),$(call flow_config_part,/^# Clock tree$$/,/^# Global route$$/) $(CTS_TOOL_ARGS),$(FLOW_STAMPS)/place.key)
+
+$(FLOW_RESULTS)/4_cts.odb: $(FLOW_STAMPS)/cts.key $(FLOW_RESULTS)/3_place.odb
+	$(call flow_step,cts,$(FLOW_ORFS) do-4_1_cts do-4_cts)
+	@grep -h "^Clock:" $(FLOW_WORK)/logs/asap7/fabric_router/base/4_1_cts.log
+
+.PHONY: cts
+cts: $(FLOW_RESULTS)/4_cts.odb
+
+# Global route, with timing repair on its parasitics
+GRT_SCRIPTS = $(addprefix $(FLOW_REPO)/flow/scripts/,pre_global_route.tcl)
+
+$(FLOW_STAMPS)/grt.key: $(FLOW_STAMPS)/cts.key flow-force
+	$(call flow_key,$(GRT_SCRIPTS),$(call flow_config_part,/^# Global route$$/,/^# Detailed route/),$(FLOW_STAMPS)/cts.key)
+
+$(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_STAMPS)/grt.key $(FLOW_RESULTS)/4_cts.odb
+	$(call flow_step,global_route,$(FLOW_ORFS) do-5_1_grt)
+	@tclsh $(FLOW_REPO)/scripts/route_overflow.tcl $(FLOW_WORK)/logs/asap7/fabric_router/base/5_1_grt.log \
+	  || { mv $@ $(@:.odb=-overflow.odb); exit 1; }
+
+.PHONY: global-route
+global-route: $(FLOW_RESULTS)/5_1_grt.odb
+
+# Detailed route and filler cells
+$(FLOW_STAMPS)/route.key: $(FLOW_STAMPS)/grt.key flow-force
+	$(call flow_key,/dev/null,$(call flow_config_part,/^# Detailed route$$/,/^# Final report$$/),$(FLOW_STAMPS)/grt.key)
+
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_STAMPS)/route.key $(FLOW_RESULTS)/5_1_grt.odb
+	$(call flow_step,detail_route,$(FLOW_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+
+.PHONY: route
+route: $(FLOW_RESULTS)/5_route.odb
+
+# Final database, extraction, reports, DEF and GDS, copied to the names that sign-off reads
+FLOW_FINAL = $(addprefix $(FLOW_VIEWS)/6_final.,def gds v spef sdc)
+
+FINAL_SCRIPTS = $(addprefix $(FLOW_REPO)/flow/scripts/,pre_final_report.tcl final_report.tcl)
+
+$(FLOW_STAMPS)/final.key: $(FLOW_STAMPS)/route.key flow-force
+	$(call flow_key,$(FINAL_SCRIPTS),$(call flow_config_part,/^# Final report$$/,/^# Targets of the measurements/),$(FLOW_STAMPS)/route.key)
+
+$(FLOW_RESULTS)/6_final.def: $(FLOW_STAMPS)/final.key $(FLOW_RESULTS)/5_route.odb
+	$(call flow_step,final,$(FLOW_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report)
+	@grep -h "^Final:" $(FLOW_WORK)/logs/asap7/fabric_router/base/6_report.log
+
+$(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/6_final.def
+	$(call flow_step,gds,$(FLOW_ORFS) do-gds)
+
+$(FLOW_FINAL): $(FLOW_RESULTS)/6_final.gds
+	@mkdir -p $(FLOW_VIEWS)
+	@for view in def gds v spef sdc; do cp $(FLOW_RESULTS)/6_final.$$view $(FLOW_VIEWS)/6_final.$$view; done
+	@echo "Flow: final views in $(FLOW_VIEWS)"
+
+.PHONY: final
+final: $(FLOW_FINAL)
+
+# Measurements of the final layout: clock tree, RC correlation and stage margins.
+# Each fails where its figure misses the target; the -fault targets run them on
+# the deliberate faults under tests/cases, where they must fail.
+FLOW_MEASURE = $(FLOW_BUILD)/measure
+FLOW_MEASURE_ENV = PLATFORM_DIR=$(FLOW_PLATFORM) BUFFER_MACRO=$(call flow_setting,BUFFER_MACRO) \
+  LAYER_RC_FILE=$(FLOW_REPO)/flow/scripts/layer_rc.tcl WORK_DIR=$(FLOW_MEASURE) \
+  SPEF_SLOW=$(FLOW_VIEWS)/6_final.spef SPEF_FAST=$(FLOW_VIEWS)/6_final.spef
+CLOCK_LIMITS = CLOCK_SKEW_LIMIT=$(call flow_setting,CLOCK_SKEW_LIMIT) CLOCK_INSERTION_LIMIT=$(call flow_setting,CLOCK_INSERTION_LIMIT)
+RC_LIMITS = LAYER_RC_LIMIT=$(call flow_setting,LAYER_RC_LIMIT) PATH_DELAY_LIMIT=$(call flow_setting,PATH_DELAY_LIMIT) PATH_COUNT=100
+
+.PHONY: clock-report clock-report-fault
+clock-report: $(FLOW_FINAL)
+	$(call flow_step,clock_report_func,$(FLOW_MEASURE_ENV) $(CLOCK_LIMITS) CLOCK_MODE=func LAYOUT_DEF=$(FLOW_VIEWS)/6_final.def \
+	  $(FLOW_OPENROAD) $(FLOW_REPO)/scripts/clock_report.tcl)
+	@grep -h "^Clock report:" $(FLOW_LOGS)/clock_report_func.log
+	$(call flow_step,clock_report_shift,$(FLOW_MEASURE_ENV) $(CLOCK_LIMITS) CLOCK_MODE=shift LAYOUT_DEF=$(FLOW_VIEWS)/6_final.def \
+	  $(FLOW_OPENROAD) $(FLOW_REPO)/scripts/clock_report.tcl)
+	@grep -h "^Clock report:" $(FLOW_LOGS)/clock_report_shift.log
+
+clock-report-fault: $(FLOW_FINAL)
+	@if $(FLOW_MEASURE_ENV) $(CLOCK_LIMITS) CLOCK_MODE=func LAYOUT_DEF=$(FLOW_VIEWS)/6_final.def CHECK_EDIT=$(FLOW_CASES)/clock_tree_bypass.tcl \
+	    $(FLOW_OPENROAD) $(FLOW_REPO)/scripts/clock_report.tcl > $(FLOW_LOGS)/clock_report_fault.log 2>&1; then \
+	  echo "Flow: the clock report passed a bypassed tree, which must fail"; exit 1; fi
+	@grep -h "FAIL" $(FLOW_LOGS)/clock_report_fault.log
+	@echo "Flow: the clock report failed on the bypassed tree, as it must"
+
+.PHONY: rc-correlation rc-correlation-fault
+rc-correlation: $(FLOW_FINAL) $(FLOW_RESULTS)/5_1_grt.odb
+	$(call flow_step,rc_layers,$(FLOW_MEASURE_ENV) $(RC_LIMITS) RC_CHECK=layers DESIGN_DB=$(FLOW_RESULTS)/6_final.odb \
+	  EXTRACTED_SPEF=$(FLOW_VIEWS)/6_final.spef $(PNR_COMMAND) $(FLOW_REPO)/scripts/rc_correlation.tcl)
+	@grep -h "^RC correlation:" $(FLOW_LOGS)/rc_layers.log
+	$(call flow_step,rc_paths,$(FLOW_MEASURE_ENV) $(RC_LIMITS) RC_CHECK=paths DESIGN_DB=$(FLOW_RESULTS)/5_1_grt.odb \
+	  $(PNR_COMMAND) $(FLOW_REPO)/scripts/rc_correlation.tcl)
+	@grep -h "^RC correlation:" $(FLOW_LOGS)/rc_paths.log
+
+rc-correlation-fault: $(FLOW_FINAL)
+	@if $(FLOW_MEASURE_ENV) $(RC_LIMITS) RC_CHECK=layers DESIGN_DB=$(FLOW_RESULTS)/6_final.odb EXTRACTED_SPEF=$(FLOW_VIEWS)/6_final.spef \
+	    LAYER_RC_FILE=$(FLOW_CASES)/layer_rc_off.tcl WORK_DIR=$(FLOW_MEASURE)/fault \
+	    $(PNR_COMMAND) $(FLOW_REPO)/scripts/rc_correlation.tcl > $(FLOW_LOGS)/rc_fault.log 2>&1; then \
+	  echo "Flow: the RC correlation passed a layer file that is off, which must fail"; exit 1; fi
+	@grep -h "FAIL" $(FLOW_LOGS)/rc_fault.log
+	@echo "Flow: the RC correlation failed on the layer file that is off, as it must"
+
+# Each stage's margin against the slack lost from it to the extracted layout
+STAGE_DATABASES = place=$(FLOW_RESULTS)/3_place.odb cts=$(FLOW_RESULTS)/4_cts.odb grt=$(FLOW_RESULTS)/5_1_grt.odb
+STAGE_MARGINS = place=$(call flow_setting,PLACE_SETUP_MARGIN) cts=$(call flow_setting,CTS_SETUP_MARGIN) grt=$(call flow_setting,GRT_SETUP_MARGIN)
+stage_word = $(patsubst $(1)=%,%,$(filter $(1)=%,$(2)))
+
+.PHONY: stage-margins stage-margins-fault
+stage-margins: $(FLOW_FINAL) $(FLOW_RESULTS)/5_1_grt.odb
+	$(call flow_step,stage_signoff,$(FLOW_MEASURE_ENV) STAGE=signoff ENDPOINT_COUNT=100 DESIGN_DB=$(FLOW_RESULTS)/6_final.odb \
+	  $(PNR_COMMAND) $(FLOW_REPO)/scripts/stage_margins.tcl)
+	@grep -h "^Stage margins:" $(FLOW_LOGS)/stage_signoff.log
+	@failed=0; for stage in place cts grt; do \
+	  case $$stage in place) db=$(call stage_word,place,$(STAGE_DATABASES)); margin=$(call stage_word,place,$(STAGE_MARGINS));; \
+	    cts) db=$(call stage_word,cts,$(STAGE_DATABASES)); margin=$(call stage_word,cts,$(STAGE_MARGINS));; \
+	    grt) db=$(call stage_word,grt,$(STAGE_DATABASES)); margin=$(call stage_word,grt,$(STAGE_MARGINS));; esac; \
+	  $(FLOW_MEASURE_ENV) STAGE=$$stage STAGE_MARGIN=$$margin ENDPOINT_COUNT=100 DESIGN_DB=$$db \
+	    $(PNR_COMMAND) $(FLOW_REPO)/scripts/stage_margins.tcl > $(FLOW_LOGS)/stage_$$stage.log 2>&1 || failed=1; \
+	  grep -h "^Stage margins:" $(FLOW_LOGS)/stage_$$stage.log; done; \
+	  if [ $$failed -ne 0 ]; then echo "Flow: a stage margin misses"; exit 1; fi
+
+stage-margins-fault: $(FLOW_FINAL)
+	@if $(FLOW_MEASURE_ENV) STAGE=grt STAGE_MARGIN=$(call stage_word,grt,$(STAGE_MARGINS)) ENDPOINT_COUNT=100 \
+	    DESIGN_DB=$(call stage_word,grt,$(STAGE_DATABASES)) STAGE_EDIT=$(FLOW_CASES)/stage_optimistic.tcl \
+	    $(PNR_COMMAND) $(FLOW_REPO)/scripts/stage_margins.tcl > $(FLOW_LOGS)/stage_fault.log 2>&1; then \
+	  echo "Flow: the stage margins passed an optimistic estimate, which must fail"; exit 1; fi
+	@grep -h "FAIL" $(FLOW_LOGS)/stage_fault.log
+	@echo "Flow: the stage margins failed on the optimistic estimate, as it must"
+
+# Global route overflow check on a log that overflows
+.PHONY: route-overflow-fault
+route-overflow-fault:
+	@if tclsh $(FLOW_REPO)/scripts/route_overflow.tcl $(FLOW_CASES)/grt_overflow.log > $(FLOW_LOGS)/overflow_fault.log 2>&1; then \
+	  echo "Flow: the overflow check passed a log that overflows, which must fail"; exit 1; fi
+	@grep -h "FAIL" $(FLOW_LOGS)/overflow_fault.log
+	@echo "Flow: the overflow check failed on the log that overflows, as it must"
+
+# Everything from a clean checkout to GDS, sign-off and the measurements; each
+# failure is reported and the target fails at the end
+SIGNOFF_CONFIG ?= signoff/fabric_router.toml
+FLOW_CHECKS = clock-report rc-correlation stage-margins clock-report-fault rc-correlation-fault stage-margins-fault route-overflow-fault
+
+.PHONY: signoff-all
+signoff-all: $(FLOW_FINAL)
+	@failed=""; \
+	for check in $(FLOW_CHECKS); do $(MAKE) --no-print-directory -f $(FLOW_REPO)/flow/flow.mk $$check || failed="$$failed $$check"; done; \
+	echo "Flow: sign-off run started, log in $(FLOW_LOGS)/signoff.log"; \
+	( cd $(FLOW_REPO) && signoff run $(SIGNOFF_CONFIG) ) > $(FLOW_LOGS)/signoff.log 2>&1 || failed="$$failed signoff"; \
+	tail -3 $(FLOW_LOGS)/signoff.log; \
+	if [ -n "$$failed" ]; then echo "Flow: failed:$$failed"; exit 1; fi; \
+	echo "Flow: sign-off and every measurement passed"
+
 # Tool commands, and the targets that only the tools' own commands make
 include $(FLOW_REPO)/tools/tools.mk
+
+# Sizing: synthesis at the candidate buffer depths, for the choice of BUFFER_DEPTH
+SIZING_DEPTHS ?= 64 112 128
+SIZING = $(FLOW_BUILD)/sizing
+
+.PHONY: sizing
+sizing: $(FLOW_PLATFORM)/config.mk
+	@mkdir -p $(SIZING)
+	@printf '%s\n' $(RTL_FILES) > $(SIZING)/files.txt
+	@for depth in $(SIZING_DEPTHS); do \
+	  echo "Sizing: BUFFER_DEPTH $$depth"; \
+	  $(call synth_run,$(FLOW_PLATFORM),$(SIZING)/$$depth,$(SIZING)/files.txt,depth=$$depth) > $(SIZING)/$$depth.log 2>&1 || { echo "Sizing: depth $$depth failed"; exit 1; }; \
+	  grep -E '^(cells|registers|area)' $(SIZING)/$$depth/results.txt | sed "s/^/Sizing: depth $$depth /"; \
+	done

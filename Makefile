@@ -1,0 +1,26 @@
+# Fabric router build
+
+.DEFAULT_GOAL := help
+
+include flow/flow.mk
+include formal/model.mk
+
+SIGNOFF_CONFIG = signoff/fabric_router.toml
+
+.PHONY: help bench ci signoff
+
+help:
+	@echo "make bench      testbench runs on the RTL"
+	@echo "make model      Murphi models of the credit protocol and the buffer pipeline"
+	@echo "make synth      synthesis and the cell-list check"
+	@echo "make place      floorplan and placement"
+	@echo "make ci         the checks that run on every landing"
+	@echo "make signoff    every level from a clean checkout to GDS, then sign-off"
+
+# Testbench runs on the RTL
+bench:
+	bash tb/run_bench.sh
+
+# Checks of every landing
+ci:
+	sh scripts/ci.sh

@@ -1,0 +1,47 @@
+#!/bin/sh
+# Checks of every landing
+
+config=signoff/fabric_router.toml
+passed=0
+failed=0
+failures=""
+
+# Run one step, report it and count it
+step() {
+    name=$1
+    shift
+    echo "CI: $name started at $(date -u +%H:%M:%S)"
+    if "$@"; then
+        echo "CI: $name passed"
+        passed=$((passed + 1))
+    else
+        echo "CI: $name FAILED"
+        failed=$((failed + 1))
+        failures="$failures $name"
+    fi
+}
+
+# Tools of the flow
+step tools_present make tools-present
+
+# Sign-off of the specification's lock, the design files, the benches and mutants
+step signoff_function signoff run $config --only lock,design,bench,mutants
+
+# Flow through global placement, with its own checks and their deliberate faults
+step flow_global_place make ci-place
+step flow_check_faults make ci-place-faults
+step equivalence make ci-equivalence
+
+# Early sign-off of constraints and taps on the placed design
+step placed_def make placed-def
+step signoff_early signoff run $config --early build/flow/results/3_place.def
+
+# Floorplan, scan and cell-list targets on the placed design
+step floorplan make check-floorplan
+step floorplan_fault make check-floorplan-fault
+step cell_lists make check-cells
+step cell_lists_fault make check-cells-fault
+
+echo "CI: failed steps:${failures:- none}"
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
