@@ -41,7 +41,9 @@ set_tie_cells -high {TIEHIx1_ASAP7_75t_L H} -low {TIELOx1_ASAP7_75t_L L} -per_po
 set_port_buffer BUFx2_ASAP7_75t_L
 
 # Design
-read_rtl -top $setting(top) {*}[read_list $setting(files)]
+set parameters {}
+if {[info exists setting(depth)]} { lappend parameters -parameter BUFFER_DEPTH=$setting(depth) }
+read_rtl -top $setting(top) {*}$parameters {*}[read_list $setting(files)]
 
 # Keep every register of the RTL under its own name and polarity, so that the
 # sign-off register check and the equivalence check can pair them.

@@ -12,6 +12,10 @@ SYNTH_COMMAND = $(SYNTH_EXE) $(SYNTH_SCRIPT_FILE)
 PNR_EXE ?= $(shell command -v laypnr)
 PNR_COMMAND = $(PNR_EXE) -exit -no_init -threads $(FLOW_NUM_CORES)
 
+# Tree builder bounds beyond OpenROAD's options: all skew, and slew at the registers
+flow_tool_setting = $(shell sed -n 's/^export $(1) *?*= *//p' $(FLOW_REPO)/flow/config.mk)
+CTS_TOOL_ARGS = -max_skew $(call flow_tool_setting,CTS_MAX_SKEW) -max_sink_slew $(call flow_tool_setting,CTS_MAX_SINK_SLEW)
+
 # Equivalence
 EQUIV_EXE ?= $(shell command -v eqcheck)
 
@@ -25,7 +29,7 @@ tools-present:
 # $(1) platform folder, $(2) output folder, $(3) file with the RTL list
 define synth_run
 $(SYNTH_COMMAND) platform=$(1) out=$(2) sdc=$(FLOW_REPO)/constraints/fabric_router.sdc \
-  signoff_sdc=$(SIGNOFF_SDC_PROCS) files=$(3) top=fabric_router threads=$(FLOW_NUM_CORES)
+  signoff_sdc=$(SIGNOFF_SDC_PROCS) files=$(3) top=fabric_router threads=$(FLOW_NUM_CORES) $(4)
 endef
 
 .PHONY: tools-present
