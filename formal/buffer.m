@@ -14,8 +14,8 @@
 -- downstream credits and DWRR (the allocator may grant any eligible VC or
 -- none), the end-of-packet copies beside the allocator (the slot table is
 -- read instead) and the RD and TX stages, which only delay the data.
--- POP_BYPASS is the proposed rule for an append on the edge that pops a
--- single-slot list. Without it the model fails.
+-- POP_BYPASS is the rule of the specification for an append on the edge
+-- that pops a single-slot list: the appended slot becomes the head.
 
 const
   DEPTH: 4;

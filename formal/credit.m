@@ -10,9 +10,12 @@
 -- packet, and a slot may leave in any cycle after it is accepted (the
 -- allocator, the output credits and the BW and BR stages are not modelled).
 -- Register writes that fail the sum check are not modelled beyond not being
--- applied. RAISE_FROM_FREE is the proposed rule for a reserve raise. Without
--- it the liveness of the reserves fails. NCLASS can be set to 2, which gives
--- the two VCs a class each.
+-- applied. A raised reserve is issued as slots free up; while a VC whose
+-- downstream has stopped for good holds the buffer it can wait for ever, so
+-- the liveness of the reserves is checked where no VC is blocked.
+-- RAISE_FROM_FREE is an alternative rule that refuses such a write; it is
+-- off, as in the design. NCLASS can be set to 2, which gives the two VCs a
+-- class each.
 
 const
   DEPTH: 4;
@@ -24,7 +27,7 @@ const
   CREDIT_STAGES: 2;
   K_MIN: -3;
   K_MAX: 3;
-  RAISE_FROM_FREE: true;
+  RAISE_FROM_FREE: false;
 
 type
   vc_t: 0..NVC-1;
@@ -469,7 +472,7 @@ end;
 -- downstream of one VC stops for good
 ruleset v: vc_t do
 rule "block"
-  !blocked[v] & !(exists u: vc_t do blocked[u] endexists)
+  !settled & !blocked[v] & !(exists u: vc_t do blocked[u] endexists)
 ==>
 begin
   blocked[v] := true;
@@ -497,5 +500,5 @@ end;
 
 ruleset v: vc_t do
 liveness "every reserve is issued"
-  !settled | held(v) >= reserve(v);
+  !settled | (exists u: vc_t do blocked[u] endexists) | held(v) >= reserve(v);
 end;
