@@ -49,7 +49,9 @@ Buffers and lists
 
 Each input has a buffer of ``BUFFER_DEPTH`` slots held in a pair of macros, one for bits 63:0 and one for bits 127:64. The macros stay 128x64 at any depth. The slots are managed as linked lists: one free list and one list per VC, with next pointers, end-of-packet bits and route bits for every slot in registers. The input unit stamps the route of a packet's header onto every slot of the packet.
 
-The list of a VC is popped at the grant edge. The head and its successor, with their route and end-of-packet bits, are kept in registers beside the allocator, so one VC can be granted in consecutive cycles without a stale head. The successor's successor is looked up in the cycle after the grant, with a bypass for a slot appended in that cycle. A slot that leaves is read two edges after its grant, and it is not written again before that read.
+The list of a VC is popped at the grant edge. The head and its successor, with their route and end-of-packet bits, are kept in registers beside the allocator, so one VC can be granted in consecutive cycles without a stale head. The successor's successor is looked up in the cycle after the grant, with a bypass for a slot appended in that cycle. When the popped head has no successor and a slot of the same VC is appended on that edge, the appended slot becomes the head. Each link entry holds the next slot together with its route and end-of-packet bits, so one read of up to 128 ways gives a whole new successor.
+
+The free list is a stack linked through the same link entries, with a count of slots never used since reset, so the link entries need no reset. A slot freed at grant edge *g* goes straight to an arrival at RC in that cycle or onto the stack at edge *g* + 1. Its read is captured at edge *g* + 1, and it is written again at edge *g* + 2 at the earliest.
 
 Admission and credits
 ---------------------
@@ -70,7 +72,7 @@ A VC may take a pool credit when no VC is below its reserve, a physical slot is 
 * Every VC below its reserve is topped up by one owed credit, if the free slots cover all of them; otherwise only the lowest-numbered one is, if a slot is free.
 * Every VC with an owed credit sends one on its sideband bit.
 
-Free slots therefore go to unmet reserves before any pool credit, a raised reserve is issued as slots free up, and a lowered one is released only as its VC sends. The loop from the free count through the threshold, the compare and the grant back to the free count closes in one cycle.
+Every rule is evaluated on the state at the start of the cycle, also when an arrival and a departure fall on one VC in the same cycle, and ``rx_credit`` is driven from the owed count at the start of the cycle. Free slots therefore go to unmet reserves before any pool credit: while any VC of an input is below its reserve, that input grants no pool credit at all. A raised reserve is issued as slots free up, and a lowered one is released only as its VC sends. Class reserves are never topped up, they only widen the allowance of their two VCs. A raised reserve can wait as long as the buffer is held by a VC whose output has stopped, and its VC keeps its old reserve meanwhile, so it still makes progress. The loop from the free count through the threshold, the compare and the grant back to the free count closes in one cycle.
 
 Credit round trip
 ~~~~~~~~~~~~~~~~~
@@ -174,3 +176,23 @@ AHB-Lite outputs             555 ps       From registers
 ============================ ============ ===============================================
 
 The AHB inputs leave 1,111 - 555 - 35 = 521 ps for the decode into the address-phase registers. The long paths inside are the admission loop, the SA cycle with the grant and the list pop, the successor lookup (a read of up to 128 ways), the route lookup (64 ways) and the crossbar path across the elbow. Before the outline is frozen, the worst placed slack at SS, with scan flip-flops, clock gates, OCV and uncertainty, must be within 5% of the period (-55 ps).
+
+Protocol models
+---------------
+
+The credit protocol and the buffer pipeline were model-checked in Murphi before their RTL was written, at the smallest size at which requests collide. ``make model`` runs both with rumur, together with edited copies under ``tests/cases`` that must fail.
+
+================ ============================================================ ============================================================
+Model            Covers                                                       Leaves out
+================ ============================================================ ============================================================
+``credit.m``     One sender and one input at depth 4, a request and a         The allocator and the pipeline stages (a slot may leave in any
+                 response VC, two-register links each way, reserves, class    cycle), routes per packet, rejected writes, skewed reset
+                 reserve, pool with *k* from -3 to +3, writes in mid-traffic, assertion. ``CREDIT_INIT_DELAY`` is 3 and the skew at most 3.
+                 reset of both sides with skewed release
+``buffer.m``     One input cycle by cycle from RX to the read: free list,     The second input's own buffer (with both, the run passed five
+                 per-VC lists, head and successor registers, lookup and       minutes), routing and discard, admission, DWRR, downstream
+                 bypass, pop at the grant edge; a second input competes for   credits, the RD and TX stages
+                 the output and its VC ownership
+================ ============================================================ ============================================================
+
+The models check occupancy plus outstanding credits within the depth (DR-4), credit conservation, progress of every VC whose downstream moves (DR-9), one owner per output VC from header to end of packet, no slot lost, duplicated or rewritten before its read, and FIFO order per VC. They found two faults in the first rules, both fixed above: a slot appended on the edge that pops a one-slot list was lost (MC-1), and a raised reserve was never issued while a stalled VC held the buffer (MC-4), which is now stated as a wait. Each counterexample is a case in ``tests/cases/model_cases.rst`` and a directed test of the bench.
