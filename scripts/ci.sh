@@ -25,7 +25,10 @@ step() {
 step tools_present make tools-present
 
 # Sign-off of the specification's lock, the design files, the benches and mutants
-step signoff_function signoff run $config --only lock,design,bench,mutants
+step signoff_function signoff run $config -j 8 --only lock,design,bench,mutants
+
+# Every run of both benches, the two-router bench included, with the local cell models
+step bench_runs make bench
 
 # Flow through global placement, with its own checks and their deliberate faults
 step flow_global_place make ci-place
@@ -34,7 +37,7 @@ step equivalence make ci-equivalence
 
 # Early sign-off of constraints and taps on the placed design
 step placed_def make placed-def
-step signoff_early signoff run $config --early build/flow/results/3_place.def
+step signoff_early signoff run $config -j 8 --early build/flow/results/3_place.def
 
 # Floorplan, scan and cell-list targets on the placed design
 step floorplan make check-floorplan
