@@ -68,3 +68,50 @@ export SCAN_CHAINS = 16
 export SCAN_ENABLE_BUFFER = BUFx4_ASAP7_75t_L
 export SCAN_ENABLE_INVERTER = INVx2_ASAP7_75t_L
 export SCAN_ENABLE_FANOUT = 24
+
+# Wire parasitics of the estimates, fitted to this block's extraction
+export LAYER_PARASITICS_FILE = $(FLOW_SCRIPTS)/layer_rc.tcl
+
+# Setup margin at placement, in ps. The repairs of each stage from placement
+# to global route aim their own margin above zero, which must cover the slack
+# lost from that stage to extracted sign-off. The later hooks set theirs.
+export PLACE_SETUP_MARGIN = 30
+export SETUP_SLACK_MARGIN = $(PLACE_SETUP_MARGIN)
+
+# Clock tree
+export PRE_CTS_TCL = $(FLOW_SCRIPTS)/cts.tcl
+export POST_CTS_TCL = $(FLOW_SCRIPTS)/post_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export FLOW_SDC_FILE = $(FLOW_REPO)/constraints/fabric_router.sdc
+export CTS_WIRE_LAYER = M5
+export CTS_TREE_CELLS = BUFx12*
+export CTS_ROOT_CELL = BUFx12f*
+export CTS_CLUSTER_SIZE = 16
+export CTS_CLUSTER_DIAMETER = 20
+export CTS_MAX_SKEW = 25
+export CTS_MAX_SINK_SLEW = 45
+export CTS_SETUP_MARGIN = 20
+
+# Hold is repaired at the fast and the slow corner with this margin, in ps
+export HOLD_SLACK_MARGIN = 15
+
+# Global route
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/pre_global_route.tcl
+export GRT_SETUP_MARGIN = 10
+export GRT_LAYER_ADJUSTMENT = 0.2
+export GRT_UPPER_LAYER_ADJUSTMENT = 0
+
+# Detailed route
+export DETAILED_ROUTE_END_ITERATION = 64
+
+# Final report
+export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/pre_final_report.tcl
+export POST_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/final_report.tcl
+export M8_RESISTANCE = 8.4e-3
+export M9_RESISTANCE = 8.9e-3
+
+# Targets of the measurements of the final layout, in ps and percent
+export CLOCK_SKEW_LIMIT = 50
+export CLOCK_INSERTION_LIMIT = 400
+export LAYER_RC_LIMIT = 5
+export PATH_DELAY_LIMIT = 15

@@ -257,9 +257,9 @@ $(FLOW_FINAL): $(FLOW_RESULTS)/6_final.gds
 .PHONY: final
 final: $(FLOW_FINAL)
 
-# Measurements of the final layout: clock tree, RC correlation and stage margins.
-# Each fails where its figure misses the target; the -fault targets run them on
-# the deliberate faults under tests/cases, where they must fail.
+# Measurements of the final layout, each failing where its figure misses the
+# target. The -fault targets run them on the deliberate faults under tests/cases,
+# where they must fail.
 FLOW_MEASURE = $(FLOW_BUILD)/measure
 FLOW_MEASURE_ENV = PLATFORM_DIR=$(FLOW_PLATFORM) BUFFER_MACRO=$(call flow_setting,BUFFER_MACRO) \
   LAYER_RC_FILE=$(FLOW_REPO)/flow/scripts/layer_rc.tcl WORK_DIR=$(FLOW_MEASURE) \
@@ -335,8 +335,8 @@ route-overflow-fault:
 	@grep -h "FAIL" $(FLOW_LOGS)/overflow_fault.log
 	@echo "Flow: the overflow check failed on the log that overflows, as it must"
 
-# Everything from a clean checkout to GDS, sign-off and the measurements; each
-# failure is reported and the target fails at the end
+# Everything from a clean checkout to GDS, sign-off and the measurements. Each
+# failure is reported, and the target fails at the end.
 SIGNOFF_CONFIG ?= signoff/fabric_router.toml
 FLOW_CHECKS = clock-report rc-correlation stage-margins clock-report-fault rc-correlation-fault stage-margins-fault route-overflow-fault
 

@@ -34,7 +34,12 @@ set clock_tree_cells {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUF
 set clock_gate_cells {ICGx1_ASAP7_75t_L ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L ICGx1_ASAP7_75t_R}
 set hold_cells {BUFx2_ASAP7_75t_L HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 set tie_cells {TIEHIx1_ASAP7_75t_L TIELOx1_ASAP7_75t_L}
-set filler_cells {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L}
+# Fillers of every flavor in use, the regular-Vt extra cells' too, as a gap
+# next to a cell takes a filler of its implant
+set filler_cells {}
+foreach flavor [concat $flavors R] {
+  foreach name {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} { lappend filler_cells ${name}_ASAP7_75t_$flavor }
+}
 set tap_cells {TAPCELL_ASAP7_75t_L}
 set macros {fakeregfile_128x64}
 

@@ -90,6 +90,51 @@ set places [dict create \
   ll1 [list [snap_down [expr {$core_notch_x - $tile_width}] $site_width $core_x1] \
             [snap [expr {$die_y1 + 0.75 * $height - $tile_height / 2}] $row_height $core_y1]]]
 
+# Move each tile to the nearest row at which the macros' M4 pins lie on M4
+# tracks. The router finds no access to pins between tracks.
+set pin_layer [[ord::get_db_tech] findLayer M4]
+lassign [[$block findTrackGrid $pin_layer] getGridPatternY 0] track_origin track_count track_pitch
+set pin_y ""
+foreach mterm [$master getMTerms] {
+  foreach mpin [$mterm getMPins] {
+    foreach box [$mpin getGeometry] {
+      if {[$box getTechLayer] eq $pin_layer} { set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]; break }
+    }
+    if {$pin_y ne ""} break
+  }
+  if {$pin_y ne ""} break
+}
+if {$pin_y eq ""} { error "macros.tcl: $::env(BUFFER_MACRO) has no M4 pin" }
+proc on_track {y moves row_height pin_y track_origin track_pitch} {
+  foreach move $moves {
+    set candidate [expr {$y + $move * $row_height}]
+    if {($candidate + $pin_y - $track_origin) % $track_pitch == 0} { return $candidate }
+  }
+  error "macros.tcl: no row near [to_um $y] um puts the macro pins on tracks"
+}
+
+# Tiles on the south edge only move up, the one under the notch only down
+set nearest {0}
+for {set rows 1} {$rows <= 8} {incr rows} { lappend nearest -$rows $rows }
+set moves [dict create tw $nearest ll1 $nearest mc0 {0 1 2 3 4 5 6 7 8} mc1 {0 1 2 3 4 5 6 7 8} ll0 {0 -1 -2 -3 -4 -5 -6 -7 -8}]
+dict for {port place} $places {
+  lassign $place x y
+  set tracked [on_track $y [dict get $moves $port] $row_height $pin_y $track_origin $track_pitch]
+  dict set places $port [list $x $tracked]
+}
+
+# Give every tile the pin position of the west tile against the M5 tracks, on a
+# grid of whole sites and whole M5 pitches from the core edge. The router left
+# spacing faults at the pins of macros that sat at other places between tracks.
+set access_pitch [[[ord::get_db_tech] findLayer M5] getPitch]
+set step $site_width
+while {$step % $access_pitch} { incr step $site_width }
+dict for {port place} $places {
+  lassign $place x y
+  set snapped [expr {$port eq "ll1" ? [snap_down $x $step $core_x1] : [snap $x $step $core_x1]}]
+  dict set places $port [list $snapped $y]
+}
+
 set halo_x [um $::env(MACRO_HALO_X)]
 set halo_y [um $::env(MACRO_HALO_Y)]
 dict for {port place} $places {

@@ -60,6 +60,16 @@ foreach edge $edges {
   set step [expr {(($end - $start) / [llength $names]) / $pitch * $pitch}]
   if {$step < 2 * $pitch} { error "pins.tcl: [llength $names] pins do not fit on the $side edge" }
   set position [expr {$start + $step / 2}]
+
+  # Put the first pin on a routing track, and the others follow it by whole pitches.
+  # A pin between tracks cannot be reached on the preferred direction of its layer.
+  set grid [$block findTrackGrid [[ord::get_db_tech] findLayer $layer]]
+  if {$facing in {north south}} {
+    lassign [$grid getGridPatternX 0] track_origin track_count track_pitch
+  } else {
+    lassign [$grid getGridPatternY 0] track_origin track_count track_pitch
+  }
+  set position [expr {$track_origin + (($position - $track_origin) / $track_pitch) * $track_pitch}]
   foreach name $names {
     set along [to_um $position]
     set across [to_um $fixed]

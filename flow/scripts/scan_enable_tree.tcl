@@ -14,7 +14,7 @@ proc center_of {inst} {
 # Add a cell driven by a net, at a place, and give it an output net
 proc add_cell {block master name input x y} {
   set inst [odb::dbInst_create $block $master $name]
-  set net [odb::dbNet_create $block $name]
+  set net [odb::dbNet_create $block ${name}_net]
   if {$input ne ""} { [$inst findITerm A] connect $input }
   [$inst findITerm Y] connect $net
   $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]

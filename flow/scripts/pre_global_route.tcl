@@ -1,0 +1,14 @@
+# Global route set-up
+
+# Read the constraints again with the tree built, as the saved copy holds plain port delays
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC_FILE)
+set_propagated_clock [all_clocks]
+
+# Aim the repair at global route at this stage's margin
+set ::env(SETUP_SLACK_MARGIN) $::env(GRT_SETUP_MARGIN)
+
+# Keep a share of each layer's tracks back for the detailed router. M6 and M7
+# carry few pins, so less is kept back there.
+set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-M5 $::env(GRT_LAYER_ADJUSTMENT)
+set_global_routing_layer_adjustment M6-$::env(MAX_ROUTING_LAYER) $::env(GRT_UPPER_LAYER_ADJUSTMENT)
