@@ -24,3 +24,6 @@ bench:
 # Checks of every landing
 ci:
 	sh scripts/ci.sh
+
+# Every stage to GDS, the own measurements, then the sign-off command
+signoff: signoff-all
