@@ -20,4 +20,4 @@ regsub -all {,\s*\)} $text ) text
 set channel [open $out w]
 puts -nonewline $channel $text
 close $channel
-puts "Equivalence: [llength $ports] ports taken off $in into $out"
+puts "Equivalence: [join $ports {, }] taken off $in into $out"

@@ -34,48 +34,82 @@ endef
 
 .PHONY: tools-present
 
-# Equivalence of the last CI netlist (global placement) with the RTL. The
-# checker refuses links and inputs in its own folder, so it runs in the real
-# folder with its inputs one folder below.
-FLOW_EQUIV = $(shell mkdir -p $(FLOW_BUILD) && cd $(FLOW_BUILD) && pwd -P)/eqcheck
+# Equivalence of the last CI netlist (global placement) with the RTL, in two
+# steps: the RTL against the synthesized netlist, whose synthesis stages guide
+# the search, then that netlist against the placed one, register by register.
+# The checker refuses links and inputs in its own folder, so it runs in the
+# real folder with its inputs one folder below.
+EQUIV_BUILD ?= $(FLOW_REPO)/build/equiv
+FLOW_EQUIV = $(shell mkdir -p $(EQUIV_BUILD) && cd $(EQUIV_BUILD) && pwd -P)
 EQUIV_LIBS = $(wildcard $(FLOW_PLATFORM)/lib/NLDM/asap7sc7p5t_*_LVT_SS_nldm_*.lib*) \
   $(wildcard $(FLOW_PLATFORM)/lib/NLDM/asap7sc7p5t_*_SLVT_SS_nldm_*.lib*) \
   $(FLOW_PLATFORM)/lib/NLDM/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz \
   $(FLOW_PLATFORM)/lib/NLDM/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib \
   $(FLOW_PLATFORM)/lib/NLDM/fakeregfile_128x64.lib
 
+# Job lines of both steps: scan_en is held at 0 (test_mode stays free), both
+# clocks count, and the control rule is off, so glitches and crossings are not
+# judged here
+define equiv_job_common
+echo "verilog_design1_top: 'fabric_router'"; \
+echo "verilog_design2_top: 'fabric_router'"; \
+echo "liberty_files: [$$(ls in/lib/* | sed "s/.*/'&'/" | paste -sd, -)]"; \
+echo "clock: ['clk', 'scan_clk']"; \
+echo "control_rule: off"; \
+echo "constants: {scan_en: 0}"; \
+echo "threads: $(FLOW_NUM_CORES)"
+endef
+
 .PHONY: ci-equivalence
 ci-equivalence: $(FLOW_GP_NETLIST) $(FLOW_NETLIST)
-	@case "$(FLOW_EQUIV)" in /?*/eqcheck) ;; *) echo "Error: no build folder for the equivalence check"; exit 1;; esac
-	@rm -rf $(FLOW_EQUIV) && mkdir -p $(FLOW_EQUIV)/in/lib $(FLOW_LOGS)
+	@case "$(FLOW_EQUIV)" in /?*/equiv*) ;; *) echo "Error: no build folder for the equivalence check"; exit 1;; esac
+	@rm -rf $(FLOW_EQUIV) && mkdir -p $(FLOW_EQUIV)/in/lib
 	@for lib in $(filter-out %fakeram% %FAKE%,$(EQUIV_LIBS)); do \
 	  name=$$(basename $$lib .gz); if [ $$lib != $${lib%.gz} ]; then gunzip -c $$lib > $(FLOW_EQUIV)/in/lib/$$name; else cp $$lib $(FLOW_EQUIV)/in/lib/$$name; fi; done
-	@echo "Flow: equivalence reference from the RTL"
+
+	@echo "Equivalence: reference from the RTL"
 	@$(SYNTH_EXE) ref --top fabric_router --remove-port scan_out \
 	  --lib $(FLOW_EQUIV)/in/lib/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib --lib $(FLOW_EQUIV)/in/lib/fakeregfile_128x64.lib \
-	  --findings $(FLOW_EQUIV)/in/ref.findings -o $(FLOW_EQUIV)/in/ref.v $(RTL_FILES) > $(FLOW_LOGS)/eqcheck_ref.log 2>&1 \
-	  || { tail -5 $(FLOW_LOGS)/eqcheck_ref.log; exit 1; }
+	  --findings $(FLOW_EQUIV)/in/ref.findings -o $(FLOW_EQUIV)/in/ref.v $(RTL_FILES) > $(FLOW_EQUIV)/ref.log 2>&1 \
+	  || { tail -5 $(FLOW_EQUIV)/ref.log; exit 1; }
+	@tclsh $(TOOLS_DIR)/eqcheck_findings.tcl $(FLOW_EQUIV)/in/ref.findings $(FLOW_EQUIV)/golden_x.yaml
+
+	@tclsh $(TOOLS_DIR)/eqcheck_netlist.tcl $(FLOW_NETLIST) $(FLOW_EQUIV)/in/synth.v scan_out
 	@tclsh $(TOOLS_DIR)/eqcheck_netlist.tcl $(FLOW_GP_NETLIST) $(FLOW_EQUIV)/in/net.v scan_out
 	@cp -r $(FLOW_SYNTH)/stages $(FLOW_EQUIV)/in/stages
-	@( echo "input_paths:"; \
+
+# Write the RTL step: free registers, each power-up of the netlist one of the RTL's
+	@cd $(FLOW_EQUIV) && ( \
+	   echo "input_paths:"; \
 	   echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
-	   echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
-	   echo "verilog_design1_top: 'fabric_router'"; \
-	   echo "verilog_design2_top: 'fabric_router'"; \
-	   echo "liberty_files: [$$(cd $(FLOW_EQUIV) && ls in/lib/* | sed "s/.*/'&'/" | paste -sd, -)]"; \
+	   echo "  - ['in/synth.v', 'in/ref.v.boxes']"; \
+	   $(equiv_job_common); \
 	   echo "mode: replace"; \
-	   echo "golden_x: free"; \
+	   cat golden_x.yaml; \
 	   echo "coarse_cells: true"; \
-	   echo "clock: ['clk', 'scan_clk']"; \
-	   echo "control_rule: off"; \
-	   echo "constants: {scan_en: 0, test_mode: 0}"; \
 	   echo "hints: ['in/stages']"; \
-	   echo "threads: $(FLOW_NUM_CORES)"; \
-	   echo "budget_wall_s: 3600"; \
-	   echo "report_json: 'report.json'"; \
-	   echo "log_file: 'eqcheck.log'" ) > $(FLOW_EQUIV)/job.yaml
-	@echo "Flow: equivalence check started, log in $(FLOW_EQUIV)/eqcheck.log"
-	@cd $(FLOW_EQUIV) && $(EQUIV_EXE) --config job.yaml > $(FLOW_LOGS)/eqcheck.log 2>&1; status=$$?; \
-	  tail -5 $(FLOW_LOGS)/eqcheck.log; \
-	  if [ $$status -ne 0 ]; then echo "Flow: equivalence check FAILED (exit $$status)"; exit 1; fi
+	   echo "budget_wall_s: 600"; \
+	   echo "report_json: 'rtl_report.json'"; \
+	   echo "log_file: 'rtl_eqcheck.log'" ) > rtl.yaml
+
+# Write the placement step: registers paired by name, from the first frame
+	@cd $(FLOW_EQUIV) && ( \
+	   echo "input_paths: ['in/synth.v', 'in/net.v']"; \
+	   $(equiv_job_common); \
+	   echo "registers: paired"; \
+	   echo "budget_wall_s: 300"; \
+	   echo "report_json: 'place_report.json'"; \
+	   echo "log_file: 'place_eqcheck.log'" ) > place.yaml
+
+# Run both steps, and pass only on exit 0 of each
+	@cd $(FLOW_EQUIV) && failed=""; \
+	for step in rtl place; do \
+	  echo "Equivalence: step $$step started, log in $(FLOW_EQUIV)/$$step.out"; \
+	  start=$$(date +%s); \
+	  $(EQUIV_EXE) --config $$step.yaml > $$step.out 2>&1; status=$$?; \
+	  if grep -q "Verdict:" $$step.out; then grep -h "Verdict:" $$step.out | sed "s/^.*Verdict:/Equivalence: step $$step:/"; else tail -5 $$step.out; fi; \
+	  echo "Equivalence: step $$step ended with exit $$status after $$(( $$(date +%s) - start )) s"; \
+	  if [ $$status -ne 0 ]; then failed="$$failed $$step"; fi; \
+	done; \
+	if [ -n "$$failed" ]; then echo "Flow: equivalence check FAILED in step$$failed"; exit 1; fi
 	@echo "Flow: equivalence check passed"
