@@ -35,47 +35,53 @@ module rtr_output_unit
   end
 
   // Count downstream credits per VC
-  // The ready flag is a registered copy of count != 0, so the allocator reads one bit.
+  // A grant is applied to the count one cycle late from a registered copy, so no adder follows the
+  // grant. The ready flag is exact in every cycle and is the only bit that the allocator reads.
   for (genvar vc = 0; vc < NUM_VCS; vc++) begin : g_credit
     logic credit_clk;
     logic [COUNT_BITS-1:0] count;
-    logic [COUNT_BITS-1:0] count_up;
-    logic [COUNT_BITS-1:0] count_down;
+    logic taken;
     logic ready;
-    logic ready_down;
+    logic ready_after_take;
     logic take_only;
 
     rtr_clock_gate u_gate (
       .clk(clk),
-      .enable(reset | credit_return[vc] | grant_vc[vc]),
+      .enable(reset | credit_return[vc] | taken),
       .test_enable(scan_en),
       .gated_clk(credit_clk)
     );
 
-    // Prepare both counts so that the grant only selects
-    assign count_up = count + 1'b1;
-    assign count_down = count - 1'b1;
-    assign ready_down = count[COUNT_BITS-1:1] != '0;
-    assign take_only = grant_vc[vc] & ~credit_return[vc];
-
     always_ff @(posedge credit_clk) begin
       if (reset) begin
         count <= '0;
+      end else if (credit_return[vc] & ~taken) begin
+        count <= count + 1'b1;
+      end else if (taken & ~credit_return[vc]) begin
+        count <= count - 1'b1;
+      end
+    end
+
+    // Update the ready flag with this cycle's grant
+    // The credits held are count - taken, so two or more are left when count exceeds taken + 1.
+    assign ready_after_take = taken ? (count > COUNT_BITS'(2)) : (count > COUNT_BITS'(1));
+    assign take_only = grant_vc[vc] & ~credit_return[vc];
+
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        taken <= 1'b0;
         ready <= 1'b0;
-      end else if (take_only) begin
-        count <= count_down;
-        ready <= ready_down;
-      end else if (credit_return[vc] & ~grant_vc[vc]) begin
-        count <= count_up;
-        ready <= 1'b1;
+      end else begin
+        taken <= grant_vc[vc];
+        ready <= take_only ? ready_after_take : (credit_return[vc] | ready);
       end
     end
 
     assign credit_ready[vc] = ready;
 
-    assert property (@(posedge clk) disable iff (reset) grant_vc[vc] |-> count != '0);
-    assert property (@(posedge clk) disable iff (reset) ready == (count != '0));
-    assert property (@(posedge clk) disable iff (reset) credit_return[vc] & ~grant_vc[vc] |-> count != '1);
+    assert property (@(posedge clk) disable iff (reset) grant_vc[vc] |-> count != COUNT_BITS'(taken));
+    assert property (@(posedge clk) disable iff (reset) ready == (count != COUNT_BITS'(taken)));
+    assert property (@(posedge clk) disable iff (reset) credit_return[vc] & ~taken |-> count != '1);
   end
 
   // Hold output VC ownership from header to end of packet
@@ -112,8 +118,6 @@ module rtr_output_unit
   logic [NUM_VCS-1:0] current;
   logic [WEIGHT_BITS-1:0] quantum;
   logic [WEIGHT_BITS-1:0] spent;
-  logic active;
-  logic exhausted;
   logic live;
   logic serving;
   logic last_slot;
@@ -123,8 +127,7 @@ module rtr_output_unit
   logic [NUM_VCS-1:0] first_any;
   logic [NUM_VCS-1:0] next_vc;
 
-  // Pick the lowest demanding VC above the current one and the lowest overall side by side, so the
-  // pick is a few levels of OR trees rather than a carry chain.
+  // Pick both candidates side by side to avoid a carry chain
   always_comb begin
     after_current = ~((current << 1) - 1'b1);
     later_demand = demand & after_current;
@@ -136,8 +139,8 @@ module rtr_output_unit
   end
 
   // Latch the quantum in the first cycle of a round
-  // The weight is read for the VC that has just become current, from registers, which keeps the
-  // weight mux off the demand path. A weight change therefore waits for the next refill.
+  // The weight is read for the VC that has just become current, which keeps the weight mux off the
+  // demand path. A weight change waits for the next refill.
   logic [WEIGHT_BITS-1:0] current_weight;
   logic [WEIGHT_BITS-1:0] round_quantum;
   logic refilled;
@@ -151,19 +154,26 @@ module rtr_output_unit
 
   assign round_quantum = refilled ? current_weight : quantum;
 
-  // Check the current quantum, a weight of 0 counting as 1
-  // A VC of quantum 1 that was charged at the refill itself is exhausted from the next cycle on.
-  assign exhausted = (round_quantum[WEIGHT_BITS-1:1] == '0) & spent[0];
-  assign live = active & ~exhausted;
+  // Detect the last slot of the round, a weight of 0 counting as 1
   assign last_slot = (round_quantum[WEIGHT_BITS-1:1] == '0) | (spent == round_quantum - 1'b1);
+
+  // Find whether the next VC has a quantum of one slot
+  logic [NUM_VCS-1:0] single_slot;
+  logic next_single;
+
+  always_comb begin
+    for (int vc = 0; vc < NUM_VCS; vc++) begin
+      single_slot[vc] = weight[vc][WEIGHT_BITS-1:1] == '0;
+    end
+    next_single = (next_vc & single_slot) != '0;
+  end
 
   assign serving = live & ((current & demand) != '0);
 
   // Prepare the DWRR state for a charged and an uncharged cycle
-  // The grant comes late, so it only meets a mask built from demand and then selects one of two
-  // prepared states. A served VC is charged one slot per grant on it and passes on after its last
-  // slot. When the current VC is not served, the state moves to the next demanding VC, and a slot
-  // that the output sends on that VC in the same cycle counts against the new quantum.
+  // The grant arrives late, so it only selects between two prepared states. A slot sent on the next
+  // VC in the cycle that the state moves to it counts against the new quantum, and a quantum of one
+  // slot is then used up at once.
   logic [NUM_VCS-1:0] charge_mask;
   logic charge;
   logic [NUM_VCS-1:0] current_charged;
@@ -206,13 +216,13 @@ module rtr_output_unit
       quantum <= '0;
       refilled <= 1'b0;
       spent <= '0;
-      active <= 1'b0;
+      live <= 1'b0;
     end else begin
       current <= charge ? current_charged : current_idle;
       quantum <= round_quantum;
       refilled <= charge ? refill_charged : refill_idle;
       spent <= charge ? spent_charged : spent_idle;
-      active <= demand != '0;
+      live <= (demand != '0) & ~(moving & charge & next_single);
     end
   end
 

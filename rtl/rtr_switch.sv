@@ -1,4 +1,4 @@
-// Switch: allocator, output units and crossbar
+// Switch side of the router
 
 module rtr_switch
   import rtr_pkg::*;

@@ -70,7 +70,8 @@ module rtr_switch_allocator
     end
   end
 
-  // Input stage: past-limit heads oldest first, then the VC favored by its output, then least recently granted
+  // Pick one VC per input: past-limit heads oldest first, then the VC that its output favors, then
+  // the least recently granted
   always_comb begin
     for (int port = 0; port < NUM_PORTS; port++) begin
       for (int vc = 0; vc < NUM_VCS; vc++) begin
@@ -141,7 +142,8 @@ module rtr_switch_allocator
     end
   end
 
-  // Output stage: late requests oldest first, then favored requests, then least recently granted
+  // Pick one input per output: late requests oldest first, then favored requests, then the least
+  // recently granted
   always_comb begin
     for (int out = 0; out < NUM_PORTS; out++) begin
       for (int port = 0; port < NUM_PORTS; port++) begin
@@ -265,6 +267,11 @@ module rtr_switch_allocator
   // Check one grant per input and per output
   for (genvar port = 0; port < NUM_PORTS; port++) begin : g_check
     logic [NUM_PORTS-1:0] input_grants;
+    logic [NUM_VCS-1:0] routed;
+
+    for (genvar vc = 0; vc < NUM_VCS; vc++) begin : g_routed
+      assign routed[vc] = route_hot[port][vc] != '0;
+    end
 
     for (genvar out = 0; out < NUM_PORTS; out++) begin : g_column
       assign input_grants[out] = grant[out][port];
@@ -274,6 +281,7 @@ module rtr_switch_allocator
     assert property (@(posedge clk) disable iff (reset) (grant[port] & (grant[port] - 1'b1)) == '0);
     assert property (@(posedge clk) disable iff (reset) (chosen[port] & (chosen[port] - 1'b1)) == '0);
     assert property (@(posedge clk) disable iff (reset) (output_grant_vc[port] & ~demand[port]) == '0);
+    assert property (@(posedge clk) disable iff (reset) (head_valid[port] & ~routed) == '0);
   end
 
 endmodule
