@@ -36,6 +36,8 @@ Signal          Dir  Width Meaning
 ``P_tx_credit`` in   8     Bit *v* gives the router one credit for VC *v*
 =============== ==== ===== ==================================================================
 
+``P_tx_eop``, ``P_tx_vc`` and ``P_tx_data`` are 0 in every cycle in which ``P_tx_valid`` is 0. A credit that is valid at ``P_tx_credit`` in cycle *c* can be used by the allocator in cycle *c* + 2.
+
 The ports and their indices are fixed. The route table and the per-port registers use the index.
 
 ===== ========== =============================== ===================
@@ -96,7 +98,7 @@ The specification derives the credit round trip and the throughput cases in the 
 Allocation and quality of service
 ---------------------------------
 
-Each output serves its VCs by deficit-weighted round robin (DWRR) that counts slots, with the weight ``WEIGHT[v]`` as the quantum of VC *v*. The weights act between VCs of one input as well as between inputs. When two VCs *a* and *b* are both backlogged toward one output, and credits do not limit them, the output sends slots of *a* and *b* in the ratio ``WEIGHT[a]`` : ``WEIGHT[b]`` over every window of whole rounds. A weight change takes effect the next time that VC's deficit is refilled.
+Each output serves its VCs by deficit-weighted round robin (DWRR) that counts slots, with the weight ``WEIGHT[v]`` as the quantum of VC *v*. The weights act between VCs of one input as well as between inputs. When two VCs *a* and *b* are both backlogged toward one output, and credits do not limit them, the output sends slots of *a* and *b* in the ratio ``WEIGHT[a]`` : ``WEIGHT[b]`` over every window of whole rounds. A weight change takes effect the next time that VC's deficit is refilled. The first slot that an output sends after it was idle, or after its current VC emptied, may go uncharged, so the ratio is exact under sustained backlog and may be off by one slot in the first round after an idle spell. After reset VC 0 comes first, and ties between inputs go round robin, lowest index first after reset.
 
 The age of a head slot is the number of cycles it has waited at the head of its VC's queue, saturating at 255. A new head is always the youngest. A head whose age is greater than ``AGE_LIMIT[v]`` of its VC is past its limit. Heads past their limit go before all others, at the input and at the output, and among them the oldest goes first. The order is the order in which they became heads, so it holds after their ages saturate. The order of heads that became heads in the same cycle is free. Each head that passes its limit adds 1 to ``STARVED`` of its input, once.
 
