@@ -153,6 +153,15 @@ module fabric_router_tb;
   // Credit bound checks per input
   bit bound_check = 1;
 
+  // Heads of the age run in arrival order, and what they should add to STARVED
+  int plan_input [NUM_PORTS * NUM_VCS];
+  int plan_vc [NUM_PORTS * NUM_VCS];
+  int plan_count = 0;
+  rtr_packet plan_first [$];
+  rtr_packet plan_later [$];
+  int plan_per_vc [NUM_VCS];
+  int starved_expected [NUM_PORTS];
+
   // Clock from the sign-off period
   initial begin
     if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 1.111;
@@ -758,6 +767,256 @@ module fabric_router_tb;
     check_quiescent("dwrr");
   endtask
 
+  // Wait until every sender has sent its queue
+  task automatic wait_senders_idle(int timeout, string what);
+    int start = cycle;
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      while (!sender[p].idle()) begin
+        if (cycle - start > timeout) begin
+          rtr_log::error($sformatf("%s: input %0d still has %0d packets to send after %0d cycles", what, p,
+                                   sender[p].queued(), timeout));
+          return;
+        end
+        @(posedge clk);
+      end
+    end
+  endtask
+
+  // Add one head to the plan
+  function automatic void plan_add(int source, int vc);
+    plan_input[plan_count] = source;
+    plan_vc[plan_count] = vc;
+    plan_count++;
+  endfunction
+
+  function automatic void plan_swap(int a, int b);
+    int source = plan_input[a];
+    int vc = plan_vc[a];
+    plan_input[a] = plan_input[b];
+    plan_vc[a] = plan_vc[b];
+    plan_input[b] = source;
+    plan_vc[b] = vc;
+  endfunction
+
+  // Shuffle the entries from first on
+  function automatic void plan_shuffle(int first);
+    for (int i = plan_count - 1; i > first; i--) plan_swap(i, first + rng.below(i - first + 1));
+  endfunction
+
+  function automatic void plan_reverse();
+    for (int i = 0; i < plan_count / 2; i++) plan_swap(i, plan_count - 1 - i);
+  endfunction
+
+  // Every input and VC, with the VCs in never_late first
+  function automatic void plan_all_heads(bit [NUM_VCS-1:0] never_late);
+    int split;
+    plan_count = 0;
+    for (int p = 0; p < NUM_PORTS; p++) for (int v = 0; v < NUM_VCS; v++) if (never_late[v]) plan_add(p, v);
+    split = plan_count;
+    for (int p = 0; p < NUM_PORTS; p++) for (int v = 0; v < NUM_VCS; v++) if (!never_late[v]) plan_add(p, v);
+    plan_shuffle(split);
+    if (split > 1) begin
+      int count = plan_count;
+      plan_count = split;
+      plan_shuffle(0);
+      plan_count = count;
+    end
+  endfunction
+
+  task automatic set_age_limits(int limits [NUM_VCS]);
+    for (int v = 0; v < NUM_VCS; v++) reg_write(ADDR_AGE_LIMIT + 12'(4 * v), 32'(limits[v]));
+  endtask
+
+  // Product in GF(8) modulo x^3 + x + 1
+  function automatic int gf8_mul(int a, int b);
+    int product = 0;
+    for (int i = 0; i < 3; i++) if (((b >> i) & 1) != 0) product = product ^ (a << i);
+    for (int i = 4; i >= 3; i--) if (((product >> i) & 1) != 0) product = product ^ (11 << (i - 3));
+    return product;
+  endfunction
+
+  // Row of an orthogonal array of strength 2: any two inputs meet every pair of VCs in one of 64 rows
+  function automatic int array_vc(int row, int input_index);
+    int x = row / NUM_VCS;
+    int y = row % NUM_VCS;
+    case (input_index)
+      0: return x;
+      1: return y;
+      2: return x ^ y;
+      3: return x ^ gf8_mul(2, y);
+      default: return x ^ gf8_mul(4, y);
+    endcase
+  endfunction
+
+  // Send the planned heads one cycle apart, each repeated copies times, and let them wait
+  // The copies go after every first slot is in, so that they only queue behind their heads.
+  task automatic age_plan_send(int copies, int settle);
+    int start = cycle + 4;
+    plan_first.delete();
+    plan_later.delete();
+    for (int v = 0; v < NUM_VCS; v++) plan_per_vc[v] = 0;
+    for (int i = 0; i < plan_count; i++) begin
+      plan_first.push_back(send(plan_input[i], plan_vc[i], 4, 1, start + i));
+      plan_per_vc[plan_vc[i]]++;
+    end
+    for (int c = 1; c < copies; c++) begin
+      for (int i = 0; i < plan_count; i++) begin
+        plan_later.push_back(send(plan_input[i], plan_vc[i], 4, 1, start + plan_count + 2 + i));
+        plan_per_vc[plan_vc[i]]++;
+      end
+    end
+    wait_until(start + plan_count + settle);
+    wait_senders_idle(200, "age plan");
+    wait_cycles(4);
+    for (int i = 0; i < plan_count; i++) begin
+      if (plan_first[i].sent_cycle[0] != start + i) begin
+        rtr_log::error($sformatf("age plan: head %0d sent in cycle %0d, planned for %0d", i,
+                                 plan_first[i].sent_cycle[0], start + i));
+      end
+    end
+  endtask
+
+
+  // Give output 4 one credit per waiting slot and check the departures
+  // Heads past their limit leave in the order in which they became heads; the copies become
+  // heads as their first slots leave, so they follow in the same order. Heads on VCs in
+  // never_late may leave in any order after them.
+  task automatic age_plan_check(bit [NUM_VCS-1:0] never_late, string what);
+    rtr_packet expected [$];
+    int total;
+    int start;
+    int mismatches;
+    string first_mismatch;
+    foreach (plan_first[i]) if (!never_late[plan_first[i].vc]) expected.push_back(plan_first[i]);
+    foreach (plan_later[i]) if (!never_late[plan_later[i].vc]) expected.push_back(plan_later[i]);
+    foreach (expected[i]) starved_expected[expected[i].source]++;
+    total = plan_first.size() + plan_later.size();
+    scoreboard.clear_log();
+    scoreboard.log_enable = 1;
+    for (int v = 0; v < NUM_VCS; v++) repeat (plan_per_vc[v]) receiver[4].give(v);
+    start = cycle;
+    while (scoreboard.outstanding() > 0 && cycle - start < 40 * total + 100) @(posedge clk);
+    wait_cycles(2);
+    scoreboard.log_enable = 0;
+    if (scoreboard.log_packet.size() != total) begin
+      rtr_log::error($sformatf("%s: %0d of %0d waiting slots left output 4", what, scoreboard.log_packet.size(),
+                               total));
+      scoreboard.report_missing(4);
+      return;
+    end
+    mismatches = 0;
+    for (int i = 0; i < expected.size(); i++) begin
+      if (scoreboard.log_packet[i] != expected[i].id) begin
+        if (mismatches == 0) begin
+          first_mismatch = $sformatf("departure %0d was packet %0d, expected %s", i, scoreboard.log_packet[i],
+                                     expected[i].describe());
+        end
+        mismatches++;
+      end
+    end
+    if (mismatches > 0) begin
+      rtr_log::error($sformatf("%s: %0d of %0d past-limit heads left out of order, first %s", what, mismatches,
+                               expected.size(), first_mismatch));
+    end
+  endtask
+
+  // Every head that passed its limit counted once, then clear for the next phase
+  task automatic check_starved(string what);
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      reg_expect(ADDR_STARVED + 12'(4 * p), 32'(starved_expected[p]), $sformatf("%s: STARVED[%0d]", what, p));
+      reg_write(ADDR_STARVED + 12'(4 * p), 32'h0);
+      starved_expected[p] = 0;
+    end
+  endtask
+
+  // Age order over all 40 heads and across inputs, with saturation and limit changes
+  task automatic test_age_order();
+    int limits [NUM_VCS];
+    int low [NUM_VCS];
+    int never [NUM_VCS];
+
+    // Hold back every credit of output 4 so that the plan checks alone release the heads
+    for (int v = 0; v < NUM_VCS; v++) begin
+      receiver[4].initial_credits[v] = 0;
+      never[v] = 255;
+    end
+    receiver[4].manual_return = 1;
+    reset_router();
+    set_route(4, 4);
+    for (int p = 0; p < NUM_PORTS; p++) starved_expected[p] = 0;
+
+    rtr_log::info("40 heads for output 4 in random order, then reversed with a second slot behind each");
+    for (int v = 0; v < NUM_VCS; v++) low[v] = rng.range(0, 8);
+    set_age_limits(low);
+    plan_all_heads('0);
+    age_plan_send(1, 30);
+    age_plan_check('0, "40 heads");
+    check_starved("40 heads");
+    plan_reverse();
+    age_plan_send(2, 30);
+    age_plan_check('0, "40 heads reversed, two slots each");
+    check_starved("40 heads reversed, two slots each");
+
+    // Set limits that the heads of half the VCs never reach, as they wait at most about 130 cycles
+    rtr_log::info("heads that stay under their limit are older than every past-limit head");
+    for (int v = 0; v < NUM_VCS; v++) limits[v] = (v % 2 == 1) ? rng.range(160, 255) : low[v];
+    set_age_limits(limits);
+    plan_all_heads(8'hAA);
+    age_plan_send(1, 30);
+    age_plan_check(8'hAA, "odd VCs under the limit");
+    for (int v = 0; v < NUM_VCS; v++) limits[v] = (v % 2 == 0) ? rng.range(160, 255) : low[v];
+    set_age_limits(limits);
+    plan_all_heads(8'h55);
+    age_plan_send(1, 30);
+    age_plan_check(8'h55, "even VCs under the limit");
+    check_starved("half the VCs under the limit");
+
+    rtr_log::info("40 heads wait 300 cycles, past the saturation of their ages");
+    for (int v = 0; v < NUM_VCS; v++) limits[v] = rng.range(100, 250);
+    limits[0] = 254;
+    limits[1] = 255;
+    set_age_limits(limits);
+    plan_all_heads(8'h02);
+    age_plan_send(1, 300);
+    age_plan_check(8'h02, "saturated ages");
+    check_starved("saturated ages");
+
+    rtr_log::info("limits lowered, raised and lowered again while 40 heads wait");
+    set_age_limits(never);
+    plan_all_heads('0);
+    age_plan_send(1, 20);
+    set_age_limits(low);
+    wait_cycles(12);
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      reg_expect(ADDR_STARVED + 12'(4 * p), 32'(NUM_VCS), $sformatf("STARVED[%0d] after the limits were lowered", p));
+    end
+    set_age_limits(never);
+    wait_cycles(12);
+    set_age_limits(low);
+    wait_cycles(12);
+    age_plan_check('0, "limits changed while waiting");
+    check_starved("limits lowered twice");
+
+    rtr_log::info("one head per input in 128 rounds, every pair of VCs of every two inputs in both orders");
+    for (int v = 0; v < NUM_VCS; v++) limits[v] = 2;
+    set_age_limits(limits);
+    for (int round = 0; round < 2 * NUM_VCS * NUM_VCS; round++) begin
+      int row = round / 2;
+      plan_count = 0;
+      for (int i = 0; i < NUM_PORTS; i++) begin
+        int p = (round % 2 == 0) ? i : NUM_PORTS - 1 - i;
+        plan_add(p, array_vc(row, p));
+      end
+      age_plan_send(1, 12);
+      age_plan_check('0, $sformatf("round %0d", round));
+    end
+    check_starved("one head per input");
+
+    for (int v = 0; v < NUM_VCS; v++) receiver[4].initial_credits[v] = VC_RESERVE_RESET + 1;
+    receiver[4].manual_return = 0;
+    check_quiescent("age order");
+  endtask
+
   // DR-13: heads past their age limit leave oldest first; STARVED counts them once
   task automatic test_age();
     rtr_packet order [$];
@@ -810,6 +1069,8 @@ module fabric_router_tb;
     wait_drain(1000, "limit 255");
     reg_expect(ADDR_STARVED + 12'h4, 32'd1, "STARVED[1] after a wait under the limit 255");
     check_quiescent("age");
+
+    test_age_order();
   endtask
 
   // Fill one input to an output that returns no credit and compare with the credit rules
@@ -892,6 +1153,105 @@ module fabric_router_tb;
     receiver[3].hold = 8'h00;
     wait_drain(3000, what);
     check_quiescent(what);
+  endtask
+
+
+  // Reset with the VC reserves written before the first credit leaves, every output held
+  task automatic reset_with_reserves(int reserves [NUM_VCS]);
+    for (int o = 0; o < NUM_PORTS; o++) hold_after_reset[o] = 8'hFF;
+    reset_request = MIN_RESET_CYCLES;
+    check_topup = 0;
+    @(posedge clk);
+    while (reset_request != 0) @(posedge clk);
+    for (int v = 0; v < NUM_VCS; v++) begin
+      rtr_ahb_op op = new(ADDR_VC_RESERVE + 12'(4 * v), 1, 32'(reserves[v]));
+      ahb_master.push(op);
+    end
+    for (int o = 0; o < NUM_PORTS; o++) hold_after_reset[o] = 8'h00;
+    wait_until(reset_cycle0 + reset_length + FIRST_CREDIT_AFTER_RELEASE + 30);
+    check_topup = 1;
+    read_info();
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      for (int v = 0; v < NUM_VCS; v++) begin
+        if (sender[p].credits_seen[v] != reserves[v] + 1) begin
+          rtr_log::error($sformatf("input %0d VC %0d holds %0d credits after VC_RESERVE %0d was written from the first cycle",
+                                   p, v, sender[p].credits_seen[v], reserves[v]));
+        end
+      end
+    end
+  endtask
+
+  // One VC of every input grows into the pool alone until its threshold stops it
+  // Input p sends on VC (pass + p) mod 8 to its own held output, so eight passes cover every VC of every input.
+  task automatic admission_single_vc(int pass);
+    int reserves [NUM_VCS];
+    int class_reserves [NUM_CLASSES];
+    int active [NUM_PORTS];
+    int k;
+    int last_credit;
+    int last_slot;
+    string message;
+    k = (pass < 7) ? pass - 3 : rng.range(-3, 3);
+    for (int v = 0; v < NUM_VCS; v++) reserves[v] = rng.below(5);
+    for (int c = 0; c < NUM_CLASSES; c++) class_reserves[c] = (pass % 2 == 1) ? rng.below(4) : 0;
+    rtr_log::info($sformatf("pass %0d: one VC per input alone, k %0d, reserves %0d %0d %0d %0d %0d %0d %0d %0d, class %0d %0d %0d %0d",
+                            pass, k, reserves[0], reserves[1], reserves[2], reserves[3], reserves[4], reserves[5],
+                            reserves[6], reserves[7], class_reserves[0], class_reserves[1], class_reserves[2],
+                            class_reserves[3]));
+    reset_with_reserves(reserves);
+    for (int d = 0; d < NUM_PORTS; d++) set_route(d, d);
+    set_threshold(k);
+    for (int c = 0; c < NUM_CLASSES; c++) reg_write(ADDR_CLASS_RESERVE + 12'(4 * c), 32'(class_reserves[c]));
+    wait_cycles(8);
+
+    // Follow every arrival with the credit rules
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      active[p] = (pass + p) % NUM_VCS;
+      admission[p].configure(model);
+      for (int v = 0; v < NUM_VCS; v++) begin
+        admission[p].held[v] = sender[p].credits_seen[v];
+        admission[p].earned[v] = 0;
+      end
+      sender[p].admission = admission[p];
+      sender[p].track_admission = 1;
+      stream(p, 8'(1 << active[p]), p, 1, 1);
+    end
+    last_credit = cycle;
+    last_slot = cycle;
+    while (cycle - last_credit < 60 || cycle - last_slot < 30) begin
+      for (int p = 0; p < NUM_PORTS; p++) begin
+        if (sender[p].last_credit_cycle > last_credit) last_credit = sender[p].last_credit_cycle;
+        if (sender[p].last_slot_cycle > last_slot) last_slot = sender[p].last_slot_cycle;
+      end
+      if (cycle > last_credit + 2000) break;
+      @(posedge clk);
+    end
+    stop_streams();
+
+    // Every credit as the rules give it, and none left that the rules would still grant
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      for (int v = 0; v < NUM_VCS; v++) sender[p].queue[v].delete();
+      sender[p].track_admission = 0;
+      for (int v = 0; v < NUM_VCS; v++) begin
+        if (sender[p].credits_seen[v] != admission[p].held[v]) begin
+          rtr_log::error($sformatf("pass %0d: input %0d VC %0d received %0d credits, the credit rules give %0d", pass,
+                                   p, v, sender[p].credits_seen[v], admission[p].held[v]));
+        end
+      end
+      if (sender[p].credit[active[p]] != 0) begin
+        rtr_log::error($sformatf("pass %0d: input %0d VC %0d still holds %0d credits after filling", pass, p,
+                                 active[p], sender[p].credit[active[p]]));
+      end
+      message = admission[p].fixed_point_error(8'(1 << active[p]));
+      if (message != "") rtr_log::error($sformatf("pass %0d: input %0d: %s", pass, p, message));
+      rtr_log::info($sformatf("pass %0d: input %0d VC %0d holds %0d slots, %0d of them earned from the pool", pass, p,
+                              active[p], sender[p].total_sent, admission[p].earned[active[p]]));
+      reg_expect(ADDR_OCCUPANCY + 12'(4 * p), 32'(sender[p].total_sent),
+                 $sformatf("pass %0d: OCCUPANCY[%0d] when full", pass, p));
+    end
+    for (int o = 0; o < NUM_PORTS; o++) receiver[o].hold = 8'h00;
+    wait_drain(3000, $sformatf("single VC pass %0d", pass));
+    check_quiescent($sformatf("single VC pass %0d", pass));
   endtask
 
   // DR-4, DR-9, R2-3 and R2-4
@@ -1038,6 +1398,9 @@ module fabric_router_tb;
     end
     if (model.discarded[0] != discards) rtr_log::error("bench discard count mismatch");
     check_quiescent("discards behind a backlog");
+
+    rtr_log::info("one VC of every input alone against its pool threshold, every VC of every input");
+    for (int pass = 0; pass < NUM_VCS; pass++) admission_single_vc(pass);
   endtask
 
   // Unrouted packets never appear, are counted in slots and give their credits back
@@ -1082,6 +1445,31 @@ module fabric_router_tb;
     stop_streams();
     wait_drain(2000, "discard stream");
     check_quiescent("discard stream");
+
+    rtr_log::info("a discard on every VC of every input, then idle cycles with its fields left on the pins");
+    for (int round = 0; round < NUM_VCS; round++) begin
+      int credits_before [NUM_PORTS];
+      int vcs [NUM_PORTS];
+      int unrouted [4] = '{63, 12, 22, 32};
+      int total;
+      start = cycle + 4;
+      for (int p = 0; p < NUM_PORTS; p++) begin
+        vcs[p] = (round + p) % NUM_VCS;
+        credits_before[p] = 0;
+        for (int v = 0; v < NUM_VCS; v++) credits_before[p] += sender[p].credits_seen[v];
+        void'(send(p, vcs[p], unrouted[(round + p) % 4], 1, start));
+      end
+      wait_cycles(40);
+      for (int p = 0; p < NUM_PORTS; p++) begin
+        total = 0;
+        for (int v = 0; v < NUM_VCS; v++) total += sender[p].credits_seen[v];
+        if (total != credits_before[p] + 1 || sender[p].out_credits(vcs[p]) != VC_RESERVE_RESET + 1) begin
+          rtr_log::error($sformatf("input %0d: %0d credits returned for one discard on VC %0d followed by 40 idle cycles, VC %0d holds %0d",
+                                   p, total - credits_before[p], vcs[p], vcs[p], sender[p].out_credits(vcs[p])));
+        end
+      end
+    end
+    check_quiescent("discards then idle");
 
     // Find the first discard that a clear no longer removes, one slot at a time
     rtr_log::info("DISCARDED cleared next to single discards");
@@ -1456,6 +1844,41 @@ module fabric_router_tb;
                             scoreboard.max_latency, scoreboard.latency_samples));
   endtask
 
+  // Every output VC sends exactly as many slots as it holds credits, up to counts of 40
+  task automatic test_output_credits();
+    int given [NUM_VCS];
+    for (int o = 0; o < NUM_PORTS; o++) begin
+      for (int v = 0; v < NUM_VCS; v++) receiver[o].initial_credits[v] = 12 + 4 * v + o;
+      receiver[o].manual_return = 1;
+    end
+    reset_router();
+    for (int d = 0; d < NUM_PORTS; d++) set_route(d, d);
+
+    rtr_log::info("each output VC holds 12 to 44 credits and gets five slots more than that");
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      for (int v = 0; v < NUM_VCS; v++) repeat (receiver[p].initial_credits[v] + 5) void'(send(p, v, p, 1));
+    end
+    wait_senders_idle(1000, "output credits");
+    wait_cycles(40);
+    for (int o = 0; o < NUM_PORTS; o++) begin
+      for (int v = 0; v < NUM_VCS; v++) begin
+        if (receiver[o].received[v] != receiver[o].initial_credits[v]) begin
+          rtr_log::error($sformatf("output %0d VC %0d sent %0d slots on %0d credits", o, v, receiver[o].received[v],
+                                   receiver[o].initial_credits[v]));
+        end
+      end
+    end
+
+    rtr_log::info("five more credits on every output VC release the rest");
+    for (int o = 0; o < NUM_PORTS; o++) for (int v = 0; v < NUM_VCS; v++) repeat (5) receiver[o].give(v);
+    wait_drain(1000, "output credits");
+    for (int o = 0; o < NUM_PORTS; o++) begin
+      for (int v = 0; v < NUM_VCS; v++) receiver[o].initial_credits[v] = VC_RESERVE_RESET + 1;
+      receiver[o].manual_return = 0;
+    end
+    check_quiescent("output credits");
+  endtask
+
   // DR-2: one-slot packets at full rate on one VC, and a packet, a gap, a packet
   task automatic test_single();
     int start;
@@ -1482,6 +1905,8 @@ module fabric_router_tb;
     wait_drain(1000, "packet, gap, packet");
     scoreboard.required_latency = -1;
     check_quiescent("single");
+
+    test_output_credits();
   endtask
 
   initial begin

@@ -337,6 +337,10 @@ package rtr_tb_pkg;
     rtr_ref_model model;
     rtr_admission_model admission;
     bit track_admission;
+    bit hold_idle;
+    bit last_eop;
+    logic [2:0] last_vc;
+    logic [127:0] last_data;
 
     function new(int endpoint_value, int router_port_value, rtr_random rng_value, rtr_scoreboard scoreboard_value,
                  rtr_ref_model model_value);
@@ -347,6 +351,7 @@ package rtr_tb_pkg;
       model = model_value;
       credit_delay = 6;
       use_model_route = 1;
+      hold_idle = 1;
       admission = new();
       for (int d = 0; d < ROUTE_ENTRIES; d++) begin
         endpoint_of_dest[d] = -1;
@@ -375,6 +380,9 @@ package rtr_tb_pkg;
       total_sent = 0;
       packets_sent = 0;
       track_admission = 0;
+      last_eop = 0;
+      last_vc = 3'd0;
+      last_data = '0;
     endfunction
 
     function void push(rtr_packet packet);
@@ -423,10 +431,12 @@ package rtr_tb_pkg;
       rtr_packet packet;
       int v;
       int index;
+
+      // Keep the last slot's fields on the pins while idle, as a sender that only drops valid does
       valid = 0;
-      eop = 0;
-      vc_out = 3'd0;
-      data = '0;
+      eop = hold_idle ? last_eop : 1'b0;
+      vc_out = hold_idle ? last_vc : 3'd0;
+      data = hold_idle ? last_data : '0;
       if (!enable) return;
       if (idle_permille > 0 && rng.chance(idle_permille)) return;
       for (int i = 0; i < NUM_VCS; i++) begin
@@ -444,6 +454,9 @@ package rtr_tb_pkg;
         vc_out = 3'(v);
         data = packet.slot[index];
         packet.sent_cycle[index] = cycle;
+        last_eop = eop;
+        last_vc = vc_out;
+        last_data = data;
         credit[v]--;
         slots_sent[v]++;
         total_sent++;
