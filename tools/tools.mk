@@ -113,3 +113,24 @@ ci-equivalence: $(FLOW_GP_NETLIST) $(FLOW_NETLIST)
 	done; \
 	if [ -n "$$failed" ]; then echo "Flow: equivalence check FAILED in step$$failed"; exit 1; fi
 	@echo "Flow: equivalence check passed"
+
+# Four-state reset check: no control output unknown after reset, in the
+# simulator that runs four states; its fault run holds no reset and must fail
+FOUR_STATE_EXE ?= $(shell command -v poppy)
+FOUR_STATE_BUILD = $(FLOW_REPO)/build/reset_x
+
+.PHONY: four-state
+four-state:
+	@[ -n "$(FOUR_STATE_EXE)" ] || { echo "Error: the four-state simulator is missing from PATH"; exit 1; }
+	@mkdir -p $(FOUR_STATE_BUILD)
+	@( cd $(FLOW_REPO) && echo rtl/rtr_pkg.sv && ls rtl/*.sv | grep -v rtr_pkg.sv && \
+	   echo macros/fakeregfile_128x64.sv && echo tb/cells/icg_model.sv && echo tb/reset_x_tb.sv ) > $(FOUR_STATE_BUILD)/files.f
+	@echo "Four-state: reset check started, log in $(FOUR_STATE_BUILD)/run.log"
+	@cd $(FLOW_REPO) && $(FOUR_STATE_EXE) sim -f $(FOUR_STATE_BUILD)/files.f --top reset_x_tb --seed 1 \
+	  > $(FOUR_STATE_BUILD)/run.log 2>&1 || { tail -5 $(FOUR_STATE_BUILD)/run.log; echo "Four-state: FAIL"; exit 1; }
+	@grep -q "^BENCH PASS" $(FOUR_STATE_BUILD)/run.log || { echo "Four-state: FAIL, no pass line"; exit 1; }
+	@grep "^reset_x:" $(FOUR_STATE_BUILD)/run.log
+	@if cd $(FLOW_REPO) && $(FOUR_STATE_EXE) sim -f $(FOUR_STATE_BUILD)/files.f --top reset_x_tb --seed 1 \
+	    +reset_cycles=0 > $(FOUR_STATE_BUILD)/fault.log 2>&1; then \
+	  echo "Four-state: the run without reset passed, which it must not"; exit 1; fi
+	@echo "Four-state: PASS, and the run without reset fails as it must"
