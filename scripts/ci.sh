@@ -24,11 +24,14 @@ step() {
 # Tools of the flow
 step tools_present make tools-present
 
-# Sign-off of the specification's lock, the design files, the benches and mutants
-step signoff_function signoff run $config -j 8 --only lock,design,bench,mutants
+# Sign-off of the specification's lock, the design files, the benches, mutants and coverage
+step signoff_function signoff run $config -j 8 --only lock,design,bench,mutants,coverage
 
 # Every run of both benches, the two-router bench included, with the local cell models
 step bench_runs make bench
+
+# No control output unknown after reset, from an unknown start in four states
+step four_state make four-state
 
 # Flow through global placement, with its own checks and their deliberate faults
 step flow_global_place make ci-place
