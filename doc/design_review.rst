@@ -5,95 +5,113 @@ The plan was reviewed before design work by reviewers who had only the requireme
 
 .. list-table::
    :header-rows: 1
-   :widths: 6 30 8 30 26
+   :widths: 6 26 7 26 21 14
 
    * - Id
      - Failing case
      - Severity
      - Fix
      - Test or run
+     - State
    * - DR-1
      - Latency counted from the sampling edge to the launch edge reads seven stages as six cycles with a spare stage. Spending that spare gives eight cycles, valid to valid.
      - high
      - Latency is counted from the cycle a slot is valid at the input to the cycle it is valid at the output. Seven stages, no spare, so the crossbar path closes in one cycle.
      - Bench run ``workload``: zero-load latency over every input, output and VC, one monitor sampling both sides on the same edge. ``latency_cycles`` at most 7.
+     - Passes: 7 cycles on all 200 combinations.
    * - DR-2
      - The list was popped one edge after the grant, so a VC with one slot looked non-empty for a cycle. The slot is sent twice, or masking the VC halves its rate.
      - medium
      - The list is popped at the grant edge. Head and successor route and end-of-packet bits are registers beside the allocator.
      - Bench run ``single``: one-slot packets on one VC at full rate with no duplicate, and a packet, a gap, then a packet so that append and pop meet on one edge. Murphi model of the buffer pipeline.
+     - Passes, and the model holds.
    * - DR-3
      - One input sends VC 0 and VC 3 to one output with weights 1 and 4. The input picked its VC without the output's deficits, so the split followed the input's rule.
      - high
      - Each output's DWRR state is visible to the inputs, so weights act between VCs of one input too.
      - Bench run ``dwrr``: one input, two VCs to one output, weights 1:4, a 20/80 split over whole rounds.
+     - Passes: exact 1:4 and 3:2.
    * - DR-4
      - With two pool slots free and all eight VCs under the threshold, eight compares pass in one cycle and eight credits go out. The buffer overflows later.
      - high
      - At most one pool credit per input per cycle, earned by an arrival, and every credit backed by a free slot.
      - Assertion in the admission unit and the bench, property in the credit model, bench run ``admission`` with the pool nearly empty and random *k* and reserves.
+     - Passes, and the model holds.
    * - DR-5
      - Credits handed to idle VCs stay there. At depth 64 a lone VC gets about 8 credits against a twin-link round trip of about 12 cycles and runs at two thirds of the rate.
      - high
      - Pool credits go only to VCs that are sending. The plan derives the round trip and three throughput cases, and the depth is chosen among those that keep one slot per cycle in all of them.
      - Bench run ``throughput`` with neighbors that model the twin's round trip, and the two-router bench with one VC alone over the twin link.
+     - Passes at depth 112: 11 credits carry 1.0 over the twin link.
    * - DR-6
      - Reset in mid-packet clears the grant, but the closed clock gate of the VC state keeps the ownership flop from seeing an edge, so the output VC hangs after reset.
      - high
      - The internal reset is part of every clock gate's enable, and the minimum reset length covers the reset pipeline plus one gated edge.
      - Bench run ``reset``: reset in mid-packet, then traffic on the same output VC from another input. Four-state simulation from X with no control output unknown after reset.
+     - Passes, and the four-state reset bench finds no unknown control output from cycle 3.
    * - DR-7
      - The twin's reset ends one cycle after this router's, and the reserve credits sent in the first cycle are lost while the twin's counters are still held.
      - high
      - The router and its neighbors are reset together, and credits start ``CREDIT_INIT_DELAY`` (16) cycles after the internal reset ends.
      - Two-router bench with the twin's release 1, 2 and 15 cycles late and a reset in mid-traffic. Credits on every VC of every link are conserved.
+     - Passes for skews of 1, 2 and 15 cycles.
    * - DR-8
      - An AHB write in the first cycle after release is cleared inside the slave and lost while the master sees OKAY. The valid outputs stay active for several cycles after reset is asserted.
      - medium
      - Reset timing at the pins is given in cycles. The first access after release is held with wait states until the internal reset has ended.
      - Bench run ``reset``: an AHB write in the first cycle after release, read back, and the valid and credit outputs checked in every cycle from the one that samples ``rst_n`` low.
+     - Passes.
    * - DR-9
      - With every reserve at 0, or reserves adding up to more than the depth, requests fill the twin inputs of both routers and responses wait behind them.
      - medium
      - One hard-wired reserved slot per VC beyond its register. A reserve write whose total exceeds the depth minus 8 gets an AHB error and is not applied.
      - Two-router bench with crossing reads, reserves at 0 and a media model with a finite response queue: progress within 10,000 cycles. Bench run ``ahb`` for the error response.
+     - Passes.
    * - DR-10
      - With AHB inputs registered at the pins, a read's HREADYOUT cannot be made in the data phase within the 555 ps budget.
      - high
      - AHB inputs pass through the decode into the address-phase registers, outputs are registered, every access takes one wait state and IDLE gets a zero-wait OKAY.
      - Bench run ``ahb`` under a protocol checker, and placed timing from ``ahb_hsel`` to the HREADYOUT register.
+     - Bench passes. Routed sign-off setup slack at SS is positive on every path.
    * - DR-11
      - The first cell estimate was low, so the depth will be cut after synthesis, and an outline sized before that cut lands near 45% utilization.
      - medium
      - The depth is chosen from syntheses at 128 and 64, the design is synthesized again, and the outline is derived from that netlist before RTL freeze.
      - Cell counts at 128 and 64 in the run records, and the floorplan check of utilization on the placed L.
+     - Done: 57,930 cells at 64, 66,384 at 112, 68,931 at 128. The placed L is at 50.1% after the scan swap.
    * - DR-12
      - An 11 um channel in each tile has rows under 14 um beside the macros, which get no tap cells.
      - medium
      - The channel is 15 um wide and the halos are set explicitly.
      - ``signoff run --early`` on the placed DEF (tap rule) and the floorplan check.
+     - Passes: the early run's tap rule and the floorplan check.
    * - DR-13
      - Oldest-first selection as a comparator tree over 8 VCs and then 5 inputs is about six compare levels, 450 ps over the SA cycle.
      - medium
      - Age is the wait at the head, so a new head is always the youngest. Past-limit flags are registered a cycle ahead and the order of the 40 heads is an age matrix.
      - Placed timing of the allocator at SS with OCV, and bench run ``age``: several heads past the limit leave oldest first.
+     - Passes. Routed sign-off setup slack at SS is positive on every path.
    * - R2-1
      - The minimum reset length ignored the reset skew between linked blocks. One router leaves reset while its twin still sends old traffic, takes a body slot as a header and owns an output VC for good.
      - high
      - ``rst_n`` is low for at least 21 cycles and every linked block is in reset together before any leaves it: 16 cycles of skew, 2 reset stages, 2 link registers and one gated edge.
      - Two-router bench with assertion and release skewed at exactly the minimum length.
+     - Passes: 15 and 16 cycles of assertion skew at 21 cycles each.
    * - R2-2
      - VCs that become active one after another keep their pool credits, and the last one cannot reach full rate.
      - high
      - Each VC's own reset reserve covers the credit round trip, and one-at-a-time activation is a throughput case that sets the depth.
      - Bench run ``throughput``, fourth case.
+     - Passes.
    * - R2-3
      - A departure, a discard and an earned credit can fall due for one VC in one cycle, but the sideband carries one.
      - high
      - A count of owed credits per VC. Every cause adds to it and one credit is sent per cycle.
      - Bench run ``admission``: discards behind a draining backlog on one VC, every owed credit arrives.
+     - Passes.
    * - R2-4
      - Reserve writes ignore credits already issued, so the pool's free count goes negative and an accepted reserve is not available.
      - medium
      - The pool's free count is clamped at 0, unmet reserves get free slots before any pool credit, a raised reserve is issued as slots free up and a lowered one is released as its VC sends.
      - Bench run ``admission``: reserves lowered on five VCs and raised on one while their credits are out. Credit model with reserve writes.
+     - Passes. The credit model holds where no VC is stalled; a stalled VC can delay a raise (MC-4), as the specification now states.

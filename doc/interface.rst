@@ -133,20 +133,75 @@ Register map
 
 All registers are 32 bits wide. Bits that the table does not list read 0 and ignore writes.
 
-=============== ===================== ======= ==== ======== =========================================================
-Name            Address               Bits    Type Reset    Meaning
-=============== ===================== ======= ==== ======== =========================================================
-``ROUTE[d]``    0x000 + 4 *d*, d<64   2:0     RW   7        Output port for destination *d*; 5 to 7 discard
-``WEIGHT[v]``   0x100 + 4 *v*, v<8    7:0     RW   1        DWRR quantum of VC *v* in slots; 0 acts as 1
-``AGE_LIMIT[v]`` 0x120 + 4 *v*        7:0     RW   255      Age above which a head of VC *v* goes first; 255 never
-``VC_RESERVE[v]`` 0x140 + 4 *v*       6:0     RW   13 [#]_  Reserved slots of VC *v*, beyond the hard-wired one
-``CLASS_RESERVE[c]`` 0x160 + 4 *c*, c<4 6:0   RW   0        Reserved slots shared by VCs *c* and *c* + 4
-``THRESHOLD``   0x170                 2:0     RW   0        *k*, two's complement, -3 to +3
-``OCCUPANCY[p]`` 0x180 + 4 *p*, p<5   7:0     RO   0        Slots of input *p* now in its buffer
-``STARVED[p]``  0x1A0 + 4 *p*         15:0    RC   0        Heads of input *p* that passed their age limit, saturating
-``DISCARDED[p]`` 0x1C0 + 4 *p*        15:0    RC   0        Slots of input *p* discarded as unrouted, saturating
-``INFO``        0x1E0                 7:0     RO   depth    ``BUFFER_DEPTH``
-=============== ===================== ======= ==== ======== =========================================================
+.. list-table::
+   :header-rows: 1
+
+   * - Name
+     - Address
+     - Bits
+     - Type
+     - Reset
+     - Meaning
+   * - ``ROUTE[d]``
+     - 0x000 + 4 *d*, *d* < 64
+     - 2:0
+     - RW
+     - 7
+     - Output port for destination *d*; 5 to 7 discard
+   * - ``WEIGHT[v]``
+     - 0x100 + 4 *v*, *v* < 8
+     - 7:0
+     - RW
+     - 1
+     - DWRR quantum of VC *v* in slots; 0 acts as 1
+   * - ``AGE_LIMIT[v]``
+     - 0x120 + 4 *v*
+     - 7:0
+     - RW
+     - 255
+     - Age above which a head of VC *v* goes first; 255 never
+   * - ``VC_RESERVE[v]``
+     - 0x140 + 4 *v*
+     - 6:0
+     - RW
+     - 13 [#]_
+     - Reserved slots of VC *v*, beyond the hard-wired one
+   * - ``CLASS_RESERVE[c]``
+     - 0x160 + 4 *c*, *c* < 4
+     - 6:0
+     - RW
+     - 0
+     - Reserved slots shared by VCs *c* and *c* + 4
+   * - ``THRESHOLD``
+     - 0x170
+     - 2:0
+     - RW
+     - 0
+     - *k*, two's complement, -3 to +3
+   * - ``OCCUPANCY[p]``
+     - 0x180 + 4 *p*, *p* < 5
+     - 7:0
+     - RO
+     - 0
+     - Slots of input *p* now in its buffer
+   * - ``STARVED[p]``
+     - 0x1A0 + 4 *p*
+     - 15:0
+     - RC
+     - 0
+     - Heads of input *p* that passed their age limit, saturating
+   * - ``DISCARDED[p]``
+     - 0x1C0 + 4 *p*
+     - 15:0
+     - RC
+     - 0
+     - Slots of input *p* discarded as unrouted, saturating
+   * - ``INFO``
+     - 0x1E0
+     - 7:0
+     - RO
+     - depth
+     - ``BUFFER_DEPTH``
 
 .. [#] 13 at depths of 112 and more, and (``BUFFER_DEPTH`` - 8) / 8 below, so that the reset values pass the reserve check.
 

@@ -3,7 +3,7 @@ Fabric router specification
 
 The fabric router is a five-port, input-buffered packet switch for the memory-semantic fabric expander. Two of them sit in the expander, one per die half, joined through their twin ports. Each port moves one 128-bit slot per cycle in each direction at 900 MHz, which is 14.4 GB/s per direction per port. Requests and responses form two virtual networks of four traffic classes each, so every link has eight VCs, and both networks share the links and one 5x5 crossbar. The block is ``fabric_router``, built flat in ASAP7 with ten 128x64 two-port register-file macros.
 
-What is seen at the ports and in the registers is given in :doc:`interface`. This document gives the design behind it: the pipeline, the two one-cycle loops, the credit round trip and the buffer depth, the clocks and resets, the floorplan and the budgets.
+What is seen at the ports and in the registers is given in the interface specification (``interface.rst``). This document gives the design behind it: the pipeline, the two one-cycle loops, the credit round trip and the buffer depth, the clocks and resets, the floorplan and the budgets.
 
 Units
 -----
@@ -119,16 +119,16 @@ Ages override DWRR. The past-limit flags are computed a cycle ahead, and the rel
 Clocks, modes and resets
 ------------------------
 
-========== ======= ========= =============
-Clock      Pin     Period    Mode
-========== ======= ========= =============
-``clk``    clk     1.111 ns  ``func``
-``scan_clk`` scan_clk 10 ns  ``shift``
-========== ======= ========= =============
+============ ============ ========= ==========
+Clock        Pin          Period    Mode
+============ ============ ========= ==========
+``clk``      clk          1.111 ns  ``func``
+``scan_clk`` scan_clk     10 ns     ``shift``
+============ ============ ========= ==========
 
 ``rtr_clock_mux`` selects ``scan_clk`` when ``test_mode`` is 1. The two clocks never run together, so there is no functional crossing. Mode ``func`` holds ``test_mode`` and ``scan_en`` at 0, and mode ``shift`` holds both at 1. Setup uncertainty is 35 ps and hold uncertainty 8 ps in both modes.
 
-``rst_n`` is synchronous to ``clk`` and passes two registers to become the internal reset, which resets only the control state. Slot data, write commands and read data are not reset, and every use of them is qualified by a reset valid bit. The internal reset is part of every clock gate's enable, so gated registers see an edge while reset is asserted. The AHB front end is reset by ``rst_n`` directly, which lets it take an access in the first cycle after release and hold it until the internal reset ends. The reset timing at the pins is given in :doc:`interface`.
+``rst_n`` is synchronous to ``clk`` and passes two registers to become the internal reset, which resets only the control state. Slot data, write commands and read data are not reset, and every use of them is qualified by a reset valid bit. The internal reset is part of every clock gate's enable, so gated registers see an edge while reset is asserted. The AHB front end is reset by ``rst_n`` directly, which lets it take an access in the first cycle after release and hold it until the internal reset ends. The reset timing at the pins is given in the interface specification.
 
 The minimum reset length is 21 cycles. A router alone needs only the two reset stages and one gated edge, but a router and its neighbors must all be in reset together before any of them leaves it. Otherwise a router that leaves first can take a body slot of an old packet from a neighbor that is still running as a header. The expander's reset controller skews the routers' resets by at most 16 cycles, and two link registers can still hold old traffic, so 16 + 2 + 2 + 1 = 21.
 
