@@ -245,7 +245,8 @@ if {[llength $macros] != 10 || $tiles != 5} {
 }
 
 # Scan chains: from each scan input through SI and QN to a scan output, also
-# through the buffers and inverter pairs that timing repair puts on the way
+# through the buffers, inverters and delay cells that timing repair puts on
+# the way; ATPG takes the chains' inversions from the netlist
 proc next_stops {net} {
   set stops {}
   foreach bterm [$net getBTerms] {
@@ -257,7 +258,7 @@ proc next_stops {net} {
     set master [[$inst getMaster] getName]
     if {[string match SDF* $master] && [[$iterm getMTerm] getName] eq "SI"} {
       lappend stops [list flop $inst]
-    } elseif {[string match BUF* $master] || [string match INV* $master]} {
+    } elseif {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
       set output [[$inst findITerm Y] getNet]
       if {$output ne "NULL"} { lappend stops {*}[next_stops $output] }
     }
