@@ -55,7 +55,11 @@ export MACRO_HALO_X = 0.432
 export MACRO_HALO_Y = 0.54
 export TAP_DISTANCE = 25
 export PDN_M5_PITCH = 5.4
-export PDN_MESH_PITCH = 20
+export PDN_MESH_PITCH = 10
+export PDN_STACK_ROWS = 5
+export PDN_MACRO_STRAP_WIDTH = 0.312
+export PDN_MACRO_STRAP_PITCH = 2.2
+export PDN_MACRO_STRAP_OFFSET = 1.2
 
 # Placement
 export PLACE_DENSITY ?= 0.62
@@ -68,6 +72,8 @@ export SCAN_CHAINS = 16
 export SCAN_ENABLE_BUFFER = BUFx4_ASAP7_75t_L
 export SCAN_ENABLE_INVERTER = INVx2_ASAP7_75t_L
 export SCAN_ENABLE_FANOUT = 24
+export SCAN_ENABLE_TRUNK_BUFFER = BUFx12f_ASAP7_75t_L
+export SCAN_ENABLE_TRUNK_FANOUT = 6
 
 # Wire parasitics of the estimates, fitted to this block's extraction
 export LAYER_PARASITICS_FILE = $(FLOW_SCRIPTS)/layer_rc.tcl
@@ -94,6 +100,7 @@ export CTS_SETUP_MARGIN = 20
 
 # Hold is repaired at the fast and the slow corner with this margin, in ps
 export HOLD_SLACK_MARGIN = 15
+export HOLD_DELAY_CELLS = HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L
 
 # Global route
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/pre_global_route.tcl

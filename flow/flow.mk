@@ -257,6 +257,14 @@ $(FLOW_FINAL): $(FLOW_RESULTS)/6_final.gds
 .PHONY: final
 final: $(FLOW_FINAL)
 
+# Picture of the routed layout for the documents
+LAYOUT_PICTURE = $(FLOW_REPO)/doc/layout.png
+
+.PHONY: layout-picture
+layout-picture: $(FLOW_FINAL)
+	$(call flow_step,layout_picture,LAYOUT_GDS=$(FLOW_VIEWS)/6_final.gds PICTURE=$(LAYOUT_PICTURE) PICTURE_WIDTH=800 \
+	  python3 $(FLOW_REPO)/flow/scripts/layout_picture.py)
+
 # Measurements of the final layout, each failing where its figure misses the
 # target. The -fault targets run them on the deliberate faults under tests/cases,
 # where they must fail.
@@ -327,6 +335,19 @@ stage-margins-fault: $(FLOW_FINAL)
 	@grep -h "FAIL" $(FLOW_LOGS)/stage_fault.log
 	@echo "Flow: the stage margins failed on the optimistic estimate, as it must"
 
+# Scan shift through every chain of the routed netlist, and through one whose chain is cut
+.PHONY: scan-shift scan-shift-fault
+scan-shift: $(FLOW_FINAL)
+	$(call flow_step,scan_shift,NETLIST=$(FLOW_VIEWS)/6_final.v WORK_DIR=$(FLOW_BUILD)/scan_sim $(FLOW_REPO)/scripts/scan_shift_sim.sh)
+	@grep -h "^Scan shift: \(PASS\|FAIL\)" $(FLOW_LOGS)/scan_shift.log
+
+scan-shift-fault: $(FLOW_FINAL)
+	@if NETLIST=$(FLOW_VIEWS)/6_final.v WORK_DIR=$(FLOW_BUILD)/scan_sim_fault NETLIST_EDIT=$(FLOW_CASES)/scan_chain_break.pl \
+	    $(FLOW_REPO)/scripts/scan_shift_sim.sh > $(FLOW_LOGS)/scan_shift_fault.log 2>&1; then \
+	  echo "Flow: the scan shift passed a cut chain, which must fail"; exit 1; fi
+	@grep -h "FAIL" $(FLOW_LOGS)/scan_shift_fault.log
+	@echo "Flow: the scan shift failed on the cut chain, as it must"
+
 # Global route overflow check on a log that overflows
 .PHONY: route-overflow-fault
 route-overflow-fault:
@@ -338,7 +359,8 @@ route-overflow-fault:
 # Everything from a clean checkout to GDS, sign-off and the measurements. Each
 # failure is reported, and the target fails at the end.
 SIGNOFF_CONFIG ?= signoff/fabric_router.toml
-FLOW_CHECKS = clock-report rc-correlation stage-margins clock-report-fault rc-correlation-fault stage-margins-fault route-overflow-fault
+FLOW_CHECKS = clock-report rc-correlation stage-margins scan-shift clock-report-fault rc-correlation-fault stage-margins-fault \
+  route-overflow-fault scan-shift-fault
 
 .PHONY: signoff-all
 signoff-all: $(FLOW_FINAL)
@@ -366,3 +388,19 @@ sizing: $(FLOW_PLATFORM)/config.mk
 	  $(call synth_run,$(FLOW_PLATFORM),$(SIZING)/$$depth,$(SIZING)/files.txt,depth=$$depth) > $(SIZING)/$$depth.log 2>&1 || { echo "Sizing: depth $$depth failed"; exit 1; }; \
 	  grep -E '^(cells|registers|area)' $(SIZING)/$$depth/results.txt | sed "s/^/Sizing: depth $$depth /"; \
 	done
+
+# Hand-off views: the routed files, an abstract LEF and a timing view at each corner
+FLOW_HANDOFF = $(FLOW_BUILD)/handoff
+
+.PHONY: views
+views: $(FLOW_FINAL)
+	@mkdir -p $(FLOW_HANDOFF)
+	@cp $(FLOW_FINAL) $(FLOW_HANDOFF)/
+	@for corner in TT SS FF; do \
+	  echo "Views: $$corner started, log in $(FLOW_LOGS)/views_$$corner.log"; \
+	  PLATFORM_DIR=$(FLOW_PLATFORM) VIEW_CORNER=$$corner VIEWS_DIR=$(FLOW_HANDOFF) FINAL_DEF=$(FLOW_VIEWS)/6_final.def \
+	    FINAL_SPEF=$(FLOW_VIEWS)/6_final.spef VIEW_SDC=$(FLOW_SDC) $(FLOW_OPENROAD) $(FLOW_REPO)/flow/scripts/write_views.tcl \
+	    > $(FLOW_LOGS)/views_$$corner.log 2>&1 || { echo "Views: $$corner failed"; tail -5 $(FLOW_LOGS)/views_$$corner.log; exit 1; }; \
+	  grep -h "^Views:" $(FLOW_LOGS)/views_$$corner.log; \
+	done
+	@ls $(FLOW_HANDOFF)

@@ -15,10 +15,12 @@ Run    Stage reached        WNS (ps)  TNS (ps) Hold (ps) Overflow  DRC        Ce
 7-8    detailed route       n/a       n/a      n/a       0         484        n/a    ``route_macro_phase``
 9      GDS, sign-off timing +32.7     0        +7.6      0         0          n/a    ``signoff_timing``
 11     GDS, full sign-off   +33.8     0        +12.3     0         0 (134)    89,913 ``signoff_timing``
+12     GDS, full sign-off   +42.4     0        +12.7     0         0 (0)      82,814 ``signoff_grid``
 ====== ==================== ========= ======== ========= ========= ========== ====== ================
 
-The WNS and hold of runs 9 and 11 are sign-off's. The flow's own extraction
-gave +25.7 and +12.8 ps on run 11. DRC counts the router's markers, and the
-kit deck's markers in brackets where it ran. Cell counts leave out taps and
-fill. Run 11 has 15,975 um2 of cells and macros, which the router counts as
-46% of the core's bounding rectangle.
+The WNS and hold of runs 9, 11 and 12 are sign-off's. The flow's own
+extraction gave +25.7 and +12.8 ps on run 11, and +32.5 and +13.6 ps on run 12.
+DRC counts the router's markers, and the kit deck's markers in brackets where
+it ran. Cell counts leave out taps and fill. Run 11 has 15,975 um2 of cells and
+macros, which the router counts as 46% of the core's bounding rectangle, and
+run 12 has 15,363 um2 (44%).

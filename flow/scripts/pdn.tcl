@@ -16,11 +16,17 @@ add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch $::env(PDN_ME
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 
-# Space the stacked cuts to the deck's V6 and V8 rules, which the default arrays break
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.114 0.114}
+# Space the stacked cuts to the deck's V6 and V8 rules, which the default arrays break.
+# The M5 to M8 stacks keep to a few rows of cuts, because their M6 landing
+# takes the height of the via and M6 may be at most 0.64 um wide across its run.
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.114 0.114} -max_rows $::env(PDN_STACK_ROWS)
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
-# Macros: the core's M5 straps cross their M4 supply pins
+# Macros: wider M5 straps of their own across the M4 supply pins, clear of the
+# pin edge, each joined to the M8 mesh above
 define_pdn_grid -name macros -voltage_domains CORE -macro -orient {R0 MY} \
   -halo "$::env(MACRO_HALO_X) $::env(MACRO_HALO_Y) $::env(MACRO_HALO_X) $::env(MACRO_HALO_Y)" -default
+add_pdn_stripe -grid macros -layer M5 -width $::env(PDN_MACRO_STRAP_WIDTH) -spacing 0.216 \
+  -pitch $::env(PDN_MACRO_STRAP_PITCH) -offset $::env(PDN_MACRO_STRAP_OFFSET) -number_of_straps 3
 add_pdn_connect -grid macros -layers {M4 M5}
+add_pdn_connect -grid macros -layers {M5 M8} -cut_pitch {0.114 0.114} -max_rows $::env(PDN_STACK_ROWS)

@@ -3,8 +3,10 @@
 set block [ord::get_db_block]
 set db [ord::get_db]
 set buffer [$db findMaster $::env(SCAN_ENABLE_BUFFER)]
+set trunk [$db findMaster $::env(SCAN_ENABLE_TRUNK_BUFFER)]
 set inverter [$db findMaster $::env(SCAN_ENABLE_INVERTER)]
 set fanout $::env(SCAN_ENABLE_FANOUT)
+set trunk_fanout $::env(SCAN_ENABLE_TRUNK_FANOUT)
 
 proc center_of {inst} {
   set box [$inst getBBox]
@@ -55,7 +57,7 @@ puts "Scan: [expr {$before - [llength [$block getInsts]]}] buffers and inverters
 # The port buffer sits at the pin
 set pin [$port getBBox]
 set port_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
-set port_buffer [add_cell $block $buffer scan_enable_port $root $port_x [expr {([$pin yMin] + [$pin yMax]) / 2}]]
+set port_buffer [add_cell $block $trunk scan_enable_port $root $port_x [expr {([$pin yMin] + [$pin yMax]) / 2}]]
 set top [[$port_buffer findITerm Y] getNet]
 
 # Loads that read the inverse share one inverter, which counts as a load itself
@@ -90,30 +92,37 @@ proc clusters {loads fanout} {
   return $result
 }
 
-# Build levels from the loads up, until the port buffer drives at most fanout cells
+# Build levels from the loads up, until the port buffer drives at most a trunk
+# fanout of cells. Above the leaves, stronger buffers drive fewer and closer
+# loads. The enable is constant in both modes, so no timing repair ever sizes
+# this tree, and its slew must be met here.
 set level_loads [lmap iterm $sinks { concat [list $iterm] [center_of [$iterm getInst]] }]
 set level 0
-while {[llength $level_loads] > $fanout} {
+set level_fanout $fanout
+set level_master $buffer
+while {[llength $level_loads] > $trunk_fanout} {
   set parents {}
   set index 0
-  foreach group [clusters $level_loads $fanout] {
+  foreach group [clusters $level_loads $level_fanout] {
     set x 0
     set y 0
     foreach entry $group { incr x [lindex $entry 1]; incr y [lindex $entry 2] }
     set x [expr {$x / [llength $group]}]
     set y [expr {$y / [llength $group]}]
-    set inst [add_cell $block $buffer "scan_enable_tree_${level}_$index" "" $x $y]
+    set inst [add_cell $block $level_master "scan_enable_tree_${level}_$index" "" $x $y]
     set net [[$inst findITerm Y] getNet]
     foreach entry $group { [lindex $entry 0] connect $net }
     lappend parents [list [$inst findITerm A] $x $y]
     incr index
   }
-  puts "Scan: scan enable level $level has $index buffers"
+  puts "Scan: scan enable level $level has $index [$level_master getName]"
   set level_loads $parents
+  set level_fanout $trunk_fanout
+  set level_master $trunk
   incr level
 }
 foreach entry $level_loads { [lindex $entry 0] connect $top }
-puts "Scan: scan_en reaches [llength $sinks] pins through a port buffer and $level levels of $::env(SCAN_ENABLE_BUFFER)"
+puts "Scan: scan_en reaches [llength $sinks] pins through a port buffer and $level levels"
 
 # Join the new cells to the supplies
 global_connect
