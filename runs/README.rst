@@ -1,16 +1,100 @@
 Runs
 ====
 
-Each row is a run that decided something. The records beside this file give the cause, the fix and the figures before and after. Figures name the commit whose files they were made from.
+Each row is a run that decided something, failed ones too. The record named in the last column gives the cause, the fix and the figures before and after. Setup is at the slow corner and hold at the fast one. Layout figures are the flow's own extraction unless the row says sign-off. The RTL was still being finished during runs 1 to 11, so synthesis was redone between some of them.
 
-================ =========================== ================== ======== ======== ======== ========= ========= =========
-Run              Stage reached               Commit             WNS (ps) TNS (ps) Hold (ps) Overflow DRC       Cell area
-================ =========================== ================== ======== ======== ======== ========= ========= =========
-sizing           synthesis at 64, 112, 128   ``e832b4f``        n/a      n/a      n/a      n/a       n/a       see below
-place-1          detailed placement, SS      ``41db5ec``        -4.5     -4.7     +10.8    n/a       n/a       12,972 um2
-================ =========================== ================== ======== ======== ======== ========= ========= =========
+.. list-table::
+   :header-rows: 1
 
-Sizing
-------
+   * - Run
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - sizing
+     - synthesis at depths 64, 112 and 128
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 10,995 / 12,521 / 12,985 cells
+     - ``sizing.rst``
+   * - place
+     - detailed placement, ideal clocks
+     - -4.5
+     - -4.7
+     - +10.8
+     - n/a
+     - n/a
+     - 12,972 cells
+     - this table (the placed-timing target of -55 ps is met)
+   * - 1
+     - global route
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``route_first.rst``
+   * - 2
+     - detailed route
+     - n/a
+     - n/a
+     - n/a
+     - 35
+     - 2,002
+     - n/a
+     - ``route_first.rst``
+   * - 3 to 6
+     - global route
+     - n/a
+     - n/a
+     - n/a
+     - 23, 3, 1
+     - n/a
+     - n/a
+     - ``route_first.rst``
+   * - 7, 8
+     - detailed route
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 484
+     - n/a
+     - ``route_macro_phase.rst``
+   * - 9
+     - GDS, sign-off timing groups
+     - +32.7 (sign-off)
+     - 0
+     - +7.6 (sign-off)
+     - 0
+     - 0
+     - n/a
+     - ``signoff_timing.rst``
+   * - 11
+     - GDS, full sign-off: FAIL
+     - +33.8 (sign-off)
+     - 0
+     - +12.3 (sign-off)
+     - 0
+     - 0 router, 134 deck
+     - 15,975 cells and macros
+     - ``signoff_timing.rst``
+   * - 12
+     - GDS, full sign-off: PASS
+     - +42.4 (sign-off)
+     - 0
+     - +12.7 (sign-off)
+     - 0
+     - 0 router, 0 deck
+     - 15,363 cells and macros
+     - ``signoff_grid.rst``
 
-The buffer depth was chosen from syntheses of the full RTL at the slow corner (``make sizing``), before any outline was derived from a netlist. See ``sizing.rst``.
+Run 12 was made from the files of commit ``69ae5f8`` (its flow scripts were committed there after the run). Its sign-off figures are in ``signoff.csv``, written by ``signoff run --record``. The flow's own extraction gave +25.7 and +12.8 ps on run 11 and +32.5 and +13.6 ps on run 12. Cell counts leave out taps and fill.
