@@ -15,6 +15,7 @@ help:
 	@echo "make synth      synthesis and the cell-list check"
 	@echo "make place      floorplan and placement"
 	@echo "make ci         the checks that run on every landing"
+	@echo "make views      hand-off views of the routed block: GDS, DEF, netlist, SPEF, SDC, LEF, Liberty"
 	@echo "make signoff    every level from a clean checkout to GDS, then sign-off"
 
 # Testbench runs on the RTL

@@ -32,7 +32,7 @@ Each row is a run that decided something, failed ones too. The record named in t
      - n/a
      - n/a
      - 12,972 cells
-     - this table (the placed-timing target of -55 ps is met)
+     - this table; an RTL snapshot before its first commit. Run 12 placed the committed RTL at +7.7 ps, against the -55 ps target
    * - 1
      - global route
      - n/a
