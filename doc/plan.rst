@@ -139,6 +139,8 @@ Floorplan
 
 The outline is an L. The bounding box is *W* x *H* with *W* = 1.6 *H*, and its northeast corner, 0.4 *W* by 0.45 *H*, is cut out for the link-layer block. No cell, wire or pin of the router lies in the notch. The L's area is *W* *H* (1 - 0.4 x 0.45) = 0.82 *W* *H*.
 
+The outline is fixed at *W* = 238.59 um and *H* = 149.12 um, a die area of 35,578.5 um2 for the bounding box and 29,174 um2 for the L (28,309 um2 of core). It was derived at 50% from the scan-inserted netlist at ``BUFFER_DEPTH`` 112 before the last timing changes of the switch RTL. The frozen netlist has 10,816 um2 of cells and 2,809 um2 of macros at the floorplan, which fill 48.1% of the L's core. A 50% start would take 234.01 um by 146.26 um, one layout run away, and the gap is listed as open.
+
 Each port has a buffer tile of two macros that face each other across a 15 um channel, with the macros' pins facing the channel. The channel holds the write command and read data registers. Rows shorter than 14 um beside a macro get no tap cells, so the channel is never narrower than 15 um.
 
 ========= ================================================

@@ -49,8 +49,8 @@ The figures come from layout run 12, made from the files of commit ``69ae5f8``, 
      - floorplan check
    * - Starting utilization of the L
      - 50%
-     - 49.8% at floorplan after the scan swap
-     - floorplan check in CI
+     - 48.1% at floorplan, open (the outline predates the last RTL timing changes)
+     - run 12, floorplan report
    * - Size
      - about 52,000 placed cells (estimate)
      - 65,712 synthesized at ``BUFFER_DEPTH`` 112, 82,814 at the end without taps and fill
