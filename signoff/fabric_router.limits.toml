@@ -92,3 +92,9 @@ min = 1.0
 [[goal]]
 figure = "bench_latency_cycles"
 max = 7
+
+# Outline fixed at RTL freeze: the L's bounding box of 234.01 by 146.26 um,
+# which gives the 50% starting utilization with the frozen netlist
+[[goal]]
+figure = "die_area_um2"
+max = 34227
