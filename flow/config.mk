@@ -23,9 +23,9 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(RVT_SLOW_LIB_FILES) $(PLATFORM_DI
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(RVT_FAST_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/$(BUFFER_MACRO).lib
 export GDS_ALLOW_EMPTY = $(BUFFER_MACRO)
 
-# Outline: the L's bounding box in um, set from the scan netlist for 50% utilization
-export FLOORPLAN_WIDTH ?= 238.59
-export FLOORPLAN_HEIGHT ?= 149.12
+# Outline: the L's bounding box in um, set from the frozen scan netlist for 50% utilization
+export FLOORPLAN_WIDTH ?= 234.01
+export FLOORPLAN_HEIGHT ?= 146.26
 export CORE_MARGIN ?= 1.08
 export TARGET_UTILIZATION = 50
 export OUTLINE_ASPECT = 1.6
