@@ -63,6 +63,10 @@ dict for {net pins} $hung {
   puts "Clock: [llength $pins] macro clock pins on leaf net $net"
 }
 
+# Order the scan chains along the clock leaves, so that shift hops stay
+# between registers of one leaf or of neighbouring ones
+source [file join [file dirname [info script]] scan_order.tcl]
+
 # Read the constraints again, so that port budgets count from the tree's mean arrival
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC_FILE)
