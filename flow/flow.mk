@@ -198,7 +198,7 @@ place-picture: $(FLOW_PLACED_DEF)
 	  PICTURE=$(FLOW_VIEWS)/3_place.png $(FLOW_OPENROAD) $(FLOW_REPO)/flow/scripts/picture.tcl)
 
 # Clock tree, with timing repair behind it
-CTS_SCRIPTS = $(addprefix $(FLOW_REPO)/flow/scripts/,cts.tcl post_cts.tcl)
+CTS_SCRIPTS = $(addprefix $(FLOW_REPO)/flow/scripts/,cts.tcl post_cts.tcl scan_order.tcl)
 
 $(FLOW_STAMPS)/cts.key: $(FLOW_STAMPS)/place.key flow-force
 	$(call flow_key,$(CTS_SCRIPTS),$(call flow_config_part,/^# Clock tree$$/,/^# Global route$$/) $(CTS_TOOL_ARGS),$(FLOW_STAMPS)/place.key)
@@ -264,6 +264,26 @@ LAYOUT_PICTURE = $(FLOW_REPO)/doc/layout.png
 layout-picture: $(FLOW_FINAL)
 	$(call flow_step,layout_picture,LAYOUT_GDS=$(FLOW_VIEWS)/6_final.gds PICTURE=$(LAYOUT_PICTURE) PICTURE_WIDTH=800 \
 	  python3 $(FLOW_REPO)/flow/scripts/layout_picture.py)
+
+# Congestion map of the global route, for the run records. The flow's router
+# keeps no gcell usage, so OpenROAD's global router routes the same placed
+# database again with the flow's layers and adjustments.
+FLOW_CONGESTION = $(FLOW_BUILD)/congestion
+CONGESTION_PICTURE ?= $(FLOW_REPO)/runs/congestion.png
+platform_setting = $(shell sed -n 's/^export $(1) *?*= *//p' $(FLOW_PLATFORM)/config.mk)
+
+.PHONY: congestion-map
+congestion-map: $(FLOW_RESULTS)/5_1_grt.odb
+	@mkdir -p $(FLOW_CONGESTION)
+	$(call flow_step,grt_def,DESIGN_DB=$< DEF_OUT=$(FLOW_CONGESTION)/5_1_grt.def $(PNR_COMMAND) $(FLOW_REPO)/flow/scripts/write_def.tcl)
+	$(call flow_step,congestion,PLATFORM_DIR=$(FLOW_PLATFORM) BUFFER_MACRO=$(call flow_setting,BUFFER_MACRO) \
+	  ROUTED_DEF=$(FLOW_CONGESTION)/5_1_grt.def HEATMAP_CSV=$(FLOW_CONGESTION)/heatmap.csv \
+	  MIN_ROUTING_LAYER=$(call platform_setting,MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(call platform_setting,MAX_ROUTING_LAYER) GRT_LAYER_ADJUSTMENT=$(call flow_setting,GRT_LAYER_ADJUSTMENT) \
+	  GRT_UPPER_LAYER_ADJUSTMENT=$(call flow_setting,GRT_UPPER_LAYER_ADJUSTMENT) \
+	  QT_QPA_PLATFORM=offscreen $(FLOW_OPENROAD) $(FLOW_REPO)/flow/scripts/congestion_map.tcl)
+	@grep -h "GRT-0096" -A 12 $(FLOW_LOGS)/congestion.log | grep -E "^(M[2-7]|Total)"
+	@ROUTED_DEF=$(FLOW_CONGESTION)/5_1_grt.def HEATMAP_CSV=$(FLOW_CONGESTION)/heatmap.csv PICTURE=$(CONGESTION_PICTURE) \
+	  python3 $(FLOW_REPO)/flow/scripts/congestion_map.py
 
 # Measurements of the final layout, each failing where its figure misses the
 # target. The -fault targets run them on the deliberate faults under tests/cases,
@@ -359,6 +379,7 @@ route-overflow-fault:
 # Everything from a clean checkout to GDS, sign-off and the measurements. Each
 # failure is reported, and the target fails at the end.
 SIGNOFF_CONFIG ?= signoff/fabric_router.toml
+SIGNOFF_ARGS ?=
 FLOW_CHECKS = clock-report rc-correlation stage-margins scan-shift clock-report-fault rc-correlation-fault stage-margins-fault \
   route-overflow-fault scan-shift-fault
 
@@ -367,7 +388,7 @@ signoff-all: $(FLOW_FINAL)
 	@failed=""; \
 	for check in $(FLOW_CHECKS); do $(MAKE) --no-print-directory -f $(FLOW_REPO)/flow/flow.mk $$check || failed="$$failed $$check"; done; \
 	echo "Flow: sign-off run started, log in $(FLOW_LOGS)/signoff.log"; \
-	( cd $(FLOW_REPO) && signoff run $(SIGNOFF_CONFIG) ) > $(FLOW_LOGS)/signoff.log 2>&1 || failed="$$failed signoff"; \
+	( cd $(FLOW_REPO) && signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) ) > $(FLOW_LOGS)/signoff.log 2>&1 || failed="$$failed signoff"; \
 	tail -3 $(FLOW_LOGS)/signoff.log; \
 	if [ -n "$$failed" ]; then echo "Flow: failed:$$failed"; exit 1; fi; \
 	echo "Flow: sign-off and every measurement passed"
