@@ -92,11 +92,7 @@ foreach strip $strips {
 }
 if {[llength $order] != $count} { error "scan_order.tcl: [llength $order] flops ordered of $count" }
 
-# Take every scan input and scan output off its old chain
-foreach flop $order {
-  set si [$flop findITerm SI]
-  if {[$si getNet] ne "NULL"} { $si disconnect }
-}
+# Scan ports in order along the edge
 proc ports_by_x {block pattern} {
   set ports {}
   foreach bterm [$block getBTerms] {
@@ -111,8 +107,44 @@ set outputs [ports_by_x $block {scan_out\[*\]}]
 if {[llength $inputs] != $chains || [llength $outputs] != $chains} {
   error "scan_order.tcl: [llength $inputs] scan inputs and [llength $outputs] scan outputs for $chains chains"
 }
+
+# Keep the port buffers. A chain starts on the net behind its input's buffer
+# and ends on the input pin of its output's buffer.
+proc is_buffer {inst} {
+  return [string match BUF* [[$inst getMaster] getName]]
+}
+set starts {}
+foreach input $inputs {
+  set net [$input getNet]
+  if {$net eq "NULL"} { error "scan_order.tcl: [$input getName] is not connected" }
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} { lappend loads $iterm }
+  }
+  if {[llength $loads] == 1 && [is_buffer [[lindex $loads 0] getInst]]} {
+    set net [[[[lindex $loads 0] getInst] findITerm Y] getNet]
+  }
+  lappend starts $net
+}
+set ends {}
 foreach output $outputs {
-  if {[$output getNet] ne "NULL"} { $output disconnect }
+  set net [$output getNet]
+  set end $output
+  if {$net ne "NULL"} {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] && [is_buffer [$iterm getInst]]} { set end [[$iterm getInst] findITerm A] }
+    }
+  }
+  lappend ends $end
+}
+
+# Take every scan input and chain end off its old chain
+foreach flop $order {
+  set si [$flop findITerm SI]
+  if {[$si getNet] ne "NULL"} { $si disconnect }
+}
+foreach end $ends {
+  if {[$end getNet] ne "NULL"} { $end disconnect }
 }
 
 proc net_of {block term name} {
@@ -129,20 +161,16 @@ set lengths {}
 for {set chain 0} {$chain < $chains} {incr chain} {
   set first [expr {$chain * $count / $chains}]
   set last [expr {($chain + 1) * $count / $chains - 1}]
-  set input [lindex $inputs $chain]
-  set net [net_of $block $input [$input getName]]
+  set net [lindex $starts $chain]
   foreach flop [lrange $order $first $last] {
     [$flop findITerm SI] connect $net
     set net [net_of $block [$flop findITerm QN] "[$flop getName]_scan"]
   }
-  [lindex $outputs $chain] connect $net
+  [lindex $ends $chain] connect $net
   lappend lengths [expr {$last - $first + 1}]
 }
 
 # Remove buffers left driving nothing, and nets with a driver alone
-proc is_load {iterm} {
-  return [expr {[$iterm isInputSignal] || [[$iterm getMTerm] getIoType] eq "INPUT"}]
-}
 set removed 0
 set changed 1
 while {$changed} {
