@@ -211,7 +211,7 @@ $(FLOW_RESULTS)/4_cts.odb: $(FLOW_STAMPS)/cts.key $(FLOW_RESULTS)/3_place.odb
 cts: $(FLOW_RESULTS)/4_cts.odb
 
 # Global route, with timing repair on its parasitics
-GRT_SCRIPTS = $(addprefix $(FLOW_REPO)/flow/scripts/,pre_global_route.tcl)
+GRT_SCRIPTS = $(addprefix $(FLOW_REPO)/flow/scripts/,pre_global_route.tcl grt_parasitics.tcl)
 
 $(FLOW_STAMPS)/grt.key: $(FLOW_STAMPS)/cts.key flow-force
 	$(call flow_key,$(GRT_SCRIPTS),$(call flow_config_part,/^# Global route$$/,/^# Detailed route/),$(FLOW_STAMPS)/cts.key)

@@ -211,12 +211,36 @@ if {$::env(RC_CHECK) eq "layers"} {
   finish
 }
 
+# Mean late clock arrival at the register clock pins at the slow corner, in ps, macros left out
+proc late_clock_arrival {} {
+  set sum 0.0
+  set count 0
+  foreach pin [sta::all_registers -clock_pins] {
+    if {[[[$pin instance] cell] name] eq $::env(BUFFER_MACRO)} continue
+    set latest ""
+    set paths [[lindex [$pin vertices] 0] path_iterator rise max]
+    while {[$paths has_next]} {
+      set path [$paths next]
+      if {![regexp {^\S+ slow } [$path tag]]} continue
+      if {$latest eq "" || [$path arrival] > $latest} { set latest [$path arrival] }
+    }
+    $paths finish
+    if {$latest eq ""} continue
+    set sum [expr {$sum + $latest}]
+    incr count
+  }
+  if {!$count} { setup_fail "no register clock pin has a clock arrival" }
+  return [sta::time_sta_ui [expr {$sum / $count}]]
+}
+
 # Worst setup paths at global route against the same paths on extracted wires
 if {$::env(RC_CHECK) eq "paths"} {
   if {![info exists ::env(SPEF_SLOW)]} { setup_fail "SPEF_SLOW and SPEF_FAST are not set" }
   read_mode func
-  source $::env(LAYER_RC_FILE)
+  set ::env(LAYER_PARASITICS_FILE) $::env(LAYER_RC_FILE)
+  source $::repo/flow/scripts/grt_parasitics.tcl
   estimate_parasitics -global_routing
+  set clock_estimated [late_clock_arrival]
   set count $::env(PATH_COUNT)
   set paths {}
   foreach path_end [find_timing_paths -path_delay max -scenes slow -group_path_count $count -endpoint_path_count 1 -sort_by_slack] {
@@ -229,6 +253,8 @@ if {$::env(RC_CHECK) eq "paths"} {
   if {[llength $paths] < $count} { fail "only [llength $paths] setup paths found, $count expected" }
 
   read_extraction $::env(SPEF_SLOW) $::env(SPEF_FAST)
+  puts [format "RC correlation: mean register clock arrival %.1f ps at global route, %.1f ps extracted" \
+    $clock_estimated [late_clock_arrival]]
   set limit $::env(PATH_DELAY_LIMIT)
   set worst 0.0
   set over 0
