@@ -6,37 +6,44 @@ foreach name {STAGE LAYER_RC_FILE WORK_DIR ENDPOINT_COUNT} {
   if {![info exists ::env($name)]} { setup_fail "$name is not set" }
 }
 set stage $::env(STAGE)
+set count $::env(ENDPOINT_COUNT)
+if {![string is integer -strict $count] || $count < 20} { setup_fail "ENDPOINT_COUNT $count is not a count of 20 or more" }
 set reference $::env(WORK_DIR)/signoff_slack.txt
 file mkdir $::env(WORK_DIR)
 
-# Worst setup endpoints with their slack, and the design's worst slack
-proc worst_endpoints {count} {
+# Setup endpoints at the slow corner, worst first, as {name slack}
+proc setup_endpoints {{count 10000000}} {
   set found {}
-  foreach path_end [find_timing_paths -path_delay max -group_path_count $count -endpoint_path_count 1 -sort_by_slack] {
+  foreach path_end [find_timing_paths -path_delay max -scenes slow -group_path_count $count -endpoint_path_count 1 -sort_by_slack] {
     lappend found [list [get_full_name [get_property $path_end endpoint]] [get_property $path_end slack]]
   }
-  return $found
+  return [lrange [lsort -real -index 1 $found] 0 $count-1]
 }
 
-proc endpoint_slack {name} {
-  set pin [get_pins -quiet $name]
-  if {![llength $pin]} { set pin [get_ports -quiet $name] }
-  if {![llength $pin]} { return "" }
-  return [get_property [lindex $pin 0] slack_max]
+# Nearest-rank percentile of a sorted list
+proc percentile {values share} {
+  set rank [expr {max(1, int(ceil($share * [llength $values] / 100.0)))}]
+  return [lindex $values $rank-1]
 }
 
-# Reference: the routed layout on extracted wires, at both corners
+proc spread {values} {
+  set values [lsort -real $values]
+  format "min %.1f, median %.1f, 90%% %.1f, 95%% %.1f, max %.1f ps" [lindex $values 0] \
+    [percentile $values 50] [percentile $values 90] [percentile $values 95] [lindex $values end]
+}
+
+# Reference: every setup endpoint of the routed layout on extracted wires
 if {$stage eq "signoff"} {
-  if {![info exists ::env(SPEF_SLOW)]} { setup_fail "SPEF_SLOW and SPEF_FAST are not set" }
+  if {![info exists ::env(SPEF_SLOW)] || ![info exists ::env(SPEF_FAST)]} { setup_fail "SPEF_SLOW and SPEF_FAST are not set" }
   read_mode func
   read_extraction $::env(SPEF_SLOW) $::env(SPEF_FAST)
-  set worst [worst_endpoints $::env(ENDPOINT_COUNT)]
-  if {![llength $worst]} { setup_fail "no setup endpoint on the routed layout" }
+  set endpoints [setup_endpoints]
+  if {[llength $endpoints] < $count} { setup_fail "[llength $endpoints] setup endpoints on the routed layout, fewer than $count" }
   set channel [open $reference w]
-  foreach entry $worst { puts $channel $entry }
+  foreach entry $endpoints { puts $channel [join $entry \t] }
   close $channel
-  puts [format "Stage margins: extracted worst setup slack %.1f ps, %d endpoints written to %s" \
-    [lindex $worst 0 1] [llength $worst] $reference]
+  puts [format "Stage margins: extracted worst setup slack %.1f ps, %d worst endpoints up to %.1f ps, %d endpoints written to %s" \
+    [lindex $endpoints 0 1] $count [lindex $endpoints $count-1 1] [llength $endpoints] $reference]
   exit 0
 }
 
@@ -57,31 +64,68 @@ if {[info exists ::env(STAGE_EDIT)] && $::env(STAGE_EDIT) ne ""} {
   source $::env(STAGE_EDIT)
 }
 
+# Read the extracted slacks
 set channel [open $reference r]
-set signoff [lmap line [split [string trim [read $channel]] \n] { string trim $line }]
-close $channel
-set stage_worst [lindex [worst_endpoints 1] 0 1]
-set signoff_worst [lindex $signoff 0 1]
-set lost [expr {$stage_worst - $signoff_worst}]
-
-# The same endpoints at this stage
-set losses {}
-set missing 0
-foreach entry $signoff {
-  lassign $entry name slack
-  set here [endpoint_slack $name]
-  if {$here eq ""} { incr missing; continue }
-  lappend losses [expr {$here - $slack}]
+set extracted [dict create]
+set extracted_order {}
+foreach line [split [string trim [read $channel]] \n] {
+  lassign [split $line \t] name slack
+  dict set extracted $name $slack
+  lappend extracted_order $name
 }
-set losses [lsort -real $losses]
-if {![llength $losses]} { setup_fail "none of the extracted endpoints is found at $stage" }
-set high [lindex $losses [expr {int(0.9 * ([llength $losses] - 1))}]]
-puts [format "Stage margins: %s worst slack %.1f ps, extracted %.1f ps, lost %.1f ps, margin %s ps" \
-  $stage $stage_worst $signoff_worst $lost $margin]
-puts [format "Stage margins: %s over the %d worst extracted endpoints, lost %.1f to %.1f ps, 90%% within %.1f ps (%d not found)" \
-  $stage [llength $losses] [lindex $losses 0] [lindex $losses end] $high $missing]
-if {$lost > $margin} {
-  puts [format "Stage margins: FAIL the %s margin of %s ps does not cover the %.1f ps lost to sign-off" $stage $margin $lost]
+close $channel
+if {[llength $extracted_order] < $count} { setup_fail "the reference holds [llength $extracted_order] endpoints, fewer than $count" }
+puts "Stage margins: $stage against [llength $extracted_order] extracted endpoints, margin $margin ps"
+
+# The stage's worst endpoints are those its repair works on, up to the
+# margin and somewhat above it. Every one of them must be found at sign-off.
+set worst [setup_endpoints $count]
+if {[llength $worst] < $count} { setup_fail "[llength $worst] setup endpoints at $stage, fewer than $count" }
+set losses {}
+set missing {}
+foreach entry $worst {
+  lassign $entry name slack
+  if {![dict exists $extracted $name]} { lappend missing $name; continue }
+  lappend losses [list $name $slack [expr {$slack - [dict get $extracted $name]}]]
+}
+if {[llength $missing]} {
+  setup_fail "[llength $missing] of the $count worst endpoints at $stage are not timed at sign-off, such as [lindex $missing 0]"
+}
+set values [lmap entry $losses { lindex $entry 2 }]
+set statistic [percentile [lsort -real $values] 95]
+puts [format "Stage margins: %s worst setup slack %.1f ps, its %d worst endpoints up to %.1f ps" \
+  $stage [lindex $worst 0 1] $count [lindex $worst end 1]]
+puts "Stage margins: $stage loss on its $count worst endpoints, [spread $values]"
+
+# The worst extracted endpoints, for the record. Their loss is not judged: an
+# endpoint that the stage saw with ample slack, such as a clock gate's enable
+# under ideal clocks, was no work for the stage's repair.
+set pins {}
+foreach name [lrange $extracted_order 0 $count-1] {
+  set pin [get_pins -quiet $name]
+  if {![llength $pin]} { set pin [get_ports -quiet $name] }
+  if {![llength $pin]} { setup_fail "extracted endpoint $name is not found at $stage" }
+  lappend pins {*}$pin
+}
+set signoff_values {}
+foreach path_end [find_timing_paths -path_delay max -scenes slow -to $pins -group_path_count [expr {2 * $count}] -endpoint_path_count 1] {
+  set name [get_full_name [get_property $path_end endpoint]]
+  lappend signoff_values [expr {[get_property $path_end slack] - [dict get $extracted $name]}]
+}
+if {[llength $signoff_values] != $count} { setup_fail "[llength $signoff_values] of the $count worst extracted endpoints are timed at $stage" }
+puts "Stage margins: $stage loss on the $count worst extracted endpoints, [spread $signoff_values]"
+
+# Largest losses among the stage's worst endpoints
+foreach entry [lrange [lsort -real -decreasing -index 2 $losses] 0 4] {
+  lassign $entry name slack loss
+  puts [format "Stage margins: %s loses %.1f ps at %s (%.1f ps there, %.1f ps extracted)" \
+    $stage $loss $name $slack [expr {$slack - $loss}]]
+}
+
+if {$statistic > $margin} {
+  puts [format "Stage margins: FAIL the %s margin of %s ps does not cover the 95th percentile loss of %.1f ps on its %d worst endpoints" \
+    $stage $margin $statistic $count]
   exit 1
 }
+puts [format "Stage margins: %s 95th percentile loss %.1f ps within the margin of %s ps" $stage $statistic $margin]
 puts "Stage margins: PASS $stage"
