@@ -78,7 +78,7 @@ synth: $(FLOW_NETLIST)
 
 # Floorplan: outline, pins, scan swap, macros, taps and grid
 FLOORPLAN_SCRIPTS = $(addprefix $(FLOW_REPO)/flow/scripts/,outline.tcl dont_use.tcl floorplan.tcl pins.tcl \
-  post_floorplan.tcl scan_swap.tcl outline_report.tcl macros.tcl tapcell.tcl pdn.tcl)
+  post_floorplan.tcl scan_swap.tcl outline_report.tcl macros.tcl tapcell.tcl pdn.tcl layer_rc.tcl)
 
 $(FLOW_STAMPS)/floorplan.key: $(FLOW_STAMPS)/synth.key flow-force
 	$(call flow_key,$(FLOORPLAN_SCRIPTS),$(FLOW_SETTINGS) $(call flow_config_part,1,/^# Clock tree$$/),$(FLOW_STAMPS)/synth.key)
@@ -224,23 +224,44 @@ $(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_STAMPS)/grt.key $(FLOW_RESULTS)/4_cts.odb
 .PHONY: global-route
 global-route: $(FLOW_RESULTS)/5_1_grt.odb
 
-# Detailed route and filler cells
+# Detailed route and filler cells. The routed database is kept under its own
+# name, so that the ECO can be redone alone.
 $(FLOW_STAMPS)/route.key: $(FLOW_STAMPS)/grt.key flow-force
 	$(call flow_key,/dev/null,$(call flow_config_part,/^# Detailed route$$/,/^# Final report$$/),$(FLOW_STAMPS)/grt.key)
 
-$(FLOW_RESULTS)/5_route.odb: $(FLOW_STAMPS)/route.key $(FLOW_RESULTS)/5_1_grt.odb
+$(FLOW_RESULTS)/5_route_pre_eco.odb: $(FLOW_STAMPS)/route.key $(FLOW_RESULTS)/5_1_grt.odb
 	$(call flow_step,detail_route,$(FLOW_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+	@mv $(FLOW_RESULTS)/5_route.odb $@
 
 .PHONY: route
-route: $(FLOW_RESULTS)/5_route.odb
+route: $(FLOW_RESULTS)/5_route_pre_eco.odb
+
+# ECO on the extracted layout: limits, setup and hold, and the touched nets
+# routed again. Its result is 5_route.odb, which the final stage reads; the
+# result of a failed ECO is moved aside.
+ECO_SCRIPTS = $(addprefix $(FLOW_REPO)/,flow/scripts/eco.tcl flow/scripts/layer_rc.tcl scripts/timing_setup.tcl)
+FLOW_ECO = $(FLOW_BUILD)/eco
+
+$(FLOW_STAMPS)/eco.key: $(FLOW_STAMPS)/route.key flow-force
+	$(call flow_key,$(ECO_SCRIPTS) $(FLOW_SDC),$(call flow_setting,HOLD_DELAY_CELLS),$(FLOW_STAMPS)/route.key)
+
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_STAMPS)/eco.key $(FLOW_RESULTS)/5_route_pre_eco.odb
+	$(call flow_step,eco,PLATFORM_DIR=$(FLOW_PLATFORM) BUFFER_MACRO=$(call flow_setting,BUFFER_MACRO) \
+	  HOLD_DELAY_CELLS="$(call flow_setting,HOLD_DELAY_CELLS)" ECO_DB_IN=$(FLOW_RESULTS)/5_route_pre_eco.odb \
+	  ECO_DB_OUT=$@ ECO_REPORT=$(FLOW_ECO)/eco_report.txt $(PNR_COMMAND) $(FLOW_REPO)/flow/scripts/eco.tcl \
+	  || { if [ -f $@ ]; then mv $@ $(@:.odb=_eco_failed.odb); fi; exit 1; })
+	@grep -h "^ECO:" $(FLOW_LOGS)/eco.log
+
+.PHONY: eco
+eco: $(FLOW_RESULTS)/5_route.odb
 
 # Final database, extraction, reports, DEF and GDS, copied to the names that sign-off reads
 FLOW_FINAL = $(addprefix $(FLOW_VIEWS)/6_final.,def gds v spef sdc)
 
 FINAL_SCRIPTS = $(addprefix $(FLOW_REPO)/flow/scripts/,pre_final_report.tcl final_report.tcl)
 
-$(FLOW_STAMPS)/final.key: $(FLOW_STAMPS)/route.key flow-force
-	$(call flow_key,$(FINAL_SCRIPTS),$(call flow_config_part,/^# Final report$$/,/^# Targets of the measurements/),$(FLOW_STAMPS)/route.key)
+$(FLOW_STAMPS)/final.key: $(FLOW_STAMPS)/eco.key flow-force
+	$(call flow_key,$(FINAL_SCRIPTS),$(call flow_config_part,/^# Final report$$/,/^# Targets of the measurements/),$(FLOW_STAMPS)/eco.key)
 
 $(FLOW_RESULTS)/6_final.def: $(FLOW_STAMPS)/final.key $(FLOW_RESULTS)/5_route.odb
 	$(call flow_step,final,$(FLOW_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report)
