@@ -431,18 +431,61 @@ sizing: $(FLOW_PLATFORM)/config.mk
 	  grep -E '^(cells|registers|area)' $(SIZING)/$$depth/results.txt | sed "s/^/Sizing: depth $$depth /"; \
 	done
 
-# Hand-off views: the routed files, an abstract LEF and a timing view at each corner
+# Hand-off views: the routed netlist, the parasitics at each corner, stand-alone
+# constraints of each mode, the L-shaped abstract and a timing view at each corner
 FLOW_HANDOFF = $(FLOW_BUILD)/handoff
+FLOW_HANDOFF_WORK = $(FLOW_BUILD)/handoff_work
+VIEW_CORNERS = SS TT FF
+VIEWS_ENV = PLATFORM_DIR=$(FLOW_PLATFORM) BUFFER_MACRO=$(call flow_setting,BUFFER_MACRO) \
+  NOTCH_WIDTH_SHARE=$(call flow_setting,NOTCH_WIDTH_SHARE) NOTCH_HEIGHT_SHARE=$(call flow_setting,NOTCH_HEIGHT_SHARE) \
+  VIEWS_DIR=$(FLOW_HANDOFF) VIEW_WORK=$(FLOW_HANDOFF_WORK) FINAL_DEF=$(FLOW_VIEWS)/6_final.def FINAL_SPEF=$(FLOW_VIEWS)/6_final.spef
+HANDOFF_VIEWS = $(addprefix $(FLOW_HANDOFF)/fabric_router,.gds .def .v .lef _func.sdc _shift.sdc \
+  $(foreach corner,$(VIEW_CORNERS),_$(corner).lib _$(corner).spef))
 
-.PHONY: views
-views: $(FLOW_FINAL)
-	@mkdir -p $(FLOW_HANDOFF)
-	@cp $(FLOW_FINAL) $(FLOW_HANDOFF)/
-	@for corner in TT SS FF; do \
-	  echo "Views: $$corner started, log in $(FLOW_LOGS)/views_$$corner.log"; \
-	  PLATFORM_DIR=$(FLOW_PLATFORM) VIEW_CORNER=$$corner VIEWS_DIR=$(FLOW_HANDOFF) FINAL_DEF=$(FLOW_VIEWS)/6_final.def \
-	    FINAL_SPEF=$(FLOW_VIEWS)/6_final.spef VIEW_SDC=$(FLOW_SDC) $(FLOW_OPENROAD) $(FLOW_REPO)/flow/scripts/write_views.tcl \
-	    > $(FLOW_LOGS)/views_$$corner.log 2>&1 || { echo "Views: $$corner failed"; tail -5 $(FLOW_LOGS)/views_$$corner.log; exit 1; }; \
-	  grep -h "^Views:" $(FLOW_LOGS)/views_$$corner.log; \
-	done
+$(FLOW_HANDOFF)/fabric_router.%: $(FLOW_FINAL)
+	@mkdir -p $(@D)
+	cp $(FLOW_VIEWS)/6_final.$* $@
+
+# The flow extracts with the kit's one rules file, so each corner gets the nominal extraction
+$(FLOW_HANDOFF)/fabric_router_%.spef: $(FLOW_FINAL)
+	@mkdir -p $(@D)
+	cp $(FLOW_VIEWS)/6_final.spef $@
+
+$(FLOW_HANDOFF)/fabric_router_%.sdc: $(FLOW_FINAL) $(FLOW_SDC)
+	$(call flow_step,views_sdc_$*,mkdir -p $(FLOW_HANDOFF) $(FLOW_HANDOFF_WORK) && $(VIEWS_ENV) VIEW_STEP=sdc VIEW_MODE=$* VIEW_SDC=$(FLOW_SDC) \
+	  $(FLOW_OPENROAD) $(FLOW_REPO)/flow/scripts/write_views.tcl)
+	@grep -h "^Views:" $(FLOW_LOGS)/views_sdc_$*.log
+
+$(FLOW_HANDOFF)/fabric_router.lef: $(FLOW_FINAL)
+	$(call flow_step,views_abstract,mkdir -p $(FLOW_HANDOFF) $(FLOW_HANDOFF_WORK) && $(VIEWS_ENV) VIEW_STEP=abstract \
+	  ABSTRACT_RAW=$(FLOW_HANDOFF_WORK)/fabric_router_raw.lef $(FLOW_OPENROAD) $(FLOW_REPO)/flow/scripts/write_views.tcl && \
+	  python3 $(FLOW_REPO)/flow/scripts/abstract_l.py --def $(FLOW_VIEWS)/6_final.def \
+	  --notch-width-share $(call flow_setting,NOTCH_WIDTH_SHARE) --notch-height-share $(call flow_setting,NOTCH_HEIGHT_SHARE) \
+	  --horizontal-layer M5 --vertical-layer M4 $(FLOW_HANDOFF_WORK)/fabric_router_raw.lef $@)
+	@grep -h "^Abstract:" $(FLOW_LOGS)/views_abstract.log
+
+$(FLOW_HANDOFF)/fabric_router_%.lib: $(FLOW_HANDOFF)/fabric_router_func.sdc
+	$(call flow_step,views_timing_$*,$(VIEWS_ENV) VIEW_STEP=timing VIEW_CORNER=$* VIEW_SDC=$< \
+	  $(FLOW_OPENROAD) $(FLOW_REPO)/flow/scripts/write_views.tcl)
+	@grep -h "^Views:" $(FLOW_LOGS)/views_timing_$*.log
+
+.PHONY: views views-check views-check-abstract
+views: $(HANDOFF_VIEWS)
 	@ls $(FLOW_HANDOFF)
+
+# Each view read back in a fresh session: the abstract against the DEF, and
+# each timing view against the block's own timing at its corner
+VIEW_CHECKS = $(addprefix views-check-,abstract $(VIEW_CORNERS))
+
+views-check: $(VIEW_CHECKS)
+
+views-check-abstract: $(HANDOFF_VIEWS)
+	$(call flow_step,views_read_abstract,$(VIEWS_ENV) READ_STEP=abstract $(FLOW_OPENROAD) $(FLOW_REPO)/flow/scripts/read_views.tcl)
+	@grep -h "^Read back:" $(FLOW_LOGS)/views_read_abstract.log
+
+views-check-%: $(HANDOFF_VIEWS)
+	$(call flow_step,views_read_block_$*,$(VIEWS_ENV) READ_STEP=block VIEW_CORNER=$* VIEW_SDC=$(FLOW_HANDOFF)/fabric_router_func.sdc \
+	  $(FLOW_OPENROAD) $(FLOW_REPO)/flow/scripts/read_views.tcl)
+	$(call flow_step,views_read_model_$*,$(VIEWS_ENV) READ_STEP=model VIEW_CORNER=$* VIEW_SDC=$(FLOW_HANDOFF)/fabric_router_func.sdc \
+	  $(FLOW_OPENROAD) $(FLOW_REPO)/flow/scripts/read_views.tcl)
+	@grep -h "^Read back:" $(FLOW_LOGS)/views_read_model_$*.log
