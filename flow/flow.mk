@@ -191,11 +191,14 @@ place-timing: $(FLOW_RESULTS)/3_place.odb
 	  TIMING_REPORT=$(FLOW_BUILD)/reports/place_timing_shift.rpt $(PNR_COMMAND) $(FLOW_REPO)/flow/scripts/report_timing.tcl)
 	@grep -h "^Timing:" $(FLOW_LOGS)/timing_func.log $(FLOW_LOGS)/timing_shift.log
 
-# Picture of the placed design
+# Picture of the placed design for the documents: macros, outline and pins
+PLACE_PICTURE = $(FLOW_REPO)/doc/place.png
+
 .PHONY: place-picture
 place-picture: $(FLOW_PLACED_DEF)
-	$(call flow_step,picture,QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(FLOW_PLATFORM) PLACED_DEF=$< \
-	  PICTURE=$(FLOW_VIEWS)/3_place.png $(FLOW_OPENROAD) $(FLOW_REPO)/flow/scripts/picture.tcl)
+	$(call flow_step,place_picture,PLATFORM_DIR=$(FLOW_PLATFORM) PLACED_DEF=$< PICTURE=$(PLACE_PICTURE) PICTURE_WIDTH=480 \
+	  $(or $(PYTHON_EXE),python3) $(FLOW_REPO)/flow/scripts/place_picture.py)
+	@grep -h "^Picture:" $(FLOW_LOGS)/place_picture.log
 
 # Clock tree, with timing repair behind it
 CTS_SCRIPTS = $(addprefix $(FLOW_REPO)/flow/scripts/,cts.tcl post_cts.tcl scan_order.tcl)
@@ -277,14 +280,6 @@ $(FLOW_FINAL): $(FLOW_RESULTS)/6_final.gds
 
 .PHONY: final
 final: $(FLOW_FINAL)
-
-# Picture of the routed layout for the documents
-LAYOUT_PICTURE = $(FLOW_REPO)/doc/layout.png
-
-.PHONY: layout-picture
-layout-picture: $(FLOW_FINAL)
-	$(call flow_step,layout_picture,LAYOUT_GDS=$(FLOW_VIEWS)/6_final.gds PICTURE=$(LAYOUT_PICTURE) PICTURE_WIDTH=800 \
-	  python3 $(FLOW_REPO)/flow/scripts/layout_picture.py)
 
 # Congestion map of the global route, for the run records. The flow's router
 # keeps no gcell usage, so OpenROAD's global router routes the same placed
