@@ -81,7 +81,7 @@ export LAYER_PARASITICS_FILE = $(FLOW_SCRIPTS)/layer_rc.tcl
 # Setup margin at placement, in ps. The repairs of each stage from placement
 # to global route aim their own margin above zero, which must cover the slack
 # lost from that stage to extracted sign-off. The later hooks set theirs.
-export PLACE_SETUP_MARGIN = 20
+export PLACE_SETUP_MARGIN = 50
 export SETUP_SLACK_MARGIN = $(PLACE_SETUP_MARGIN)
 
 # Clock tree
@@ -96,7 +96,7 @@ export CTS_CLUSTER_SIZE = 16
 export CTS_CLUSTER_DIAMETER = 20
 export CTS_MAX_SKEW = 25
 export CTS_MAX_SINK_SLEW = 45
-export CTS_SETUP_MARGIN = 15
+export CTS_SETUP_MARGIN = 20
 
 # Hold is repaired at the fast and the slow corner with this margin, in ps
 export HOLD_SLACK_MARGIN = 10
@@ -104,7 +104,7 @@ export HOLD_DELAY_CELLS = HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_
 
 # Global route
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/pre_global_route.tcl
-export GRT_SETUP_MARGIN = 5
+export GRT_SETUP_MARGIN = 10
 export GRT_LAYER_ADJUSTMENT = 0.2
 export GRT_UPPER_LAYER_ADJUSTMENT = 0
 

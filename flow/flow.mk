@@ -2,7 +2,8 @@
 
 FLOW_REPO := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 FLOW_BUILD ?= $(FLOW_REPO)/build/flow
-FLOW_NUM_CORES ?= 4
+# Thread count: results repeat exactly only at the same count, so it counts into every stage key
+FLOW_NUM_CORES ?= 8
 
 FLOW_STAMPS = $(FLOW_BUILD)/stamps
 FLOW_LOGS = $(FLOW_BUILD)/logs
@@ -18,7 +19,8 @@ FLOW_PLACED_DEF = $(FLOW_VIEWS)/3_place.def
 RTL_FILES ?= $(addprefix $(FLOW_REPO)/,$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(FLOW_REPO)/design.json))
 
 # Settings that may come from the command line count into the stage keys
-FLOW_SETTINGS = FLOORPLAN_WIDTH=$(FLOORPLAN_WIDTH) FLOORPLAN_HEIGHT=$(FLOORPLAN_HEIGHT) PLACE_DENSITY=$(PLACE_DENSITY) FLOW_MODE=$(FLOW_MODE)
+FLOW_SETTINGS = FLOORPLAN_WIDTH=$(FLOORPLAN_WIDTH) FLOORPLAN_HEIGHT=$(FLOORPLAN_HEIGHT) PLACE_DENSITY=$(PLACE_DENSITY) FLOW_MODE=$(FLOW_MODE) \
+  FLOW_NUM_CORES=$(FLOW_NUM_CORES)
 
 FLOW_ORFS = cd $(FLOW_WORK) && $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(FLOW_REPO)/flow/config.mk WORK_HOME=$(FLOW_WORK) FLOW_BUILD=$(FLOW_BUILD) \
@@ -63,7 +65,7 @@ platform: $(FLOW_PLATFORM)/config.mk
 
 # Synthesis
 $(FLOW_STAMPS)/synth.key: $(FLOW_STAMPS)/platform.key flow-force
-	$(call flow_key,$(RTL_FILES) $(FLOW_REPO)/constraints/fabric_router.sdc $(SYNTH_SCRIPT_FILE),$(FLOW_MODE),$(FLOW_STAMPS)/platform.key)
+	$(call flow_key,$(RTL_FILES) $(FLOW_REPO)/constraints/fabric_router.sdc $(SYNTH_SCRIPT_FILE),$(FLOW_MODE) $(FLOW_NUM_CORES),$(FLOW_STAMPS)/platform.key)
 
 $(FLOW_NETLIST): $(FLOW_STAMPS)/synth.key $(FLOW_PLATFORM)/config.mk
 	@mkdir -p $(FLOW_SYNTH) $(FLOW_VIEWS)
