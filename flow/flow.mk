@@ -255,6 +255,7 @@ $(FLOW_RESULTS)/5_route.odb: $(FLOW_STAMPS)/eco.key $(FLOW_RESULTS)/5_route_pre_
 	  HOLD_DELAY_CELLS="$(call flow_setting,HOLD_DELAY_CELLS)" ECO_DB_IN=$(FLOW_RESULTS)/5_route_pre_eco.odb \
 	  ECO_DB_OUT=$@ ECO_REPORT=$(FLOW_ECO)/eco_report.txt $(PNR_COMMAND) $(FLOW_REPO)/flow/scripts/eco.tcl \
 	  || { if [ -f $@ ]; then mv $@ $(@:.odb=_eco_failed.odb); fi; exit 1; })
+	@touch $@
 	@grep -h "^ECO:" $(FLOW_LOGS)/eco.log
 
 .PHONY: eco
@@ -331,20 +332,20 @@ clock-report-fault: $(FLOW_FINAL)
 
 .PHONY: rc-correlation rc-correlation-fault
 rc-correlation: $(FLOW_FINAL) $(FLOW_RESULTS)/5_1_grt.odb
-	$(call flow_step,rc_layers,$(FLOW_MEASURE_ENV) $(RC_LIMITS) RC_CHECK=layers DESIGN_DB=$(FLOW_RESULTS)/6_final.odb \
-	  EXTRACTED_SPEF=$(FLOW_VIEWS)/6_final.spef $(PNR_COMMAND) $(FLOW_REPO)/scripts/rc_correlation.tcl)
-	@grep -h "^RC correlation:" $(FLOW_LOGS)/rc_layers.log
-	$(call flow_step,rc_paths,$(FLOW_MEASURE_ENV) $(RC_LIMITS) RC_CHECK=paths DESIGN_DB=$(FLOW_RESULTS)/5_1_grt.odb \
+	$(call flow_step,rc_layers,$(FLOW_MEASURE_ENV) $(RC_LIMITS) DESIGN_DB=$(FLOW_RESULTS)/6_final.odb \
+	  EXTRACTED_SPEF=$(FLOW_VIEWS)/6_final.spef WORK_DIR=$(FLOW_MEASURE)/layers $(PNR_COMMAND) $(FLOW_REPO)/scripts/rc_layers.tcl)
+	@grep -h "^RC layers:" $(FLOW_LOGS)/rc_layers.log | grep -v "extracting with"
+	$(call flow_step,rc_paths,$(FLOW_MEASURE_ENV) $(RC_LIMITS) DESIGN_DB=$(FLOW_RESULTS)/5_1_grt.odb \
 	  $(PNR_COMMAND) $(FLOW_REPO)/scripts/rc_correlation.tcl)
 	@grep -h "^RC correlation:" $(FLOW_LOGS)/rc_paths.log
 
 rc-correlation-fault: $(FLOW_FINAL)
-	@if $(FLOW_MEASURE_ENV) $(RC_LIMITS) RC_CHECK=layers DESIGN_DB=$(FLOW_RESULTS)/6_final.odb EXTRACTED_SPEF=$(FLOW_VIEWS)/6_final.spef \
+	@if $(FLOW_MEASURE_ENV) $(RC_LIMITS) DESIGN_DB=$(FLOW_RESULTS)/6_final.odb EXTRACTED_SPEF=$(FLOW_VIEWS)/6_final.spef \
 	    LAYER_RC_FILE=$(FLOW_CASES)/layer_rc_off.tcl WORK_DIR=$(FLOW_MEASURE)/fault \
-	    $(PNR_COMMAND) $(FLOW_REPO)/scripts/rc_correlation.tcl > $(FLOW_LOGS)/rc_fault.log 2>&1; then \
-	  echo "Flow: the RC correlation passed a layer file that is off, which must fail"; exit 1; fi
+	    $(PNR_COMMAND) $(FLOW_REPO)/scripts/rc_layers.tcl > $(FLOW_LOGS)/rc_fault.log 2>&1; then \
+	  echo "Flow: the layer RC check passed a layer file that is off, which must fail"; exit 1; fi
 	@grep -h "FAIL" $(FLOW_LOGS)/rc_fault.log
-	@echo "Flow: the RC correlation failed on the layer file that is off, as it must"
+	@echo "Flow: the layer RC check failed on the layer file that is off, as it must"
 
 # Each stage's margin against the slack lost from it to the extracted layout
 STAGE_DATABASES = place=$(FLOW_RESULTS)/3_place.odb cts=$(FLOW_RESULTS)/4_cts.odb grt=$(FLOW_RESULTS)/5_1_grt.odb
@@ -398,18 +399,33 @@ route-overflow-fault:
 # failure is reported, and the target fails at the end.
 SIGNOFF_CONFIG ?= signoff/fabric_router.toml
 SIGNOFF_ARGS ?=
-FLOW_CHECKS = clock-report rc-correlation stage-margins scan-shift clock-report-fault rc-correlation-fault stage-margins-fault \
-  route-overflow-fault scan-shift-fault
+FLOW_PRODUCTS = views congestion-map place-picture
+FLOW_CHECKS = clock-report rc-correlation stage-margins scan-shift views-check clock-report-fault rc-correlation-fault \
+  stage-margins-fault route-overflow-fault scan-shift-fault
 
 .PHONY: signoff-all
 signoff-all: $(FLOW_FINAL)
 	@failed=""; \
-	for check in $(FLOW_CHECKS); do $(MAKE) --no-print-directory -f $(FLOW_REPO)/flow/flow.mk $$check || failed="$$failed $$check"; done; \
+	for check in $(FLOW_PRODUCTS) $(FLOW_CHECKS); do $(MAKE) --no-print-directory -f $(FLOW_REPO)/flow/flow.mk $$check || failed="$$failed $$check"; done; \
 	echo "Flow: sign-off run started, log in $(FLOW_LOGS)/signoff.log"; \
 	( cd $(FLOW_REPO) && signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) ) > $(FLOW_LOGS)/signoff.log 2>&1 || failed="$$failed signoff"; \
 	tail -3 $(FLOW_LOGS)/signoff.log; \
+	$(MAKE) --no-print-directory -f $(FLOW_REPO)/flow/flow.mk worst-paths || failed="$$failed worst-paths"; \
 	if [ -n "$$failed" ]; then echo "Flow: failed:$$failed"; exit 1; fi; \
 	echo "Flow: sign-off and every measurement passed"
+
+# The ten worst setup and hold paths of each mode, timed on sign-off's extraction
+SIGNOFF_PARASITICS = $(FLOW_REPO)/build/signoff/fabric_router/parasitics
+WORST_PATHS = $(FLOW_BUILD)/worst_paths
+
+.PHONY: worst-paths
+worst-paths: $(FLOW_FINAL)
+	$(call flow_step,worst_paths,PLATFORM_DIR=$(FLOW_PLATFORM) BUFFER_MACRO=$(call flow_setting,BUFFER_MACRO) \
+	  LAYOUT_DEF=$(FLOW_VIEWS)/6_final.def SPEF_SS=$(SIGNOFF_PARASITICS)/SS.spef SPEF_FF=$(SIGNOFF_PARASITICS)/FF.spef \
+	  WORK_DIR=$(WORST_PATHS) $(FLOW_OPENROAD) $(FLOW_REPO)/scripts/worst_paths.tcl)
+	@python3 $(FLOW_REPO)/scripts/worst_paths.py $(WORST_PATHS) --signoff-report $(FLOW_REPO)/build/signoff/fabric_router/report.json \
+	  -o $(WORST_PATHS)/worst_paths.rst
+	@echo "Flow: worst paths in $(WORST_PATHS)/worst_paths.rst"
 
 # Tool commands, and the targets that only the tools' own commands make
 include $(FLOW_REPO)/tools/tools.mk
