@@ -50,6 +50,30 @@ export CORNER_KEEPOUT_DENSITY = 40
 export NOTCH_OBSTRUCTION_GAP = 0.1
 export MACRO_CHANNEL = 15
 
+# Edges of the L: south, east, north, west, and the notch's south and west
+# sides (notch_south, notch_west)
+
+# Buffer tiles: tile, edge and the share of the die's width or height at the
+# tile's centre. A tile is named by the prefix of the port whose receive data
+# its macros hold.
+export TILE_PLACES = tw west 0.45 mc0 south 0.2 mc1 south 0.6 ll0 notch_south 0.8 ll1 notch_west 0.75
+
+# Pin groups: name, edge, layer, order list and port pattern. A port joins the
+# first group that matches it, and groups on one edge share it evenly in this order.
+export PIN_EDGES = \
+  ll0 notch_south M5 port ll0_* \
+  ll1 notch_west M4 port ll1_* \
+  tw west M4 port tw_* \
+  mc0 south M5 port mc0_* \
+  mc1 south M5 port mc1_* \
+  north north M5 north *
+
+# Pin orders, west to east or south to north. A port's name without its bit
+# index is looked up whole, then without its prefix.
+export PIN_ORDER_PORT = rx_valid rx_eop rx_vc rx_data rx_credit tx_credit tx_valid tx_eop tx_vc tx_data
+export PIN_ORDER_NORTH = ahb_hsel ahb_htrans ahb_hwrite ahb_hsize ahb_haddr ahb_hwdata ahb_hready ahb_hreadyout \
+  ahb_hresp ahb_hrdata rst_n clk scan_clk test_mode scan_en scan_in scan_out
+
 # An x halo of 8 sites leaves the channel's rows 14.1 um long; shorter rows get no taps
 export MACRO_HALO_X = 0.432
 export MACRO_HALO_Y = 0.54

@@ -17,11 +17,12 @@ proc pass {message} {
   puts "Floorplan check: ok $message"
 }
 
-# Settings of the flow, as make would set them
+# Settings of the flow, as make would set them, with continued lines joined
 proc read_settings {path} {
   set settings {}
   set channel [open $path r]
-  foreach line [split [read $channel] \n] {
+  set text [regsub -all {\\\n\s*} [read $channel] " "]
+  foreach line [split $text \n] {
     if {[regexp {^\s*(?:export\s+)?([A-Z_0-9]+)\s*\??=\s*(.*?)\s*$} $line -> name value]} {
       dict set settings $name $value
     }
@@ -31,7 +32,7 @@ proc read_settings {path} {
 }
 set flow [read_settings $repo/flow/config.mk]
 set platform [read_settings $::env(PLATFORM_DIR)/config.mk]
-foreach name {NOTCH_WIDTH_SHARE NOTCH_HEIGHT_SHARE SCAN_CHAINS MACRO_CHANNEL CORNER_KEEPOUT_RADIUS CORNER_KEEPOUT_DENSITY} {
+foreach name {NOTCH_WIDTH_SHARE NOTCH_HEIGHT_SHARE SCAN_CHAINS MACRO_CHANNEL CORNER_KEEPOUT_RADIUS CORNER_KEEPOUT_DENSITY PIN_EDGES} {
   if {![dict exists $flow $name]} { fail "flow/config.mk does not set $name"; exit 1 }
 }
 
@@ -181,36 +182,54 @@ if {$corner_density > $limit} {
   pass [format "cell density at the notch's corner is %.1f%%" $corner_density]
 }
 
-# Pins on their edges
-proc pin_side {name} {
-  foreach {pattern side} {ll0_* ll0 ll1_* ll1 tw_* tw mc0_* mc0 mc1_* mc1} {
-    if {[string match $pattern $name]} { return $side }
-  }
-  return north
+# Pins on their edges: each group of PIN_EDGES on its layer, in its share of its edge
+set sides [dict create \
+  south [list $die_y1 $die_x1 $die_x2] \
+  east [list $die_x2 $die_y1 $notch_y] \
+  notch_south [list $notch_y $notch_x $die_x2] \
+  notch_west [list $notch_x $notch_y $die_y2] \
+  north [list $die_y2 $die_x1 $notch_x] \
+  west [list $die_x1 $die_y1 $die_y2]]
+set pin_edges [dict get $flow PIN_EDGES]
+if {[llength $pin_edges] % 5} { fail "PIN_EDGES does not hold five words a group"; exit 1 }
+set shares {}
+foreach {group side layer order pattern} $pin_edges {
+  if {![dict exists $sides $side]} { fail "PIN_EDGES puts group $group on $side, no edge of the L"; exit 1 }
+  dict incr shares $side
+}
+set groups {}
+set index {}
+foreach {group side layer order pattern} $pin_edges {
+  dict incr index $side
+  lappend groups [list $pattern $group $side $layer [expr {[dict get $index $side] - 1}] [dict get $shares $side]]
 }
 set wrong_pins 0
 foreach bterm [$block getBTerms] {
   if {[$bterm getSigType] in {POWER GROUND}} continue
   set name [$bterm getName]
-  set side [pin_side $name]
+  set group ""
+  foreach entry $groups {
+    if {[string match [lindex $entry 0] $name]} { lassign $entry pattern group side group_layer share count; break }
+  }
+  if {$group eq ""} { fail "$name is in no group of PIN_EDGES"; incr wrong_pins; continue }
+  lassign [dict get $sides $side] fixed start end
+  set low [expr {$start + ($end - $start) * $share / $count}]
+  set high [expr {$start + ($end - $start) * ($share + 1) / $count}]
   set pins [$bterm getBPins]
   if {![llength $pins]} { fail "$name has no pin"; incr wrong_pins; continue }
   foreach bpin $pins {
     foreach box [$bpin getBoxes] {
       lassign [box_of $box] x1 y1 x2 y2
       set layer [[$box getTechLayer] getName]
-      set x [expr {($x1 + $x2) / 2}]
       switch $side {
-        ll0 { set ok [expr {$y2 == $notch_y && $x1 >= $notch_x && $x2 <= $die_x2}] }
-        ll1 { set ok [expr {$x2 == $notch_x && $y1 >= $notch_y && $y2 <= $die_y2}] }
-        tw { set ok [expr {$x1 == $die_x1}] }
-        mc0 { set ok [expr {$y1 == $die_y1 && $x < ($die_x1 + $die_x2) / 2}] }
-        mc1 { set ok [expr {$y1 == $die_y1 && $x >= ($die_x1 + $die_x2) / 2}] }
-        north { set ok [expr {$y2 == $die_y2 && $x2 <= $notch_x}] }
+        south { set ok [expr {$y1 == $fixed && $x1 >= $low && $x2 <= $high}] }
+        north - notch_south { set ok [expr {$y2 == $fixed && $x1 >= $low && $x2 <= $high}] }
+        west { set ok [expr {$x1 == $fixed && $y1 >= $low && $y2 <= $high}] }
+        east - notch_west { set ok [expr {$x2 == $fixed && $y1 >= $low && $y2 <= $high}] }
       }
-      if {[lsearch $layers $layer] > 6} { set ok 0 }
+      if {$layer ne $group_layer || [lsearch $layers $layer] > 6} { set ok 0 }
       if {!$ok} {
-        if {$wrong_pins < 5} { puts "Floorplan check: $name on $layer at ([um $x1], [um $y1]) is off the $side edge" }
+        if {$wrong_pins < 5} { puts "Floorplan check: $name on $layer at ([um $x1], [um $y1]) is off the $group pins of the $side edge" }
         incr wrong_pins
       }
     }

@@ -67,10 +67,12 @@ foreach inst [$block getInsts] {
   dict set tiles $port $half $inst
   puts "Macros: [$inst getName] holds the $half half of port $port"
 }
-if {[dict size $tiles] != 5} { error "macros.tcl: [dict size $tiles] buffer tiles found, 5 expected" }
+if {[llength $::env(TILE_PLACES)] % 3} { error "macros.tcl: TILE_PLACES does not hold three words a tile" }
+set expected [expr {[llength $::env(TILE_PLACES)] / 3}]
+if {[dict size $tiles] != $expected} { error "macros.tcl: [dict size $tiles] buffer tiles found, $expected places in TILE_PLACES" }
 
 # Tile size: the low macro is mirrored so that both pin edges face the channel
-set master [[dict get $tiles ll0 low] getMaster]
+set master [[dict get [lindex [dict values $tiles] 0] low] getMaster]
 set macro_width [$master getWidth]
 set macro_height [$master getHeight]
 set channel [um $::env(MACRO_CHANNEL)]
@@ -80,15 +82,26 @@ set tile_height $macro_height
 set width $outline(width)
 set height $outline(height)
 
-# Tile places, lower-left corners on the site and row grid
-set places [dict create \
-  tw  [list $core_x1 [snap [expr {$die_y1 + 0.45 * $height - $tile_height / 2}] $row_height $core_y1]] \
-  mc0 [list [snap [expr {$die_x1 + 0.2 * $width - $tile_width / 2}] $site_width $core_x1] $core_y1] \
-  mc1 [list [snap [expr {$die_x1 + 0.6 * $width - $tile_width / 2}] $site_width $core_x1] $core_y1] \
-  ll0 [list [snap [expr {$die_x1 + 0.8 * $width - $tile_width / 2}] $site_width $core_x1] \
-            [snap_down [expr {$core_notch_y - $tile_height}] $row_height $core_y1]] \
-  ll1 [list [snap_down [expr {$core_notch_x - $tile_width}] $site_width $core_x1] \
-            [snap [expr {$die_y1 + 0.75 * $height - $tile_height / 2}] $row_height $core_y1]]]
+# Tile places, lower-left corners on the site and row grid: against the core's
+# edge and centred at the share of the die along it
+set places {}
+set sides {}
+foreach {port side share} $::env(TILE_PLACES) {
+  if {![dict exists $tiles $port]} { error "macros.tcl: no macros hold port $port of TILE_PLACES" }
+  set x [snap [expr {$die_x1 + $share * $width - $tile_width / 2}] $site_width $core_x1]
+  set y [snap [expr {$die_y1 + $share * $height - $tile_height / 2}] $row_height $core_y1]
+  switch $side {
+    west { set x $core_x1 }
+    east { set x [snap_down [expr {$core_x2 - $tile_width}] $site_width $core_x1] }
+    notch_west { set x [snap_down [expr {$core_notch_x - $tile_width}] $site_width $core_x1] }
+    south { set y $core_y1 }
+    north { set y [snap_down [expr {$core_y2 - $tile_height}] $row_height $core_y1] }
+    notch_south { set y [snap_down [expr {$core_notch_y - $tile_height}] $row_height $core_y1] }
+    default { error "macros.tcl: $side in TILE_PLACES is no edge of the L" }
+  }
+  dict set places $port [list $x $y]
+  dict set sides $port $side
+}
 
 # Move each tile to the nearest row at which the macros' M4 pins lie on M4
 # tracks. The router finds no access to pins between tracks.
@@ -113,13 +126,19 @@ proc on_track {y moves row_height pin_y track_origin track_pitch} {
   error "macros.tcl: no row near [to_um $y] um puts the macro pins on tracks"
 }
 
-# Tiles on the south edge only move up, the one under the notch only down
+# Tiles on the south edge only move up, those under the north edge or the notch only down
 set nearest {0}
-for {set rows 1} {$rows <= 8} {incr rows} { lappend nearest -$rows $rows }
-set moves [dict create tw $nearest ll1 $nearest mc0 {0 1 2 3 4 5 6 7 8} mc1 {0 1 2 3 4 5 6 7 8} ll0 {0 -1 -2 -3 -4 -5 -6 -7 -8}]
+set up {0}
+set down {0}
+for {set rows 1} {$rows <= 8} {incr rows} {
+  lappend nearest -$rows $rows
+  lappend up $rows
+  lappend down -$rows
+}
+set moves [dict create south $up north $down notch_south $down west $nearest east $nearest notch_west $nearest]
 dict for {port place} $places {
   lassign $place x y
-  set tracked [on_track $y [dict get $moves $port] $row_height $pin_y $track_origin $track_pitch]
+  set tracked [on_track $y [dict get $moves [dict get $sides $port]] $row_height $pin_y $track_origin $track_pitch]
   dict set places $port [list $x $tracked]
 }
 
@@ -131,7 +150,7 @@ set step $site_width
 while {$step % $access_pitch} { incr step $site_width }
 dict for {port place} $places {
   lassign $place x y
-  set snapped [expr {$port eq "ll1" ? [snap_down $x $step $core_x1] : [snap $x $step $core_x1]}]
+  set snapped [expr {[dict get $sides $port] in {east notch_west} ? [snap_down $x $step $core_x1] : [snap $x $step $core_x1]}]
   dict set places $port [list $snapped $y]
 }
 

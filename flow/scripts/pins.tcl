@@ -7,58 +7,66 @@ lassign $outline(notch) notch_x1 notch_y1
 set clearance [um $::env(PIN_CORNER_CLEARANCE)]
 set pin_length $::env(PIN_LENGTH)
 
-# Order of the signals of a network port: the receive side, then the transmit side
-proc port_rank {name} {
-  set order {rx_valid rx_eop rx_vc rx_data rx_credit tx_credit tx_valid tx_eop tx_vc tx_data}
-  regexp {^[a-z0-9]+_([a-z]+_[a-z]+)(?:\[([0-9]+)\])?$} $name -> field bit
-  set rank [lsearch $order $field]
-  if {$rank < 0} { set rank 99 }
+# Rank of a port in an order list, by its name without the bit index, whole or after its prefix
+proc pin_rank {name order} {
+  if {![regexp {^([^\[]+)(?:\[([0-9]+)\])?$} $name -> stem bit]} { error "pins.tcl: cannot read the port name $name" }
+  set rank [lsearch -exact $order $stem]
+  if {$rank < 0} { set rank [lsearch -exact $order [regsub {^[^_]*_} $stem ""]] }
+  if {$rank < 0} { error "pins.tcl: $name is missing from its order list" }
   if {$bit eq ""} { set bit 0 }
   return [expr {$rank * 1000 + $bit}]
 }
 
-proc north_rank {name} {
-  set order {ahb_hsel ahb_htrans ahb_hwrite ahb_hsize ahb_haddr ahb_hwdata ahb_hready ahb_hreadyout ahb_hresp ahb_hrdata
-             rst_n clk scan_clk test_mode scan_en scan_in scan_out}
-  regexp {^([a-z_]+?)(?:\[([0-9]+)\])?$} $name -> field bit
-  set rank [lsearch $order $field]
-  if {$rank < 0} { error "pins.tcl: no place on the north edge for $name" }
-  if {$bit eq ""} { set bit 0 }
-  return [expr {$rank * 1000 + $bit}]
-}
+# Edges of the L: fixed coordinate, start, end, the way the pins face
+set sides [dict create \
+  south [list $die_y1 $die_x1 $die_x2 south] \
+  east [list $die_x2 $die_y1 $notch_y1 east] \
+  notch_south [list $notch_y1 $notch_x1 $die_x2 north] \
+  notch_west [list $notch_x1 $notch_y1 $die_y2 east] \
+  north [list $die_y2 $die_x1 $notch_x1 north] \
+  west [list $die_x1 $die_y1 $die_y2 west]]
 
-# Edges: name, layer, fixed coordinate, start, end, the way the pin faces, ports
-set edges [list \
-  [list ll0 M5 $notch_y1 [expr {$notch_x1 + $clearance}] [expr {$die_x2 - $clearance}] north {ll0_*}] \
-  [list ll1 M4 $notch_x1 [expr {$notch_y1 + $clearance}] [expr {$die_y2 - $clearance}] east {ll1_*}] \
-  [list tw M4 $die_x1 [expr {$die_y1 + $clearance}] [expr {$die_y2 - $clearance}] west {tw_*}] \
-  [list mc0 M5 $die_y1 [expr {$die_x1 + $clearance}] [expr {($die_x1 + $die_x2) / 2 - $clearance}] south {mc0_*}] \
-  [list mc1 M5 $die_y1 [expr {($die_x1 + $die_x2) / 2 + $clearance}] [expr {$die_x2 - $clearance}] south {mc1_*}] \
-  [list north M5 $die_y2 [expr {$die_x1 + $clearance}] [expr {$notch_x1 - $clearance}] north *]]
+# Pin groups, each with its share of its edge
+if {[llength $::env(PIN_EDGES)] % 5} { error "pins.tcl: PIN_EDGES does not hold five words a group" }
+set shares {}
+foreach {group side layer order pattern} $::env(PIN_EDGES) {
+  if {![dict exists $sides $side]} { error "pins.tcl: $side of group $group is no edge of the L" }
+  dict incr shares $side
+}
+set edges {}
+set index {}
+foreach {group side layer order pattern} $::env(PIN_EDGES) {
+  lassign [dict get $sides $side] fixed low high facing
+  set count [dict get $shares $side]
+  dict incr index $side
+  set share [expr {[dict get $index $side] - 1}]
+  set start [expr {$low + ($high - $low) * $share / $count + $clearance}]
+  set end [expr {$low + ($high - $low) * ($share + 1) / $count - $clearance}]
+  set order_name PIN_ORDER_[string toupper $order]
+  if {![info exists ::env($order_name)]} { error "pins.tcl: group $group takes its order from $order_name, which is not set" }
+  set order_list $::env($order_name)
+  lappend edges [list $group $layer $fixed $start $end $facing $pattern $order_list]
+}
 
 # Sort the ports onto their edges
 set placed {}
 foreach edge $edges {
-  lassign $edge side layer fixed start end facing patterns
+  lassign $edge group layer fixed start end facing patterns order_list
   set names {}
   foreach bterm [$block getBTerms] {
     set name [$bterm getName]
     if {[dict exists $placed $name] || [$bterm getSigType] in {POWER GROUND}} continue
     foreach pattern $patterns {
-      if {[string match $pattern $name]} { lappend names $name; dict set placed $name $side; break }
+      if {[string match $pattern $name]} { lappend names $name; dict set placed $name $group; break }
     }
   }
-  if {$side eq "north"} {
-    set names [lsort -command {apply {{a b} { expr {[north_rank $a] - [north_rank $b]} }}} $names]
-  } else {
-    set names [lsort -command {apply {{a b} { expr {[port_rank $a] - [port_rank $b]} }}} $names]
-  }
-  if {![llength $names]} { error "pins.tcl: no ports for the $side edge" }
+  set names [lsort -command [list apply {{order a b} { expr {[pin_rank $a $order] - [pin_rank $b $order]} }} $order_list] $names]
+  if {![llength $names]} { error "pins.tcl: no ports for the $group edge" }
 
   # Spread the pins evenly, on whole tracks of the layer
   set pitch [[[ord::get_db_tech] findLayer $layer] getPitch]
   set step [expr {(($end - $start) / [llength $names]) / $pitch * $pitch}]
-  if {$step < 2 * $pitch} { error "pins.tcl: [llength $names] pins do not fit on the $side edge" }
+  if {$step < 2 * $pitch} { error "pins.tcl: [llength $names] pins do not fit on the $group edge" }
   set position [expr {$start + $step / 2}]
 
   # Put the first pin on a routing track, and the others follow it by whole pitches.
@@ -82,7 +90,7 @@ foreach edge $edges {
     place_pin -pin_name $name -layer $layer -location $location -pin_size $size
     incr position $step
   }
-  puts "Pins: [llength $names] on the $side edge ($layer, [format %.3f [to_um $step]] um apart)"
+  puts "Pins: [llength $names] on the $group edge ($layer, [format %.3f [to_um $step]] um apart)"
 }
 
 foreach bterm [$block getBTerms] {
