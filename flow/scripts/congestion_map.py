@@ -40,6 +40,25 @@ def die_polygon(path):
     fail(f"no DIEAREA in {path}")
 
 
+def blocked_boxes(path):
+    """Full placement blockages of a DEF in um, such as the notch of an L drawn as a rectangle."""
+    boxes = []
+    with open(path) as definition:
+        section = False
+        for line in definition:
+            if line.startswith("UNITS DISTANCE MICRONS"):
+                dbu = float(line.split()[3])
+            elif line.startswith("BLOCKAGES"):
+                section = True
+            elif line.startswith("END BLOCKAGES"):
+                break
+            elif section and "PLACEMENT" in line and "PARTIAL" not in line and "RECT" in line:
+                numbers = [float(word) / dbu for word in line.replace("(", " ").replace(")", " ").split()
+                           if word.replace(".", "").isdigit()]
+                boxes.append(tuple(numbers[:4]))
+    return boxes
+
+
 def inside(points, x, y):
     """Whether a point lies inside a polygon, by counting crossings."""
     crossings = 0
@@ -77,6 +96,7 @@ def colour(share):
 def main():
     heatmap, picture = os.environ["HEATMAP_CSV"], os.environ["PICTURE"]
     die = die_polygon(os.environ["ROUTED_DEF"])
+    blocked = blocked_boxes(os.environ["ROUTED_DEF"])
     width_px = int(os.environ.get("PICTURE_WIDTH", "480"))
 
     # Gcell grid of the heat map
@@ -94,10 +114,11 @@ def main():
             for column in range(int(round((x1 - x0) / step)), int(round((x2 - x0) / step))):
                 share[row * columns + column] = percent / 100.0
 
-    # Gcells outside the die, such as the notch of an L, are left out
+    # Gcells outside the die or under a full placement blockage, such as the notch of an L, are left out
     for row in range(rows):
         for column in range(columns):
-            if not inside(die, x0 + (column + 0.5) * step, y0 + (row + 0.5) * step):
+            x, y = x0 + (column + 0.5) * step, y0 + (row + 0.5) * step
+            if not inside(die, x, y) or any(x1 <= x <= x2 and y1 <= y <= y2 for x1, y1, x2, y2 in blocked):
                 share[row * columns + column] = None
     worst = max(value for value in share if value is not None)
     over = sum(value > 1.0 for value in share if value is not None)
