@@ -78,7 +78,7 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - medium
      - The depth is chosen from syntheses at 128 and 64, the design is synthesized again, and the outline is derived from that netlist before RTL freeze.
      - Cell counts at 128 and 64 in the run records, and the floorplan check of utilization on the placed L.
-     - Done: 57,930 cells at 64, 66,384 at 112, 68,931 at 128. The placed L is at 50.1% after the scan swap.
+     - Done: 57,930 cells at 64, 66,384 at 112, 68,931 at 128. The frozen netlist starts at 50.1% of the L's core at the floorplan of the 234.01 by 146.26 um outline (outline report, runs 13 to 21), and the floorplan check finds 52.1% on the placed L after the repairs of placement.
    * - DR-12
      - An 11 um channel in each tile has rows under 14 um beside the macros, which get no tap cells.
      - medium

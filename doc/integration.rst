@@ -1,66 +1,101 @@
 Integration notes
 =================
 
-This note is for the chip team that places the router and for the next block that takes over its flow. It gives the views that the block hands over, how it connects, and the wire models, stage margins and correlation figures that the flow was tuned with.
+These notes are for the chip team that places the router and for the next block that takes over its flow. They give the views that the block hands over, how it connects, its power, and what a new block changes in the flow. Figures come from layout run 21, the one-piece ``make signoff`` of commit ``df1ae92``, unless they name another run. The wire models, stage margins and correlation figures are in ``flow_note.rst``.
 
 Views
 -----
 
-``make signoff`` builds every stage from a clean checkout and leaves the views in ``build/flow/results``.
+``make views`` writes the hand-off views from the final routed database into ``build/flow/handoff``, and ``make views-check`` reads each one back in a fresh session. ``make signoff`` runs both.
 
-================== ===============================================================
-View               File
-================== ===============================================================
-GDS                ``6_final.gds`` (the macros stay black boxes; merge their GDS)
-DEF                ``6_final.def``
-Netlist            ``6_final.v``, with the scan chains stitched
-Parasitics         ``6_final.spef``
-Constraints        ``6_final.sdc``, and ``constraints/fabric_router.sdc`` by mode
-================== ===============================================================
+======================================= ==========================================================================
+File                                    Contents
+======================================= ==========================================================================
+``fabric_router.gds``                   The block merged with the kit's cells. The kit has no GDS for ``fakeregfile_128x64``, so its ten instances stay black boxes that you fill.
+``fabric_router.def``                   The routed layout. Its ``DIEAREA`` is the bounding box, and a placement blockage covers the notch.
+``fabric_router.lef``                   Abstract: SIZE of the bounding box, the L as an ``OVERLAP`` polygon, obstructions only inside the L, every pin on its edge
+``fabric_router.v``                     Routed netlist with the scan chains stitched
+``fabric_router_{SS,TT,FF}.spef``       The flow's extraction with the kit's single rules file, the same file at each corner
+``fabric_router_{func,shift}.sdc``      Stand-alone constraints of each mode, every port budget a number
+``fabric_router_{SS,TT,FF}.lib``        Timing model of mode ``func`` at each corner, written one corner a session
+======================================= ==========================================================================
 
-``make views`` adds them to ``build/flow/handoff``: an abstract LEF (``fabric_router.lef``) and a timing view at each corner (``fabric_router_TT.lib``, ``_SS`` and ``_FF``), written one corner a session with ideal input drive. The macros' Liberty is typical-only, so the views that rest on it are estimates.
+The Liberty views rest on the macro's typical-only view, so each one says in its title that it is an estimate. They hold no derates: apply your own 5% OCV to the block's cell. Your technology LEF must define an ``OVERLAP`` layer, or the outline is dropped when the abstract is read.
 
-Connection
-----------
+The read-back reads the abstract together with the technology and the final DEF, and finds the same 1,535 pins with the same 1,579 shapes in both, and no shape in the notch on any layer. It then times 36 port paths against each Liberty view at its corner. Without derates, the models give the same input setup and hold as the block's own timing, output setup within 6 ps, and output hold up to 32 ps optimistic at SS and 16 ps at FF (54 and 29 ps with derates), because each clock-to-output arc has a single table. Check hold at the outputs with flat timing, using the netlist and the SPEF. ``ahb_hrdata[31:16]`` are constant 0 and have no arc. Shift mode has no Liberty view.
 
-The outline is an L whose notch, at the northeast, belongs to the link-layer block. No cell, wire or pin of the router lies in it. ``ll0`` has its pins on the notch's horizontal edge and ``ll1`` on its vertical edge, so the link-layer block abuts both. ``tw`` is on the west edge and runs across the die to the twin router. The supply is fed from the chip grid through the router's M9 straps. Signals use M1 to M7.
-
-The router and its five neighbors must be reset together, with ``rst_n`` low for at least 21 cycles and every linked block in reset at the same time before any leaves it. The interface specification gives the reset timing at the pins.
-
-Wire models
------------
-
-The flow estimates wires before detailed routing with per-layer values fitted to extraction of this block's routed signal nets (``flow/scripts/layer_rc.tcl``). The kit's own values were 1.5 to 45% off on these layers. ``scripts/rc_correlation.tcl`` fits each routed net's extracted capacitance and resistance against its length on each layer and its via count, and compares the fit with the flow's values. The bar is 5% on every layer from M2 to M7.
-
-===== ============ ============ ================ ================ ================
-Layer R (ohm/um)   C (fF/um)    C off, run 11    C off, run 12    R off, run 12
-===== ============ ============ ================ ================ ================
-M2    32.9         0.2168       0.5%             22.2%            0.7%
-M3    33.2         0.1415       within 1%        -6.8%            0.6%
-M4    17.1         0.1874       within 1%        1.2%             -0.5%
-M5    18.0         0.1567       within 1%        -5.8%            1.1%
-M6    10.9         0.1576       within 1%        -1.6%            -1.0%
-M7    10.6         0.1266       0.5%             -8.5%            0.1%
-===== ============ ============ ================ ================ ================
-
-The values were fitted on run 11 and held within 1% there. On run 12 the fitted capacitance of M2 moved from 0.2157 to 0.1774 fF/um while its extraction rules did not change, so the per-net fit is not stable between layouts: nets use several layers in similar proportions, and the least-squares split between layers shifts. This deliverable is open. Resistance holds within 1.1% on every layer.
-
-Stage margins
--------------
-
-Each stage from placement through global route repairs setup against a margin of its own (``flow/config.mk``). The margin must cover the slack lost from that stage to extracted sign-off (``scripts/stage_margins.tcl``).
-
-========= ============ ========================= ==========
-Stage     Margin (ps)  Lost on run 12 (ps)       Result
-========= ============ ========================= ==========
-Placement 30           -24.8                     covered
-Tree      20           -8.7                      covered
-Global    10           -5.4                      covered
-========= ============ ========================= ==========
-
-Slack was gained, not lost, from every stage to extracted timing on run 12 (worst slack +32.5 ps extracted by the flow, +42.4 ps at sign-off). On run 11 the losses were 19.4, 1.7 and -2.3 ps.
-
-Path correlation
+Outline and pins
 ----------------
 
-At global route, the 100 worst setup paths must lie within 15 ps of their extracted delays. On run 12, 96 of 100 did not, the worst by 42.0 ps. About 14 ps of it is the clock tree: the mean register clock arrival is 387.0 ps at global route against 373.2 ps extracted. Using the kit's extraction rules for the global-route estimate brought the mean to 373.8 ps and the misses to 36 on a trial of that database, which is not a fix on its own. This deliverable is open.
+The outline is an L of 234.01 um by 146.26 um whose northeast notch, 93.60 um wide and 65.82 um high, belongs to the link-layer block. No cell, wire or pin of the router lies in it.
+
+============== =============================== ======= ======
+Edge           Ports                           Layer   Pins
+============== =============================== ======= ======
+Notch, south   ``ll0``                         M5      282
+Notch, west    ``ll1``                         M4      282
+West           ``tw``                          M4      282
+South, west    ``mc0``                         M5      282
+South, east    ``mc1``                         M5      282
+North          AHB, clocks, reset, scan, test  M5      123
+============== =============================== ======= ======
+
+The supply is fed from the chip grid through the router's M8 and M9 mesh, whose M9 straps are the ``VDD`` and ``VSS`` pins. Signals use M1 to M7.
+
+Port budgets
+------------
+
+Each budget is counted from the mean clock arrival at the router's registers. A neighbour must drive each input so that it arrives within the budget after that edge, and may take the budget of the cycle to capture each output. Every input's minimum delay is 0.
+
+====================================== ================
+Ports                                  Budget (ps)
+====================================== ================
+``ll0``, ``ll1`` (link layer)          390
+``mc0``, ``mc1`` (media controllers)   500
+``tw`` (twin router)                   610
+AHB-Lite, ``rst_n``, test pins         555
+====================================== ================
+
+Inputs are timed with a ``BUFx4_ASAP7_75t_R`` driver and outputs with 5 fF of load.
+
+Clocks, test pins and reset
+---------------------------
+
+=========== ============= =========================== ============================
+Mode        Clock         ``test_mode``, ``scan_en``  Port budgets
+=========== ============= =========================== ============================
+``func``    ``clk``, 1.111 ns    0, 0                 as above
+``shift``   ``scan_clk``, 10 ns  1, 1                 3,000 ps on every pin
+=========== ============= =========================== ============================
+
+The two clocks never run together. The 16 scan chains run from ``scan_in[i]`` to ``scan_out[i]`` and hold 919 or 920 flip-flops each. The chain inverts, as the scan flip-flop has only an inverted output.
+
+The router and its five neighbours are reset together. ``rst_n`` must be low for at least 21 cycles, and every linked block must be in reset at the same time before any of them leaves it. The interface specification gives the reset timing at the pins.
+
+Power
+-----
+
+At the workload of the bench's run ``workload`` (mode ``func``, TT, ``clk`` at 1.112 ns), the block draws 91.6 mW, of which the ten macros take 70.1 mW with 2.0 mW added for each, the clock tree 7.8 mW and leakage 1.4 mW. The static drop at that power, fed at the 23 M9 straps of each rail, is 0.91% on ``VDD`` and 0.79% on ``VSS``, worst near the ``ll0`` tile. That leaves the chip's grid 1.09% and 1.21% of the supply within the 2% limit per rail.
+
+Flow for the next block
+-----------------------
+
+The technology set-up (``flow/platform.tcl``) is generated from the installed kit at build time and only narrows it: layer range, tracks, don't-use and Vt lists, and lists of clock-tree, hold, tie and filler cells. The hooks in ``flow/scripts`` find their objects by query (macros by master, ports by name patterns, clock nets by tracing), so a new block takes them as they are and sets its own values in ``flow/config.mk``.
+
+=============================================== ===================================================================
+Variables                                       What a new block sets
+=============================================== ===================================================================
+``DESIGN_NAME``, ``SDC_FILE``                   Its name and constraints
+``FLOORPLAN_WIDTH``, ``FLOORPLAN_HEIGHT``,      The outline, the notch's shares of the bounding box, and the
+``NOTCH_WIDTH_SHARE``, ``NOTCH_HEIGHT_SHARE``,  target the outline report sizes it for
+``TARGET_UTILIZATION``, ``OUTLINE_ASPECT``
+``BUFFER_MACRO``, ``MACRO_CHANNEL``,            Its macro, the channel between facing macros, and the halo
+``MACRO_HALO_X``, ``MACRO_HALO_Y``
+``TILE_PLACES``, ``PIN_EDGES``,                 Where each tile sits, and which ports go on which edge and layer
+``PIN_ORDER_NORTH``, ``PIN_ORDER_PORT``         in which order
+``SCAN_CHAINS``                                 The number of chains
+``*_SETUP_MARGIN``, ``HOLD_SLACK_MARGIN``       Margins, measured again with ``make stage-margins`` on its layout
+``flow/scripts/layer_rc.tcl``                   Layer values, measured again with ``make rc-correlation``
+=============================================== ===================================================================
+
+The hooks that a new block takes unchanged are the scan swap, stitch and order, the scan-enable tree, the tap and grid scripts, the clock tree with its macro clock hook, the global-route set-up, the ECO stage, the views and the measurements. Everything that names the synthesis, place-and-route and equivalence tools is in ``tools/``.

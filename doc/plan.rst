@@ -132,14 +132,14 @@ Clock        Pin          Period    Mode
 
 The minimum reset length is 21 cycles. A router alone needs only the two reset stages and one gated edge, but a router and its neighbors must all be in reset together before any of them leaves it. Otherwise a router that leaves first can take a body slot of an old packet from a neighbor that is still running as a header. The expander's reset controller skews the routers' resets by at most 16 cycles, and two link registers can still hold old traffic, so 16 + 2 + 2 + 1 = 21.
 
-All registers are scan flip-flops in 16 chains, stitched by placement. The clock gates take ``scan_en`` as their test enable.
+All registers are scan flip-flops in 16 chains of 919 or 920. The chains are stitched by location after a first placement and ordered again once the clock tree stands, leaf by leaf, so that most shift hops stay between registers of one clock leaf and need no hold buffer. The chain ends keep the scan ports' buffers. The clock gates take ``scan_en`` as their test enable.
 
 Floorplan
 ---------
 
 The outline is an L. The bounding box is *W* x *H* with *W* = 1.6 *H*, and its northeast corner, 0.4 *W* by 0.45 *H*, is cut out for the link-layer block. No cell, wire or pin of the router lies in the notch. The L's area is *W* *H* (1 - 0.4 x 0.45) = 0.82 *W* *H*.
 
-The outline is fixed at *W* = 238.59 um and *H* = 149.12 um, a die area of 35,578.5 um2 for the bounding box and 29,174 um2 for the L (28,309 um2 of core). It was derived at 50% from the scan-inserted netlist at ``BUFFER_DEPTH`` 112 before the last timing changes of the switch RTL. The frozen netlist has 10,816 um2 of cells and 2,809 um2 of macros at the floorplan, which fill 48.1% of the L's core. A 50% start would take 234.01 um by 146.26 um, one layout run away, and the gap is listed as open.
+The outline is fixed at *W* = 234.01 um and *H* = 146.26 um, a bounding box of 34,226.3 um2 (the locked goal is 34,227 um2). It was derived from the frozen scan netlist, whose 10,815.6 um2 of cells and 2,809.0 um2 of macros fill 50.1% of the L's 27,196.3 um2 core at the floorplan. The die is the bounding box. A placement blockage and routing obstructions on every layer keep the notch free, and the abstract LEF carries the L as its outline. Drawn as the L itself, a six-point ``DIEAREA``, the layout routed with 1,128 violations left, because the detailed router counts the outside of the die as an obstruction that touches each of the 564 pins on the notch's edges (``runs/closure.rst``).
 
 Each port has a buffer tile of two macros that face each other across a 15 um channel, with the macros' pins facing the channel. The channel holds the write command and read data registers. Rows shorter than 14 um beside a macro get no tap cells, so the channel is never narrower than 15 um.
 
@@ -178,6 +178,19 @@ AHB-Lite outputs             555 ps       From registers
 ============================ ============ ===============================================
 
 The AHB inputs leave 1,111 - 555 - 35 = 521 ps for the decode into the address-phase registers. The long paths inside are the admission loop, the SA cycle with the grant and the list pop, the successor lookup (a read of up to 128 ways), the route lookup (64 ways) and the crossbar path across the elbow. Before the outline is frozen, the worst placed slack at SS, with scan flip-flops, clock gates, OCV and uncertainty, must be within 5% of the period (-55 ps).
+
+Layout flow
+-----------
+
+Wire estimates before detailed routing use one resistance and capacitance per routing layer (``flow/scripts/layer_rc.tcl``). Each value is measured on extraction of the routed block with the kit's rules. The routed database is extracted again and must reproduce the flow's SPEF within 0.5%. Then the rules of one layer at a time are raised by 10% and the block is extracted once more. The change of each net's total capacitance and resistance, divided by 0.1, is the part that comes from wires on that layer. Summed over every routed signal net of default width and divided by the layer's routed length, it gives the layer's value in fF/um and ohm/um. Every wire counts, so no fit splits a net between layers, and the layers must account for the whole extracted capacitance and, with the vias, the whole resistance within 1%. ``scripts/rc_layers.tcl`` makes this measurement on the final layout and fails where a layer on M2 to M7 is more than 5% off. The values were measured on layout run 12 and moved by at most 1.8% on the next layout.
+
+The global router is told to route the clock nets above the register leaves on M6 and M7, where the detailed router lays the trunks. On the kit's M4 and up, it put them on M4 and M5, and the estimate then clocked the registers 14 ps later than extraction.
+
+Each stage from placement through global route repairs setup against a margin of its own (``flow/config.mk``). The loss of an endpoint is its slack at the stage less its slack on the extracted layout. The margin must cover the 95th percentile of the loss over the stage's own 100 worst endpoints, which are the endpoints that the stage's repair works on. An endpoint that the stage sees with ample slack, such as a clock gate's enable under ideal clocks at placement, is no work for that stage, and the repair after the tree takes its loss back, so it is reported but not judged. ``scripts/stage_margins.tcl`` makes this check. The margins are 50 ps at placement, 20 ps after the tree and 10 ps at global route. Lower margins at the later stages left the extracted slack lower, which raised the measured losses of the earlier ones.
+
+Hold is repaired after the tree and again at global route with a margin of 10 ps on top of the 8 ps hold uncertainty. On run 12, the endpoints within 30 ps of the repair target lost at most 9.8 ps of hold slack between the last repair and sign-off's extraction at FF.
+
+After detailed routing, an ECO stage (``flow/scripts/eco.tcl``) extracts the routed database, times both corners, and repairs slew, capacitance, setup and hold where any misses, routes the touched nets again and extracts once more. Where nothing misses, it copies the database through unchanged. The database from before it is kept, so that the stage can be redone alone.
 
 Protocol models
 ---------------

@@ -22,7 +22,7 @@ Each row is a run that decided something, failed ones too. The record named in t
      - n/a
      - n/a
      - n/a
-     - 10,995 / 12,521 / 12,985 cells
+     - 10,995 / 12,521 / 12,985 of cells
      - ``sizing.rst``
    * - place
      - detailed placement, ideal clocks
@@ -31,7 +31,7 @@ Each row is a run that decided something, failed ones too. The record named in t
      - +10.8
      - n/a
      - n/a
-     - 12,972 cells
+     - 12,972 of cells
      - this table; an RTL snapshot before its first commit. Run 12 placed the committed RTL at +7.7 ps, against the -55 ps target
    * - 1
      - global route
@@ -85,7 +85,7 @@ Each row is a run that decided something, failed ones too. The record named in t
      - +12.3 (sign-off)
      - 0
      - 0 router, 134 deck
-     - 15,975 cells and macros
+     - 15,975 of cells, taps and macros
      - ``signoff_timing.rst``
    * - 12
      - GDS, full sign-off: PASS
@@ -94,7 +94,61 @@ Each row is a run that decided something, failed ones too. The record named in t
      - +12.7 (sign-off)
      - 0
      - 0 router, 0 deck
-     - 15,363 cells and macros
+     - 15,363 of cells, taps and macros
      - ``signoff_grid.rst``
+   * - 13
+     - GDS, partial sign-off: electrical FAIL
+     - +33.0
+     - 0
+     - +13.6
+     - 0
+     - not judged
+     - not counted
+     - ``closure.rst``
+   * - 14 to 16
+     - GDS, stage margins FAIL
+     - +22.2 to +26.1
+     - 0
+     - +15.0 to +15.1
+     - 0
+     - n/a
+     - n/a
+     - ``closure.rst``
+   * - 17, 18
+     - GDS, own checks; path correlation FAIL
+     - +41.4
+     - 0
+     - +14.6
+     - 0
+     - 1,128 router
+     - 15,023 of cells, taps and macros
+     - ``closure.rst``
+   * - 19
+     - ``make signoff`` with the L as the die: stopped
+     - +41.4
+     - 0
+     - +14.6
+     - 0
+     - 1,128 router
+     - n/a
+     - ``closure.rst``
+   * - 20
+     - GDS, own checks, rectangle die; path correlation FAIL
+     - +32.1
+     - 0
+     - +13.0
+     - 0
+     - 0 router
+     - 15,048.6 of cells, taps and macros
+     - ``closure.rst``
+   * - 21
+     - ``make signoff`` from a clean checkout: SIGNOFF PASS; path correlation FAIL
+     - +43.0 (sign-off)
+     - 0
+     - +13.8 (sign-off)
+     - 0
+     - 0 router, 0 deck
+     - 15,048.6 of cells, taps and macros
+     - ``closure.rst``, ``worst_paths.rst``
 
-Run 12 was made from the files of commit ``69ae5f8`` (its flow scripts were committed there after the run). Its sign-off figures are in ``signoff.csv``, written by ``signoff run --record``. The flow's own extraction gave +25.7 and +12.8 ps on run 11 and +32.5 and +13.6 ps on run 12. Cell counts leave out taps and fill.
+Run 12 was made from the files of commit ``69ae5f8`` (its flow scripts were committed there after the run). Run 21 is ``make signoff`` of commit ``df1ae92`` from a clean checkout, and its sign-off figures are in ``signoff.csv``, written by ``signoff run --record``. Runs 20 and 21 are the same layout, byte for byte. The flow's own extraction gave +25.7 and +12.8 ps on run 11 and +32.5 and +13.6 ps on run 12. Cell counts leave out taps and fill.
