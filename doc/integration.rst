@@ -61,12 +61,12 @@ Inputs are timed with a ``BUFx4_ASAP7_75t_R`` driver and outputs with 5 fF of lo
 Clocks, test pins and reset
 ---------------------------
 
-=========== ============= =========================== ============================
-Mode        Clock         ``test_mode``, ``scan_en``  Port budgets
-=========== ============= =========================== ============================
-``func``    ``clk``, 1.111 ns    0, 0                 as above
-``shift``   ``scan_clk``, 10 ns  1, 1                 3,000 ps on every pin
-=========== ============= =========================== ============================
+=========== ======================= =========================== ============================
+Mode        Clock                   ``test_mode``, ``scan_en``  Port budgets
+=========== ======================= =========================== ============================
+``func``    ``clk``, 1.111 ns       0, 0                        as above
+``shift``   ``scan_clk``, 10 ns     1, 1                        3,000 ps on every pin
+=========== ======================= =========================== ============================
 
 The two clocks never run together. The 16 scan chains run from ``scan_in[i]`` to ``scan_out[i]`` and hold 919 or 920 flip-flops each. The chain inverts, as the scan flip-flop has only an inverted output.
 
