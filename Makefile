@@ -14,9 +14,11 @@ help:
 	@echo "make model      Murphi models of the credit protocol and the buffer pipeline"
 	@echo "make synth      synthesis and the cell-list check"
 	@echo "make place      floorplan and placement"
+	@echo "make final      every stage to GDS, the ECO stage included"
 	@echo "make ci         the checks that run on every landing"
 	@echo "make views      hand-off views of the routed block: GDS, DEF, netlist, SPEF, SDC, LEF, Liberty"
-	@echo "make signoff    every level from a clean checkout to GDS, then sign-off"
+	@echo "make views-check  each view read back in a fresh session"
+	@echo "make signoff    every stage from a clean checkout to GDS, the views and own measurements, then sign-off"
 
 # Testbench runs on the RTL
 bench:
@@ -26,5 +28,5 @@ bench:
 ci:
 	sh scripts/ci.sh
 
-# Every stage to GDS, the own measurements, then the sign-off command
+# Every stage to GDS, the views and own measurements, then the sign-off command
 signoff: signoff-all
