@@ -86,4 +86,4 @@ From run 15 on, the ECO stage runs after detailed routing. On every run since, n
 Sign-off
 --------
 
-A partial sign-off of run 13 passed placement, grid, macros, LVS, parasitics, slack (36 items), routing and DRC, and failed electrical on the four scan outputs. The run was stopped before its clock checks had ended, because the next layout was written into the same folder. Run 21 is judged in full in ``signoff.csv``.
+A partial sign-off of run 13 passed placement, grid, macros, LVS, parasitics, slack (36 items), routing and DRC, and failed electrical on the four scan outputs. The run was stopped before its clock checks had ended, because the next layout was written into the same folder. Run 21 is judged in full in ``signoff.csv``: SIGNOFF PASS with 28 checks, setup +43.0 ps at SS and hold +13.8 ps at FF. ``make signoff`` took 1 h 36 min from an empty build folder, of which the sign-off run took 63 min. It ended with one failure, the path correlation of ``rc-correlation``. Every other measurement passed, and every deliberate fault (clock tree bypass, layer file off, optimistic estimate, overflowing log, cut scan chain) failed its check as it must.
