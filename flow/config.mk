@@ -99,7 +99,7 @@ export SCAN_ENABLE_FANOUT = 24
 export SCAN_ENABLE_TRUNK_BUFFER = BUFx12f_ASAP7_75t_L
 export SCAN_ENABLE_TRUNK_FANOUT = 6
 
-# Wire parasitics of the estimates, fitted to this block's extraction
+# Wire parasitics of the estimates, measured on this block's extraction
 export LAYER_PARASITICS_FILE = $(FLOW_SCRIPTS)/layer_rc.tcl
 
 # Setup margin at placement, in ps. The repairs of each stage from placement
@@ -137,9 +137,12 @@ export DETAILED_ROUTE_END_ITERATION = 64
 
 # Final report
 export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/pre_final_report.tcl
-export POST_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/final_report.tcl
 export M8_RESISTANCE = 8.4e-3
 export M9_RESISTANCE = 8.9e-3
+
+# Extraction: the kit's rules, with the kit's via resistance on each cut layer
+# in ohms, as sign-off extracts
+export EXTRACTION_CUT_RESISTANCE = V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3
 
 # Targets of the measurements of the final layout, in ps and percent
 export CLOCK_SKEW_LIMIT = 50

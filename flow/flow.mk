@@ -241,17 +241,22 @@ $(FLOW_RESULTS)/5_route_pre_eco.odb: $(FLOW_STAMPS)/route.key $(FLOW_RESULTS)/5_
 .PHONY: route
 route: $(FLOW_RESULTS)/5_route_pre_eco.odb
 
+# Extraction as sign-off runs it, for the ECO, the final report and the measurements
+FLOW_EXTRACT_ENV = PLATFORM_DIR=$(FLOW_PLATFORM) BUFFER_MACRO=$(call flow_setting,BUFFER_MACRO) \
+  EXTRACTION_CUT_RESISTANCE="$(call flow_setting,EXTRACTION_CUT_RESISTANCE)"
+
 # ECO on the extracted layout: limits, setup and hold, and the touched nets
 # routed again. Its result is 5_route.odb, which the final stage reads; the
 # result of a failed ECO is moved aside.
-ECO_SCRIPTS = $(addprefix $(FLOW_REPO)/,flow/scripts/eco.tcl flow/scripts/layer_rc.tcl scripts/timing_setup.tcl)
+ECO_SCRIPTS = $(addprefix $(FLOW_REPO)/,flow/scripts/eco.tcl flow/scripts/layer_rc.tcl scripts/timing_setup.tcl \
+  flow/scripts/extraction_setup.tcl flow/scripts/extract.tcl)
 FLOW_ECO = $(FLOW_BUILD)/eco
 
 $(FLOW_STAMPS)/eco.key: $(FLOW_STAMPS)/route.key flow-force
-	$(call flow_key,$(ECO_SCRIPTS) $(FLOW_SDC),$(call flow_setting,HOLD_DELAY_CELLS),$(FLOW_STAMPS)/route.key)
+	$(call flow_key,$(ECO_SCRIPTS) $(FLOW_SDC),$(call flow_setting,HOLD_DELAY_CELLS) $(call flow_setting,EXTRACTION_CUT_RESISTANCE),$(FLOW_STAMPS)/route.key)
 
 $(FLOW_RESULTS)/5_route.odb: $(FLOW_STAMPS)/eco.key $(FLOW_RESULTS)/5_route_pre_eco.odb
-	$(call flow_step,eco,PLATFORM_DIR=$(FLOW_PLATFORM) BUFFER_MACRO=$(call flow_setting,BUFFER_MACRO) \
+	$(call flow_step,eco,$(FLOW_EXTRACT_ENV) EXTRACT_COMMAND="$(FLOW_OPENROAD) $(FLOW_REPO)/flow/scripts/extract.tcl" \
 	  HOLD_DELAY_CELLS="$(call flow_setting,HOLD_DELAY_CELLS)" ECO_DB_IN=$(FLOW_RESULTS)/5_route_pre_eco.odb \
 	  ECO_DB_OUT=$@ ECO_REPORT=$(FLOW_ECO)/eco_report.txt $(PNR_COMMAND) $(FLOW_REPO)/flow/scripts/eco.tcl \
 	  || { if [ -f $@ ]; then mv $@ $(@:.odb=_eco_failed.odb); fi; exit 1; })
@@ -264,14 +269,23 @@ eco: $(FLOW_RESULTS)/5_route.odb
 # Final database, extraction, reports, DEF and GDS, copied to the names that sign-off reads
 FLOW_FINAL = $(addprefix $(FLOW_VIEWS)/6_final.,def gds v spef sdc)
 
-FINAL_SCRIPTS = $(addprefix $(FLOW_REPO)/flow/scripts/,pre_final_report.tcl final_report.tcl)
+FINAL_SCRIPTS = $(addprefix $(FLOW_REPO)/,flow/scripts/pre_final_report.tcl flow/scripts/final_report.tcl \
+  flow/scripts/extraction_setup.tcl flow/scripts/extract.tcl scripts/timing_setup.tcl)
 
 $(FLOW_STAMPS)/final.key: $(FLOW_STAMPS)/eco.key flow-force
 	$(call flow_key,$(FINAL_SCRIPTS),$(call flow_config_part,/^# Final report$$/,/^# Targets of the measurements/),$(FLOW_STAMPS)/eco.key)
 
+# The stock report's own extraction is replaced by the one that sign-off runs,
+# and the final timing is read on that.
 $(FLOW_RESULTS)/6_final.def: $(FLOW_STAMPS)/final.key $(FLOW_RESULTS)/5_route.odb
 	$(call flow_step,final,$(FLOW_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report)
-	@grep -h "^Final:" $(FLOW_WORK)/logs/asap7/fabric_router/base/6_report.log
+	$(call flow_step,extract,$(FLOW_EXTRACT_ENV) LAYOUT_DEF=$@ SPEF_OUT=$(FLOW_RESULTS)/6_final.spef \
+	  $(FLOW_OPENROAD) $(FLOW_REPO)/flow/scripts/extract.tcl)
+	@grep -h "^Extraction:" $(FLOW_LOGS)/extract.log
+	$(call flow_step,final_timing,PLATFORM_DIR=$(FLOW_PLATFORM) BUFFER_MACRO=$(call flow_setting,BUFFER_MACRO) \
+	  DESIGN_DB=$(FLOW_RESULTS)/6_final.odb SPEF_SLOW=$(FLOW_RESULTS)/6_final.spef SPEF_FAST=$(FLOW_RESULTS)/6_final.spef \
+	  TIMING_REPORT=$(FLOW_WORK)/reports/asap7/fabric_router/base/6_final_timing.rpt $(PNR_COMMAND) $(FLOW_REPO)/flow/scripts/final_report.tcl)
+	@grep -h "^Final:" $(FLOW_LOGS)/final_timing.log
 
 $(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/6_final.def
 	$(call flow_step,gds,$(FLOW_ORFS) do-gds)
@@ -332,17 +346,17 @@ clock-report-fault: $(FLOW_FINAL)
 
 .PHONY: rc-correlation rc-correlation-fault
 rc-correlation: $(FLOW_FINAL) $(FLOW_RESULTS)/5_1_grt.odb
-	$(call flow_step,rc_layers,$(FLOW_MEASURE_ENV) $(RC_LIMITS) DESIGN_DB=$(FLOW_RESULTS)/6_final.odb \
-	  EXTRACTED_SPEF=$(FLOW_VIEWS)/6_final.spef WORK_DIR=$(FLOW_MEASURE)/layers $(PNR_COMMAND) $(FLOW_REPO)/scripts/rc_layers.tcl)
+	$(call flow_step,rc_layers,$(FLOW_MEASURE_ENV) $(FLOW_EXTRACT_ENV) $(RC_LIMITS) LAYOUT_DEF=$(FLOW_VIEWS)/6_final.def \
+	  EXTRACTED_SPEF=$(FLOW_VIEWS)/6_final.spef WORK_DIR=$(FLOW_MEASURE)/layers $(FLOW_OPENROAD) $(FLOW_REPO)/scripts/rc_layers.tcl)
 	@grep -h "^RC layers:" $(FLOW_LOGS)/rc_layers.log | grep -v "extracting with"
 	$(call flow_step,rc_paths,$(FLOW_MEASURE_ENV) $(RC_LIMITS) DESIGN_DB=$(FLOW_RESULTS)/5_1_grt.odb \
 	  $(PNR_COMMAND) $(FLOW_REPO)/scripts/rc_correlation.tcl)
 	@grep -h "^RC correlation:" $(FLOW_LOGS)/rc_paths.log
 
 rc-correlation-fault: $(FLOW_FINAL)
-	@if $(FLOW_MEASURE_ENV) $(RC_LIMITS) DESIGN_DB=$(FLOW_RESULTS)/6_final.odb EXTRACTED_SPEF=$(FLOW_VIEWS)/6_final.spef \
+	@if $(FLOW_MEASURE_ENV) $(FLOW_EXTRACT_ENV) $(RC_LIMITS) LAYOUT_DEF=$(FLOW_VIEWS)/6_final.def EXTRACTED_SPEF=$(FLOW_VIEWS)/6_final.spef \
 	    LAYER_RC_FILE=$(FLOW_CASES)/layer_rc_off.tcl WORK_DIR=$(FLOW_MEASURE)/fault \
-	    $(PNR_COMMAND) $(FLOW_REPO)/scripts/rc_layers.tcl > $(FLOW_LOGS)/rc_fault.log 2>&1; then \
+	    $(FLOW_OPENROAD) $(FLOW_REPO)/scripts/rc_layers.tcl > $(FLOW_LOGS)/rc_fault.log 2>&1; then \
 	  echo "Flow: the layer RC check passed a layer file that is off, which must fail"; exit 1; fi
 	@grep -h "FAIL" $(FLOW_LOGS)/rc_fault.log
 	@echo "Flow: the layer RC check failed on the layer file that is off, as it must"

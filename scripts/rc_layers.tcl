@@ -10,14 +10,14 @@ proc stop {message} {
   puts "RC layers: FAIL $message"
   exit 1
 }
-foreach name {DESIGN_DB EXTRACTED_SPEF LAYER_RC_FILE LAYER_RC_LIMIT WORK_DIR PLATFORM_DIR} {
+foreach name {LAYOUT_DEF EXTRACTED_SPEF LAYER_RC_FILE LAYER_RC_LIMIT WORK_DIR PLATFORM_DIR} {
   if {![info exists ::env($name)] || $::env($name) eq ""} { stop "$name is not set" }
 }
 file mkdir $::env(WORK_DIR)
 set layers {M2 M3 M4 M5 M6 M7}
 set limit $::env(LAYER_RC_LIMIT)
 set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
-foreach path [list $::env(DESIGN_DB) $::env(EXTRACTED_SPEF) $::env(LAYER_RC_FILE) $rules] {
+foreach path [list $::env(LAYOUT_DEF) $::env(EXTRACTED_SPEF) $::env(LAYER_RC_FILE) $rules] {
   if {![file readable $path]} { stop "cannot read $path" }
 }
 
@@ -34,7 +34,8 @@ foreach layer $layers {
   if {![dict exists $flow $layer]} { stop "$::env(LAYER_RC_FILE) sets no resistance and capacitance for $layer" }
 }
 
-read_db $::env(DESIGN_DB)
+# Read the layout as the flow's extraction reads it
+source [file join [file dirname [file normalize [info script]]] .. flow scripts extraction_setup.tcl]
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 
@@ -143,7 +144,8 @@ proc extract_totals {rules_file} {
   extract_parasitics -ext_model_file $rules_file
   set totals {}
   foreach net $::nets {
-    dict set totals [$net getName] [list [$net getTotalCapacitance 0 true] [$net getTotalResistance 0]]
+    set c [expr {[$net getTotalCapacitance] + [$net getTotalCouplingCap]}]
+    dict set totals [$net getName] [list $c [$net getTotalResistance]]
   }
   return $totals
 }

@@ -2,7 +2,7 @@
 
 set start_time [clock seconds]
 set ::check_name ECO
-foreach name {ECO_DB_IN ECO_DB_OUT ECO_REPORT HOLD_DELAY_CELLS} {
+foreach name {ECO_DB_IN ECO_DB_OUT ECO_REPORT HOLD_DELAY_CELLS EXTRACT_COMMAND} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     puts "ECO: FAIL $name is not set"
     exit 1
@@ -36,12 +36,17 @@ proc read_list {path} {
 }
 set_dont_use [get_lib_cells -quiet [read_list $lists/dont_use.txt]]
 
-# Extract the routed wires and time both corners on them. The rules hold
-# one model, so one extraction serves both corners, read for each.
+# Extract the routed wires as sign-off does, in a session of its own on the
+# layout's DEF, and time both corners on them. The rules hold one model, so
+# one extraction serves both corners, read for each.
 proc extract {} {
-  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  set def $::work_dir/eco.def
   set spef $::work_dir/eco.spef
-  write_spef $spef
+  file delete -force $spef
+  write_def $def
+  if {[catch {exec env LAYOUT_DEF=$def SPEF_OUT=$spef {*}$::env(EXTRACT_COMMAND) > $::work_dir/extract.log 2>@1} message]} {
+    error "extraction failed, see $::work_dir/extract.log"
+  }
   foreach corner {slow fast} { read_spef -corner $corner $spef }
 }
 
