@@ -92,7 +92,7 @@ if {[llength $missing]} {
   setup_fail "[llength $missing] of the $count worst endpoints at $stage are not timed at sign-off, such as [lindex $missing 0]"
 }
 set values [lmap entry $losses { lindex $entry 2 }]
-set statistic [percentile [lsort -real $values] 95]
+set statistic [tcl::mathfunc::max {*}$values]
 puts [format "Stage margins: %s worst setup slack %.1f ps, its %d worst endpoints up to %.1f ps" \
   $stage [lindex $worst 0 1] $count [lindex $worst end 1]]
 puts "Stage margins: $stage loss on its $count worst endpoints, [spread $values]"
@@ -123,9 +123,9 @@ foreach entry [lrange [lsort -real -decreasing -index 2 $losses] 0 4] {
 }
 
 if {$statistic > $margin} {
-  puts [format "Stage margins: FAIL the %s margin of %s ps does not cover the 95th percentile loss of %.1f ps on its %d worst endpoints" \
+  puts [format "Stage margins: FAIL the %s margin of %s ps does not cover the largest loss of %.1f ps on its %d worst endpoints" \
     $stage $margin $statistic $count]
   exit 1
 }
-puts [format "Stage margins: %s 95th percentile loss %.1f ps within the margin of %s ps" $stage $statistic $margin]
+puts [format "Stage margins: %s largest loss %.1f ps within the margin of %s ps" $stage $statistic $margin]
 puts "Stage margins: PASS $stage"
