@@ -243,7 +243,7 @@ route: $(FLOW_RESULTS)/5_route_pre_eco.odb
 
 # Extraction as sign-off runs it, for the ECO, the final report and the measurements
 FLOW_EXTRACT_ENV = PLATFORM_DIR=$(FLOW_PLATFORM) BUFFER_MACRO=$(call flow_setting,BUFFER_MACRO) \
-  EXTRACTION_CUT_RESISTANCE="$(call flow_setting,EXTRACTION_CUT_RESISTANCE)"
+  EXTRACTION_CUT_RESISTANCE="$(call flow_setting,EXTRACTION_CUT_RESISTANCE)" FLOW_SDC_FILE=$(FLOW_SDC)
 
 # ECO on the extracted layout: limits, setup and hold, and the touched nets
 # routed again. Its result is 5_route.odb, which the final stage reads; the
@@ -282,7 +282,7 @@ $(FLOW_RESULTS)/6_final.def: $(FLOW_STAMPS)/final.key $(FLOW_RESULTS)/5_route.od
 	$(call flow_step,extract,$(FLOW_EXTRACT_ENV) LAYOUT_DEF=$@ SPEF_OUT=$(FLOW_RESULTS)/6_final.spef \
 	  $(FLOW_OPENROAD) $(FLOW_REPO)/flow/scripts/extract.tcl)
 	@grep -h "^Extraction:" $(FLOW_LOGS)/extract.log
-	$(call flow_step,final_timing,PLATFORM_DIR=$(FLOW_PLATFORM) BUFFER_MACRO=$(call flow_setting,BUFFER_MACRO) \
+	$(call flow_step,final_timing,PLATFORM_DIR=$(FLOW_PLATFORM) BUFFER_MACRO=$(call flow_setting,BUFFER_MACRO) FLOW_SDC_FILE=$(FLOW_SDC) \
 	  DESIGN_DB=$(FLOW_RESULTS)/6_final.odb SPEF_SLOW=$(FLOW_RESULTS)/6_final.spef SPEF_FAST=$(FLOW_RESULTS)/6_final.spef \
 	  TIMING_REPORT=$(FLOW_WORK)/reports/asap7/fabric_router/base/6_final_timing.rpt $(PNR_COMMAND) $(FLOW_REPO)/flow/scripts/final_report.tcl)
 	@grep -h "^Final:" $(FLOW_LOGS)/final_timing.log
@@ -322,7 +322,7 @@ congestion-map: $(FLOW_RESULTS)/5_1_grt.odb
 # target. The -fault targets run them on the deliberate faults under tests/cases,
 # where they must fail.
 FLOW_MEASURE = $(FLOW_BUILD)/measure
-FLOW_MEASURE_ENV = PLATFORM_DIR=$(FLOW_PLATFORM) BUFFER_MACRO=$(call flow_setting,BUFFER_MACRO) \
+FLOW_MEASURE_ENV = PLATFORM_DIR=$(FLOW_PLATFORM) BUFFER_MACRO=$(call flow_setting,BUFFER_MACRO) FLOW_SDC_FILE=$(FLOW_SDC) \
   LAYER_RC_FILE=$(FLOW_REPO)/flow/scripts/layer_rc.tcl WORK_DIR=$(FLOW_MEASURE) \
   SPEF_SLOW=$(FLOW_VIEWS)/6_final.spef SPEF_FAST=$(FLOW_VIEWS)/6_final.spef
 CLOCK_LIMITS = CLOCK_SKEW_LIMIT=$(call flow_setting,CLOCK_SKEW_LIMIT) CLOCK_INSERTION_LIMIT=$(call flow_setting,CLOCK_INSERTION_LIMIT)
@@ -434,7 +434,7 @@ WORST_PATHS = $(FLOW_BUILD)/worst_paths
 
 .PHONY: worst-paths
 worst-paths: $(FLOW_FINAL)
-	$(call flow_step,worst_paths,PLATFORM_DIR=$(FLOW_PLATFORM) BUFFER_MACRO=$(call flow_setting,BUFFER_MACRO) \
+	$(call flow_step,worst_paths,PLATFORM_DIR=$(FLOW_PLATFORM) BUFFER_MACRO=$(call flow_setting,BUFFER_MACRO) FLOW_SDC_FILE=$(FLOW_SDC) \
 	  LAYOUT_DEF=$(FLOW_VIEWS)/6_final.def SPEF_SS=$(SIGNOFF_PARASITICS)/SS.spef SPEF_FF=$(SIGNOFF_PARASITICS)/FF.spef \
 	  WORK_DIR=$(WORST_PATHS) $(FLOW_OPENROAD) $(FLOW_REPO)/scripts/worst_paths.tcl)
 	@python3 $(FLOW_REPO)/scripts/worst_paths.py $(WORST_PATHS) --signoff-report $(FLOW_REPO)/build/signoff/fabric_router/report.json \

@@ -6,7 +6,7 @@ proc setup_fail {message} {
   exit 1
 }
 
-foreach name {PLATFORM_DIR BUFFER_MACRO} {
+foreach name {PLATFORM_DIR BUFFER_MACRO FLOW_SDC_FILE} {
   if {![info exists ::env($name)]} { setup_fail "$name is not set" }
 }
 set ::repo [file normalize [file join [file dirname [info script]] ..]]
@@ -44,7 +44,7 @@ if {[info exists ::env(DESIGN_DB)] && $::env(DESIGN_DB) ne ""} {
 proc read_mode {mode {tree_built 1}} {
   set ::env(FLOW_MODE) $mode
   set ::clock_tree_built $tree_built
-  read_sdc $::repo/constraints/fabric_router.sdc
+  read_sdc $::env(FLOW_SDC_FILE)
   if {$tree_built} { set_propagated_clock [all_clocks] }
 }
 

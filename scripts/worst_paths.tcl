@@ -121,7 +121,7 @@ read_spef $spef
 foreach name {MODE SIGNOFF_MODE} { unset -nocomplain ::env($name) ::$name }
 set ::env(FLOW_MODE) $mode
 set ::clock_tree_built 1
-read_sdc $repo/constraints/fabric_router.sdc
+read_sdc $::env(FLOW_SDC_FILE)
 set_propagated_clock [all_clocks]
 set_operating_conditions -analysis_type on_chip_variation
 set sta_recovery_removal_checks_enabled 1

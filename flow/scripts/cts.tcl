@@ -18,13 +18,20 @@ puts "Clock: tree cells $tree_cells, root $root_cell"
 
 # Buffer the scan clock at its port. It is held at 0 in the functional mode,
 # so the tree builder leaves it alone, and no port may drive logic directly.
-insert_buffer -net scan_clk -buffer_cell $root_cell -buffer_name scan_clk_port -net_name scan_clk_port
+set scan_clock $::env(SCAN_CLOCK_PORT)
+insert_buffer -net $scan_clock -buffer_cell $root_cell -buffer_name ${scan_clock}_port -net_name ${scan_clock}_port
 
 # Take the macros' clock pins off the tree. The builder would give them a
 # tree of their own, clocked well ahead of the registers, so post_cts.tcl
 # hangs them on the register tree once it stands.
+set clock_ports {}
+foreach port [get_lib_pins */$::env(BUFFER_MACRO)/*] {
+  if {[get_property $port is_clock]} { lappend clock_ports [get_name $port] }
+}
+set macro_cells [get_cells -filter "ref_name == $::env(BUFFER_MACRO)" *]
+set expected [expr {[llength $macro_cells] * [llength [lsort -unique $clock_ports]]}]
 set ::macro_clock_pins {}
-foreach cell [get_cells -filter "ref_name == $::env(BUFFER_MACRO)" *] {
+foreach cell $macro_cells {
   foreach pin [get_pins -of_objects $cell] {
     if {![sta::is_clock $pin]} continue
     set inst [$block findInst [get_full_name $cell]]
@@ -34,7 +41,9 @@ foreach cell [get_cells -filter "ref_name == $::env(BUFFER_MACRO)" *] {
   }
 }
 puts "Clock: [llength $::macro_clock_pins] macro clock pins taken off the tree"
-if {[llength $::macro_clock_pins] != 20} { error "cts.tcl: 20 macro clock pins expected" }
+if {![llength $macro_cells] || [llength $::macro_clock_pins] != $expected} {
+  error "cts.tcl: [llength $::macro_clock_pins] of the $expected clock pins of [llength $macro_cells] $::env(BUFFER_MACRO) macros carry a clock"
+}
 
 # The tree from the clock mux through the clock gates to the registers
 set ::env(CTS_ARGS) [concat \

@@ -120,7 +120,7 @@ proc figure_rows {before after} {
 # place of the functional ones, so this comes last.
 proc shift_hold {} {
   set ::env(FLOW_MODE) shift
-  read_sdc -mode shift $::repo/constraints/fabric_router.sdc
+  read_sdc -mode shift $::env(FLOW_SDC_FILE)
   set_propagated_clock [all_clocks]
   set line "Shift mode hold slack:"
   foreach corner {slow fast} {

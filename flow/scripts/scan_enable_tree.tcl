@@ -47,12 +47,13 @@ proc collect_loads {net polarity} {
   return $loads
 }
 
-set port [$block findBTerm scan_en]
+set port [$block findBTerm $::env(SCAN_ENABLE_PORT)]
+if {$port eq "NULL"} { error "scan_enable_tree.tcl: the design has no $::env(SCAN_ENABLE_PORT) port" }
 set root [$port getNet]
-if {$root eq "NULL"} { error "scan_enable_tree.tcl: scan_en drives nothing" }
+if {$root eq "NULL"} { error "scan_enable_tree.tcl: $::env(SCAN_ENABLE_PORT) drives nothing" }
 set before [llength [$block getInsts]]
 set loads [collect_loads $root 0]
-puts "Scan: [expr {$before - [llength [$block getInsts]]}] buffers and inverters taken off scan_en, [llength $loads] pins"
+puts "Scan: [expr {$before - [llength [$block getInsts]]}] buffers and inverters taken off $::env(SCAN_ENABLE_PORT), [llength $loads] pins"
 
 # The port buffer sits at the pin
 set pin [$port getBBox]
@@ -122,7 +123,7 @@ while {[llength $level_loads] > $trunk_fanout} {
   incr level
 }
 foreach entry $level_loads { [lindex $entry 0] connect $top }
-puts "Scan: scan_en reaches [llength $sinks] pins through a port buffer and $level levels"
+puts "Scan: $::env(SCAN_ENABLE_PORT) reaches [llength $sinks] pins through a port buffer and $level levels"
 
 # Join the new cells to the supplies
 global_connect

@@ -102,8 +102,8 @@ proc ports_by_x {block pattern} {
   }
   return [lmap entry [lsort -integer -index 1 $ports] { lindex $entry 0 }]
 }
-set inputs [ports_by_x $block {scan_in\[*\]}]
-set outputs [ports_by_x $block {scan_out\[*\]}]
+set inputs [ports_by_x $block "$::env(SCAN_IN_PORT)\\\[*\\\]"]
+set outputs [ports_by_x $block "$::env(SCAN_OUT_PORT)\\\[*\\\]"]
 if {[llength $inputs] != $chains || [llength $outputs] != $chains} {
   error "scan_order.tcl: [llength $inputs] scan inputs and [llength $outputs] scan outputs for $chains chains"
 }

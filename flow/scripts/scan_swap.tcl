@@ -1,7 +1,8 @@
 # Scan flop swap
 
 # Replace each flop by its scan twin of the same drive and flavor, under the
-# same name, and tie its scan enable to scan_en. Scan inputs wait for stitching.
+# same name, and tie its scan enable to the scan enable port. Scan inputs wait
+# for stitching.
 set block [ord::get_db_block]
 set db [ord::get_db]
 set pairs {}
@@ -11,11 +12,12 @@ foreach line [split [read $channel] \n] {
 }
 close $channel
 
-set enable_port [$block findBTerm scan_en]
-if {$enable_port eq "NULL"} { error "scan_swap.tcl: the design has no scan_en port" }
+set enable_name $::env(SCAN_ENABLE_PORT)
+set enable_port [$block findBTerm $enable_name]
+if {$enable_port eq "NULL"} { error "scan_swap.tcl: the design has no $enable_name port" }
 set enable [$enable_port getNet]
 if {$enable eq "NULL"} {
-  set enable [odb::dbNet_create $block scan_en]
+  set enable [odb::dbNet_create $block $enable_name]
   $enable_port connect $enable
 }
 
