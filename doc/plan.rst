@@ -182,11 +182,13 @@ The AHB inputs leave 1,111 - 555 - 35 = 521 ps for the decode into the address-p
 Layout flow
 -----------
 
-Wire estimates before detailed routing use one resistance and capacitance per routing layer (``flow/scripts/layer_rc.tcl``). Each value is measured on extraction of the routed block with the kit's rules. The routed database is extracted again and must reproduce the flow's SPEF within 0.5%. Then the rules of one layer at a time are raised by 10% and the block is extracted once more. The change of each net's total capacitance and resistance, divided by 0.1, is the part that comes from wires on that layer. Summed over every routed signal net of default width and divided by the layer's routed length, it gives the layer's value in fF/um and ohm/um. Every wire counts, so no fit splits a net between layers, and the layers must account for the whole extracted capacitance and, with the vias, the whole resistance within 1%. ``scripts/rc_layers.tcl`` makes this measurement on the final layout and fails where a layer on M2 to M7 is more than 5% off. The values were measured on layout run 12 and moved by at most 1.8% on the next layout.
+The flow extracts the routed block exactly as sign-off does, with OpenROAD's extractor, the kit's rules file and the kit's via resistance on each cut layer (``flow/scripts/extract.tcl``). The ECO stage, the final timing report, the measurements below and the hand-off SPEF all use that one extraction, so the ECO repairs what sign-off times.
+
+Wire estimates before detailed routing use one resistance and capacitance per routing layer (``flow/scripts/layer_rc.tcl``). Each value is measured on that extraction of the routed block. The routed DEF is extracted again and must reproduce the flow's SPEF within 0.5%. Then the rules of one layer at a time are raised by 10% and the block is extracted once more. The change of each net's total capacitance and resistance, divided by 0.1, is the part that comes from wires on that layer. Summed over every routed signal net of default width and divided by the layer's routed length, it gives the layer's value in fF/um and ohm/um. Every wire counts, so no fit splits a net between layers, and the layers must account for the whole extracted capacitance and, with the vias, the whole resistance within 1%. ``scripts/rc_layers.tcl`` makes this measurement on the final layout and fails where a layer on M2 to M7 is more than 5% off. The values were measured on layout run 21 and were within 0.7% in capacitance and 0.2% in resistance on run 22.
 
 The global router is told to route the clock nets above the register leaves on M6 and M7, where the detailed router lays the trunks. On the kit's M4 and up, it put them on M4 and M5, and the estimate then clocked the registers 14 ps later than extraction.
 
-Each stage from placement through global route repairs setup against a margin of its own (``flow/config.mk``). The loss of an endpoint is its slack at the stage less its slack on the extracted layout. The margin must cover the 95th percentile of the loss over the stage's own 100 worst endpoints, which are the endpoints that the stage's repair works on. An endpoint that the stage sees with ample slack, such as a clock gate's enable under ideal clocks at placement, is no work for that stage, and the repair after the tree takes its loss back, so it is reported but not judged. ``scripts/stage_margins.tcl`` makes this check. The margins are 50 ps at placement, 20 ps after the tree and 10 ps at global route. Lower margins at the later stages left the extracted slack lower, which raised the measured losses of the earlier ones.
+Each stage from placement through global route repairs setup against a margin of its own (``flow/config.mk``). The loss of an endpoint is its slack at the stage less its slack on the extracted layout. The margin must cover the largest loss over the stage's own 100 worst endpoints, which are the endpoints that the stage's repair works on. An endpoint that the stage sees with ample slack, such as a clock gate's enable under ideal clocks at placement, is no work for that stage, and the repair after the tree takes its loss back, so it is reported but not judged. ``scripts/stage_margins.tcl`` makes this check. The margins are 50 ps at placement, 20 ps after the tree and 10 ps at global route. Lower margins at the later stages left the extracted slack lower, which raised the measured losses of the earlier ones.
 
 Hold is repaired after the tree and again at global route with a margin of 10 ps on top of the 8 ps hold uncertainty. On run 12, the endpoints within 30 ps of the repair target lost at most 9.8 ps of hold slack between the last repair and sign-off's extraction at FF.
 
