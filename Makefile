@@ -7,10 +7,11 @@ include formal/model.mk
 
 SIGNOFF_CONFIG = signoff/fabric_router.toml
 
-.PHONY: help bench ci signoff
+.PHONY: help bench bench-faults ci signoff
 
 help:
 	@echo "make bench      testbench runs on the RTL"
+	@echo "make bench-faults  edited copies of the RTL that the bench's own checks must stop"
 	@echo "make model      Murphi models of the credit protocol and the buffer pipeline"
 	@echo "make synth      synthesis and the cell-list check"
 	@echo "make place      floorplan and placement"
@@ -23,6 +24,15 @@ help:
 # Testbench runs on the RTL
 bench:
 	bash tb/run_bench.sh
+
+# Edited copies of the RTL, each of which must be stopped by the check that it names
+bench-faults:
+	@failed=""; \
+	for case in tests/cases/bench_*.sed; do \
+	  bash tb/run_bench.sh $(if $(BENCH_JOBS),--jobs $(BENCH_JOBS)) --fault $$case || failed="$$failed $$case"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "bench faults not caught:$$failed"; exit 1; fi; \
+	echo "every bench fault was caught by its check"
 
 # Checks of every landing
 ci:

@@ -1,2 +1,3 @@
 +incdir+.
 tb/fabric_router_tb.sv
+tb/rtr_link_read_check.sv

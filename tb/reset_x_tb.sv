@@ -2,6 +2,8 @@
 
 `timescale 1ns / 1ps
 
+`include "tb/rtr_link_read_check.sv"
+
 module reset_x_tb;
 
   localparam int PORTS = 5;

@@ -17,6 +17,45 @@ for file in rtl/*.sv; do
 done
 rtl_files+=(macros/fakeregfile_128x64.sv tb/cells/icg_model.sv)
 
+# Read the options ahead of the run names
+fault=""
+while [ $# -gt 0 ]; do
+  case "$1" in
+    --jobs) jobs=$2; shift 2 ;;
+    --fault) fault=$2; shift 2 ;;
+    *) break ;;
+  esac
+done
+
+# Build a fault case from an edited copy of one design file in its own folder.
+# Its header names the file, the runs and the check that must stop them.
+if [ -n "$fault" ]; then
+  [ -f "$fault" ] || { echo "FAIL fault case $fault is missing"; exit 1; }
+  fault_file=$(sed -n 's/^# file: *//p' "$fault")
+  expect=$(sed -n 's/^# expect: *//p' "$fault")
+  if [ -z "$fault_file" ] || [ -z "$expect" ] || [ ! -f "$fault_file" ]; then
+    echo "FAIL fault case $fault names no design file or no expected check"
+    exit 1
+  fi
+  build_dir=build/tb/fault_$(basename "$fault" .sed)
+  mkdir -p "$build_dir/rtl"
+  edited="$build_dir/rtl/$(basename "$fault_file")"
+  sed -f "$fault" "$fault_file" > "$edited"
+  if cmp -s "$fault_file" "$edited"; then
+    echo "FAIL fault case $fault changes nothing in $fault_file"
+    exit 1
+  fi
+  echo "fault case $fault: $fault_file edited, expecting $expect"
+  diff "$fault_file" "$edited" | sed 's/^/    /'
+  for index in "${!rtl_files[@]}"; do
+    [ "${rtl_files[$index]}" = "$fault_file" ] && rtl_files[$index]=$edited
+  done
+  if [ $# -eq 0 ]; then
+    read -r -a fault_runs <<< "$(sed -n 's/^# run: *//p' "$fault")"
+    set -- "${fault_runs[@]}"
+  fi
+fi
+
 # Select runs (main:NAME or twin:NAME), all of them by default
 selected=()
 if [ $# -eq 0 ]; then
@@ -78,6 +117,21 @@ for entry in "${selected[@]}"; do
   seconds=$(echo "$(date +%s.%N) - $start" | bc)
   # Verilator's closing report and the figures come after the verdict
   last=$(grep -v '^- \|^FIGURE \|^ *$' "$log" | tail -n 1)
+
+  # A fault run passes only when the expected check is the first to stop it
+  if [ -n "$fault" ]; then
+    first=$(grep -m 1 "^ERROR\|BENCH FAIL\|%Error" "$log")
+    if [ $status -ne 0 ] && [[ "$first" == *"$expect"* ]]; then
+      printf "PASS %-24s %6.2f s, stopped by %s\n" "$entry" "$seconds" "$expect"
+      passed=$((passed + 1))
+    else
+      printf "FAIL %-24s %6.2f s (exit %d), not stopped by %s\n" "$entry" "$seconds" "$status" "$expect"
+      failed=$((failed + 1))
+    fi
+    echo "    ${first:-no failure line}"
+    continue
+  fi
+
   if [ $status -eq 0 ] && [ "$last" = "BENCH PASS" ] && ! grep -q "BENCH FAIL\|%Error\|^ERROR" "$log"; then
     printf "PASS %-24s %6.2f s\n" "$entry" "$seconds"
     passed=$((passed + 1))
