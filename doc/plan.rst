@@ -53,6 +53,10 @@ The list of a VC is popped at the grant edge. The head and its successor, with t
 
 The free list is a stack linked through the same link entries, with a count of slots never used since reset, so the link entries need no reset. A slot freed at grant edge *g* goes straight to an arrival at RC in that cycle or onto the stack at edge *g* + 1. Its read is captured at edge *g* + 1, and it is written again at edge *g* + 2 at the earliest.
 
+The link entries are read at two places, each indexed by a 7-bit slot pointer, so at a depth of 112 either pointer could name an entry past the end of the array. Neither read is used with such a pointer. The top of the free stack (``stack_top``) is read only when a store takes a slot from a non-empty stack. A push makes the freed slot the top and writes the previous top into its link, so a non-empty stack holds only slots that were read at a grant. The head of the VC popped at the last edge (``lookup_head``) is read in the next cycle, and the result is taken only when that VC still has a valid head that is not its tail. A valid head or successor holds a slot that was written, and each written slot is a slot freed at the grant, the top of the stack or the next never-used slot. Because every arrival is backed by a free slot, a store finds the stack empty only while the never-used count is below ``BUFFER_DEPTH``.
+
+The reads that are discarded can point past the end. When a pop empties a list, the head register takes the link of the write command. Where no store came in the cycle before, that link can name the never-used count, which equals ``BUFFER_DEPTH`` once every slot has been used. After reset the stack top is unknown until the first push. Reads during reset are discarded too, because reset clears the valid bits and the stack count. The testbench runs of ``make bench`` check both reads under exactly these conditions with ``rtr_link_read_check``, which the bench's file lists bind into every buffer manager (``stack_read_within_depth`` and ``lookup_read_within_depth``). The sign-off command's own runs of the bench leave this check out, because there the bench may not reach inside the design.
+
 Admission and credits
 ---------------------
 
