@@ -98,6 +98,7 @@ foreach inst [path_cells max 3] {
 
 # Remove the hold delay cells on the worst hold paths at the fast corner
 set removed 0
+set destroyed {}
 foreach inst [path_cells min 50] {
   if {$removed >= 4 || ![string match HB* [[$inst getMaster] getName]]} continue
   set input [[$inst findITerm A] getNet]
@@ -113,6 +114,7 @@ foreach inst [path_cells min 50] {
     if {[$iterm getInst] ne $inst} { lappend touched [$iterm getInst] }
   }
   puts "ECO spoil: removed [$inst getName] [[$inst getMaster] getName]"
+  lappend destroyed $inst
   odb::dbInst_destroy $inst
   odb::dbNet_destroy $output
   incr removed
@@ -149,6 +151,7 @@ if {!$resized || !$removed} {
 # Route the nets of the edited cells again
 set nets {}
 foreach inst $touched {
+  if {$inst in $destroyed} continue
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && ![$net isSpecial] && $net ni $nets} { lappend nets $net }
