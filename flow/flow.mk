@@ -339,6 +339,19 @@ rc-correlation: $(FLOW_FINAL) $(FLOW_RESULTS)/5_1_grt.odb
 	  $(PNR_COMMAND) $(FLOW_REPO)/scripts/rc_correlation.tcl)
 	@grep -h "^RC correlation:" $(FLOW_LOGS)/rc_paths.log
 
+# Global against detailed route length on the nets of the worst setup paths and
+# on all signal nets, split into its parts. ROUTE_EXCESS_RUN names the run in the table.
+ROUTE_EXCESS_TABLE ?= $(FLOW_REPO)/runs/route_excess.rst
+ROUTE_EXCESS_RUN ?= the current build
+
+.PHONY: route-excess
+route-excess: $(FLOW_FINAL) $(FLOW_RESULTS)/5_1_grt.odb
+	$(call flow_step,route_excess,$(FLOW_MEASURE_ENV) PATH_COUNT=100 GLOBAL_DB=$(FLOW_RESULTS)/5_1_grt.odb \
+	  ROUTED_DB=$(FLOW_RESULTS)/6_final.odb WORK_DIR=$(FLOW_MEASURE)/excess $(PNR_COMMAND) $(FLOW_REPO)/scripts/route_excess.tcl)
+	@grep -h "^Route excess:" $(FLOW_LOGS)/route_excess.log
+	@python3 $(FLOW_REPO)/scripts/route_excess.py $(FLOW_MEASURE)/excess --run "$(ROUTE_EXCESS_RUN)" \
+	  --extracted $(FLOW_VIEWS)/6_final.spef -o $(ROUTE_EXCESS_TABLE)
+
 rc-correlation-fault: $(FLOW_FINAL)
 	@if $(FLOW_MEASURE_ENV) $(RC_LIMITS) DESIGN_DB=$(FLOW_RESULTS)/6_final.odb EXTRACTED_SPEF=$(FLOW_VIEWS)/6_final.spef \
 	    LAYER_RC_FILE=$(FLOW_CASES)/layer_rc_off.tcl WORK_DIR=$(FLOW_MEASURE)/fault \
