@@ -21,12 +21,12 @@ M7    0.1485      0.1465      +1.4%    12.50         12.49         +0.1%    27,0
 
 The two halves of the nets, split by name, agree within 0.6%. The west and east halves of the die differ by up to 6.7% on M7 and 6.3% on M5, because local routing density changes the coupling, so a block with a different spread of wiring should measure its own values.
 
-These values match the flow's own extraction. Sign-off extracts the same layout with OpenROAD's extractor and the same rules, and finds about 9% less capacitance in total (93,481 against 102,187 fF on run 12). The flow's estimates and its final timing are therefore on the pessimistic side of sign-off's.
+From run 22 on, the flow extracts with OpenROAD's extractor, set as sign-off sets it, so the ECO stage, the final report, these measurements and the hand-off SPEF all read sign-off's extraction (the SPEF is the same file, date line apart, on run 21's DEF). The flow's own extractor had given about 9.5% more capacitance (M2 22% more). The layer values were measured again on run 21 with that extraction, and run 22 is within 0.7% in C and 0.2% in R on M2 to M7.
 
 Stage margins
 -------------
 
-The loss of an endpoint is its slack at the stage less its extracted slack. Each margin must cover the 95th percentile of the loss over the stage's own 100 worst endpoints.
+The loss of an endpoint is its slack at the stage less its extracted slack. Each margin must cover the largest loss over the stage's own 100 worst endpoints. On run 22, with sign-off's extraction, the largest losses are 38.8 ps at placement, 3.7 ps after the tree and -7.5 ps at global route, against margins of 50, 20 and 10 ps. The table below is from run 21 and the flow's former extractor.
 
 ============== ============ ======================= ================ ======================================
 Stage          Margin (ps)  95th percentile (ps)    Largest (ps)     Loss on the 100 worst extracted (ps)
@@ -53,3 +53,5 @@ Mean register clock arrival, extracted   373.2 ps      378.4 ps
 ======================================== ============= ================
 
 The global router's routes are 26% longer than the detailed routes on the same nets (728,542 against 577,263 um), and far longer on the upper layers (1.36 times on M6, 2.36 times on M7). With layer values that match extraction, the estimate is therefore late, on the data paths and on the clock trunks alike. Three attempts were made. Routing the clock trunks on M6 and M7 at global route took run 12's database from 96 to 4 paths beyond the bar, with the fitted layer values of the time. The kit's extraction rules as the estimate left 36 paths beyond it. With the fitted values on run 18, 36 paths are beyond it (worst 30.2 ps), and with the measured ones 100 there and 97 on run 21. A next attempt would shorten the estimate's routes, for example with smaller gcells or a layer assignment that follows the detailed router, rather than bend the layer values.
+
+On run 22, with sign-off's extraction and the layer values measured on it, 97 of the 100 paths are still over the bar (worst 44.7 ps). ``runs/route_excess.rst`` (``make route-excess``, run 21) splits the excess net by net. The global route's own segments are as long as the detailed route in total, and the reported 26% comes from one gcell added per segment in the report. The estimate is 9% longer than the detailed route on the nets of the worst paths, mostly wire that it adds for pin access, vias and turns, and wire on M6 and M7 that the detailed router lays lower. A fourth attempt, global routing without timing-driven promotion of critical nets to M6 and M7, was started and not finished, so it is not counted.

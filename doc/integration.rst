@@ -15,7 +15,7 @@ File                                    Contents
 ``fabric_router.def``                   The routed layout. Its ``DIEAREA`` is the bounding box, and a placement blockage covers the notch.
 ``fabric_router.lef``                   Abstract: SIZE of the bounding box, the L as an ``OVERLAP`` polygon, obstructions only inside the L, every pin on its edge
 ``fabric_router.v``                     Routed netlist with the scan chains stitched
-``fabric_router_{SS,TT,FF}.spef``       The flow's extraction with the kit's single rules file, the same file at each corner
+``fabric_router_{SS,TT,FF}.spef``       Sign-off's extraction, which the flow runs, with the kit's single rules file, the same file at each corner
 ``fabric_router_{func,shift}.sdc``      Stand-alone constraints of each mode, every port budget a number
 ``fabric_router_{SS,TT,FF}.lib``        Timing model of mode ``func`` at each corner, written one corner a session
 ======================================= ==========================================================================
@@ -98,4 +98,4 @@ Variables                                       What a new block sets
 ``flow/scripts/layer_rc.tcl``                   Layer values, measured again with ``make rc-correlation``
 =============================================== ===================================================================
 
-The hooks that a new block takes unchanged are the scan swap, stitch and order, the scan-enable tree, the tap and grid scripts, the clock tree with its macro clock hook, the global-route set-up, the ECO stage, the views and the measurements. Everything that names the synthesis, place-and-route and equivalence tools is in ``tools/``.
+The hooks that a new block takes unchanged are the scan swap, stitch and order, the scan-enable tree, the tap and grid scripts, the clock tree with its macro clock hook, the global-route set-up, the ECO stage, the views and the measurements. The values of this block that they read (scan port names, grid strap sizes, the macro strap count) are set in ``flow/config.mk``, and the macro clock hook takes the number of macro clock pins from the macro's Liberty view. The view scripts still name the design ``fabric_router``. Everything that names the synthesis, place-and-route and equivalence tools is in ``tools/``.

@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each row is a run that decided something, failed ones too. The record named in the last column gives the cause, the fix and the figures before and after. Setup is at the slow corner and hold at the fast one. Layout figures are the flow's own extraction unless the row says sign-off. The RTL was still being finished during runs 1 to 11, so synthesis was redone between some of them.
+Each row is a run that decided something, failed ones too. The record named in the last column gives the cause, the fix and the figures before and after. Setup is at the slow corner and hold at the fast one. Layout figures are the flow's own extraction unless the row says sign-off. From run 22 on, the flow's extraction is sign-off's extraction of the same DEF. The RTL was still being finished during runs 1 to 11, so synthesis was redone between some of them.
 
 .. list-table::
    :header-rows: 1
@@ -150,5 +150,16 @@ Each row is a run that decided something, failed ones too. The record named in t
      - 0 router, 0 deck
      - 15,048.6 of cells, taps and macros
      - ``closure.rst``, ``worst_paths.rst``
+   * - 22
+     - GDS with sign-off's extraction in the flow and the layer values measured on it; ``signoff run --only slack,electrical``: PASS; path correlation FAIL
+     - +47.0 (sign-off), +43.6 (flow)
+     - 0
+     - +14.1 (sign-off), +13.2 (flow)
+     - 0
+     - 0 router
+     - 14,976 of cells, taps and macros
+     - ``closure.rst``, ``route_excess.rst``
 
 Run 12 was made from the files of commit ``69ae5f8`` (its flow scripts were committed there after the run). Run 21 is ``make signoff`` of commit ``df1ae92`` from a clean checkout, and its sign-off figures are in ``signoff.csv``, written by ``signoff run --record``. Runs 20 and 21 are the same layout, byte for byte. The flow's own extraction gave +25.7 and +12.8 ps on run 11 and +32.5 and +13.6 ps on run 12. Cell counts leave out taps and fill.
+
+Run 22 is ``make final`` of commit ``bca7b99`` (the layout of ``452dc9a``, rebuilt byte for byte after the hook settings moved) with 8 threads. Only the slack and electrical groups of sign-off were run on it. The whole sign-off, the views and the record of release 1.1 have not been run on this layout.
