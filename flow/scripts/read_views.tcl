@@ -74,6 +74,34 @@ proc constraints_without {source target patterns} {
   return $dropped
 }
 
+# Slacks of a port from its own pin, setup then hold, rise then fall, or
+# "none" where nothing is timed. A port that is held by case analysis, or
+# that reaches no check, reads a slack of 0 at every edge, so a path search
+# tells it from a port whose slack is truly 0.
+proc port_slacks {port} {
+  set pin [sta::get_port_pin $port]
+  set none {none none none none}
+  if {[sta::pin_case_logic_value $pin] ne "X"} { return $none }
+  set slacks {}
+  foreach property {slack_max_rise slack_max_fall slack_min_rise slack_min_fall} {
+    set value [get_property $pin $property]
+    lappend slacks [expr {[string is double -strict $value] && abs($value) < 1e20 ? $value : "none"}]
+  }
+  if {[llength [lsearch -all -regexp $slacks {^-?0(\.0*)?$}]] == 4} {
+    set option [expr {[get_property $port direction] eq "input" ? "-from" : "-to"}]
+    if {![llength [find_timing_paths $option $port -path_delay min_max]]} { return $none }
+  }
+  return $slacks
+}
+
+# Supply ports of the block
+proc supply_ports {} {
+  lmap bterm [[ord::get_db_block] getBTerms] {
+    if {[$bterm getSigType] ni {POWER GROUND}} continue
+    $bterm getName
+  }
+}
+
 # Box as a list, relative to an origin
 proc box_list {box {x 0} {y 0}} {
   list [expr {[$box xMin] - $x}] [expr {[$box yMin] - $y}] [expr {[$box xMax] - $x}] [expr {[$box yMax] - $y}]
@@ -203,25 +231,44 @@ switch $step {
   }
 
   block {
-    # The block's own timing at one corner, from the port paths of every
-    # interface, against the same constraints as the timing model
+    # The block's own timing at one corner and mode, as sign-off times it:
+    # the hand-off constraints with their derates, every port at the clock
+    # edge. The top adds its own port drivers, so they go.
     set corner $::env(VIEW_CORNER)
+    set mode $::env(VIEW_MODE)
     read_lef $platform/lef/asap7_tech_1x_201209.lef
     read_cells
     read_def $::env(FINAL_DEF)
     read_corner $corner
-    set sdc $work/compare_block_$corner.sdc
+    set sdc $work/compare_block_${mode}_$corner.sdc
     constraints_without $::env(VIEW_SDC) $sdc {set_driving_cell* set_input_delay* set_output_delay*}
     read_sdc $sdc
     read_spef $::env(FINAL_SPEF)
 
-    # Ports: each interface's first, middle and last input and output
+    # Put every port at the clock edge
+    set clock [lindex [all_clocks] 0]
+    set clock_ports [lmap pin [get_property $clock sources] { get_full_name $pin }]
+    set supplies [supply_ports]
+    set ports {}
+    foreach port [get_ports *] {
+      set name [get_name $port]
+      if {$name in $supplies || $name in $clock_ports} continue
+      set direction [get_property $port direction]
+      if {$direction ni {input output}} continue
+      dict set ports $name $direction
+    }
+    set inputs [get_ports [dict keys [dict filter $ports value input]]]
+    set outputs [get_ports [dict keys [dict filter $ports value output]]]
+    set_input_delay 0 -clock $clock $inputs
+    set_output_delay 0 -clock $clock $outputs
+
+    # Sample: each interface's first, middle and last input and output
     set sample {}
-    foreach group {ll0 ll1 mc0 mc1 tw ahb} {
+    foreach group {ll0 ll1 mc0 mc1 tw ahb scan} {
       foreach direction {input output} {
-        set names [lsort -dictionary [lmap port [get_ports -quiet ${group}_*] {
-          if {[get_property $port direction] ne $direction} continue
-          get_name $port
+        set names [lsort -dictionary [lmap {name port_direction} $ports {
+          if {$port_direction ne $direction || ![string match ${group}_* $name]} continue
+          set name
         }]]
         if {![llength $names]} { fail "no $direction of $group" }
         foreach index [list 0 [expr {[llength $names] / 2}] end] {
@@ -230,50 +277,47 @@ switch $step {
         }
       }
     }
-    set clock [get_name [lindex [all_clocks] 0]]
-    foreach name $sample {
-      set port [get_ports $name]
-      if {[get_property $port direction] eq "input"} {
-        set_input_delay 0 -clock $clock $port
-      } else {
-        set_output_delay 0 -clock $clock $port
-      }
+
+    # Slack of every port by transition, from the port's own pin
+    set slacks {}
+    dict for {name direction} $ports {
+      dict set slacks $name [list $name $direction [expr {$name in $sample}] {*}[port_slacks [get_ports $name]]]
     }
 
-    # Take the slacks with the derates, then without them, as the timing
-    # model leaves the derates out
-    set slacks {}
-    foreach derated {1 0} {
-      if {!$derated} { unset_timing_derate }
-      foreach name $sample {
-        set port [get_ports $name]
-        set option [expr {[get_property $port direction] eq "input" ? "-from" : "-to"}]
-        foreach side {max min} {
-          set paths [find_timing_paths $option $port -path_delay $side]
-          dict lappend slacks $name [expr {[llength $paths] ? [format %.2f [get_property [lindex $paths 0] slack]] : "none"}]
+    # Check the pin slacks of the sample against the worst paths
+    set disagree 0
+    foreach name $sample {
+      set option [expr {[dict get $ports $name] eq "input" ? "-from" : "-to"}]
+      foreach side {max min} columns {{3 4} {5 6}} {
+        set paths [find_timing_paths $option [get_ports $name] -path_delay $side]
+        set path_slack [expr {[llength $paths] ? [get_property [lindex $paths 0] slack] : "none"}]
+        set pin_slacks [lsearch -all -inline -not [lmap column $columns { lindex [dict get $slacks $name] $column }] none]
+        set pin_slack [expr {[llength $pin_slacks] ? [tcl::mathfunc::min {*}$pin_slacks] : "none"}]
+        if {($path_slack eq "none") != ($pin_slack eq "none")
+            || ($path_slack ne "none" && abs($path_slack - $pin_slack) > 0.01)} {
+          puts "Read back: FAIL $name $side: worst path slack $path_slack, pin slack $pin_slack"
+          incr disagree
         }
       }
     }
-    set table [open $work/block_timing_$corner.txt w]
-    foreach name $sample {
-      puts $table [list $name [get_property [get_ports $name] direction] {*}[dict get $slacks $name]]
-    }
+    if {$disagree} { fail "$disagree pin slacks differ from the worst paths" }
+    set table [open $::env(BLOCK_TABLE) w]
+    puts $table [join [dict values $slacks] \n]
     close $table
 
     # Write a wrapper that instantiates the model with the block's ports
-
     set buses {}
     foreach port [get_ports *] {
       set name [get_name $port]
       set direction [get_property $port direction]
-      if {$direction ni {input output}} continue
+      if {$name in $supplies || $direction ni {input output}} continue
       if {[regexp {^(.*)\[(\d+)\]$} $name -> bus bit]} {
         dict lappend buses $bus [list $bit $direction]
       } else {
         dict set buses $name [list [list "" $direction]]
       }
     }
-    set wrapper [open $work/model_top_$corner.v w]
+    set wrapper [open $work/model_top_${mode}_$corner.v w]
     puts $wrapper "module model_top ([join [dict keys $buses] {, }]);"
     set connections {}
     dict for {bus bits} $buses {
@@ -289,72 +333,98 @@ switch $step {
     puts $wrapper "  fabric_router u_block ([join $connections {, }]);"
     puts $wrapper "endmodule"
     close $wrapper
-    puts "Read back: block timing at $corner for [llength $sample] ports, clock $clock"
+    puts "Read back: block timing of mode $mode at $corner for [dict size $ports] ports, clock [get_name $clock]; [llength $sample] sampled ports agree with their worst paths"
   }
 
   model {
-    # Time the model in a wrapper, with the block's constraints less the
-    # derates. The model's arcs hold none, and the top applies its own.
+    # Time one view in a wrapper, with the block's constraints less the
+    # derates, which the view's arcs already hold
     set corner $::env(VIEW_CORNER)
-    read_liberty $views/fabric_router_$corner.lib
-    set input [open $views/fabric_router_$corner.lib]
+    set mode $::env(VIEW_MODE)
+    set check $::env(VIEW_CHECK)
+    set side [expr {$check eq "setup" ? "max" : "min"}]
+    set library $::env(VIEW_LIB)
+    set view [file tail $library]
+    read_liberty $library
+    set input [open $library]
     set head [read $input 2000]
     close $input
-    if {![regexp {/\*\s*(Estimate:[^*]*)\*/} $head -> note]} { fail "fabric_router_$corner.lib has no estimate note at its top" }
-    puts "Read back: fabric_router_$corner.lib reads; its note: [string trim $note]"
+    if {![regexp {/\*\s*(Estimate:[^*]*)\*/} $head -> note]} { fail "$view has no estimate note at its top" }
+    if {[string first "[string totitle $check] view of mode $mode at $corner" $note] < 0} {
+      fail "$view is not the $check view of mode $mode at $corner"
+    }
+    puts "Read back: $view reads; its note: [string trim $note]"
     read_tech
     read_lef $views/fabric_router.lef
-    read_verilog $work/model_top_$corner.v
+    read_verilog $work/model_top_${mode}_$corner.v
     link_design model_top
     puts "Read back: [llength [get_cells *]] instance of [get_property [lindex [get_cells *] 0] ref_name] in the wrapper"
-    set sdc $work/compare_model_$corner.sdc
+    set sdc $work/compare_[file rootname $view].sdc
     constraints_without $::env(VIEW_SDC) $sdc {current_design* set_driving_cell* set_input_delay* set_output_delay* set_timing_derate*}
     read_sdc $sdc
 
-    set input [open $work/block_timing_$corner.txt]
+    set input [open $::env(BLOCK_TABLE)]
     set rows [split [string trim [read $input]] \n]
     close $input
-    set clock [get_name [lindex [all_clocks] 0]]
+    set clock [lindex [all_clocks] 0]
+    set inputs {}
+    set outputs {}
     foreach row $rows {
       lassign $row name direction
-      if {$direction eq "input"} {
-        set_input_delay 0 -clock $clock [get_ports $name]
-      } else {
-        set_output_delay 0 -clock $clock [get_ports $name]
-      }
+      if {$direction eq "input"} { lappend inputs $name } else { lappend outputs $name }
     }
+    set_input_delay 0 -clock $clock [get_ports $inputs]
+    set_output_delay 0 -clock $clock [get_ports $outputs]
 
-    set worst {max 0 min 0 max_underated 0 min_underated 0}
+    # Compare each port's slack in the view's check with the block's.
+    # Optimism is the model's slack above the block's.
+    set limit 1.0
+    set columns [expr {$side eq "max" ? {3 4} : {5 6}}]
+    set worst ""
+    set best ""
+    set optimistic 0
     set missing 0
-    set layout "Read back: %-20s %-6s %8s %8s %7s %7s %8s %8s %7s %7s"
-    puts [format $layout "" "" "setup" "" "" "" "hold" "" "" ""]
-    puts [format $layout port dir block model diff "no der" block model diff "no der"]
+    set compared 0
+    set layout "Read back: %-20s %-6s %-4s %9s %9s %8s"
+    puts [format $layout port dir edge block model diff]
+    set record [open $work/compare_[file rootname $view].txt w]
     foreach row $rows {
-      lassign $row name direction block_max block_min underated_max underated_min
-      set port [get_ports $name]
-      set option [expr {$direction eq "input" ? "-from" : "-to"}]
-      set cells [list $name $direction]
-      foreach side {max min} block_slack [list $block_max $block_min] underated [list $underated_max $underated_min] {
-        set paths [find_timing_paths $option $port -path_delay $side]
-        set model_slack [expr {[llength $paths] ? [format %.2f [get_property [lindex $paths 0] slack]] : "none"}]
-        if {"none" in [list $model_slack $block_slack $underated]} {
-          if {$model_slack ne $block_slack || $model_slack ne $underated} { incr missing }
-          lappend cells $block_slack $model_slack "-" "-"
+      lassign $row name direction sampled
+      set model_slacks [port_slacks [get_ports $name]]
+      foreach transition {rise fall} column $columns {
+        set block_slack [lindex $row $column]
+        set model_slack [lindex $model_slacks [expr {$column - 3}]]
+        if {$block_slack eq "none" || $model_slack eq "none"} {
+          if {$block_slack ne $model_slack} {
+            incr missing
+            puts [format $layout $name $direction $transition $block_slack $model_slack "FAIL"]
+          } elseif {$sampled} {
+            puts [format $layout $name $direction $transition none none -]
+          }
           continue
         }
+        incr compared
         set difference [expr {$model_slack - $block_slack}]
-        set difference_underated [expr {$model_slack - $underated}]
-        if {abs($difference) > abs([dict get $worst $side])} { dict set worst $side $difference }
-        if {abs($difference_underated) > abs([dict get $worst ${side}_underated])} {
-          dict set worst ${side}_underated $difference_underated
+        puts $record [list $name $direction $transition $block_slack $model_slack [format %.3f $difference]]
+        if {$worst eq "" || $difference > $worst} { set worst $difference }
+        if {$best eq "" || $difference < $best} { set best $difference }
+        set flag ""
+        if {$difference > $limit} {
+          incr optimistic
+          set flag " FAIL"
         }
-        lappend cells $block_slack $model_slack [format %+.2f $difference] [format %+.2f $difference_underated]
+        if {$sampled || $flag ne ""} {
+          puts [format $layout $name $direction $transition [format %.2f $block_slack] [format %.2f $model_slack] [format %+.2f $difference]]$flag
+        }
       }
-      puts [format $layout {*}$cells]
     }
-    puts [format "Read back: %s model minus block, largest %+.2f ps setup and %+.2f ps hold; without the derates %+.2f and %+.2f; %d paths in one view only" \
-      $corner [dict get $worst max] [dict get $worst min] [dict get $worst max_underated] [dict get $worst min_underated] $missing]
-    if {$missing} { fail "$missing port paths are timed in one view only" }
+    close $record
+    if {!$compared} { fail "$view times no port" }
+    puts [format "Read back: %s %s %s view against the block: %d port edges, model minus block from %+.2f to %+.2f ps, %d over %.0f ps optimistic, %d timed in one only" \
+      $mode $corner $check $compared $best $worst $optimistic $limit $missing]
+    if {$optimistic} { fail "$view is optimistic for $check at $optimistic port edges, by up to [format %.2f $worst] ps" }
+    if {$missing} { fail "$missing port edges of $view are timed in one view only" }
+    puts "Read back: PASS $view"
   }
 
   default {
