@@ -401,7 +401,7 @@ SIGNOFF_CONFIG ?= signoff/fabric_router.toml
 SIGNOFF_ARGS ?=
 FLOW_PRODUCTS = views congestion-map place-picture
 FLOW_CHECKS = clock-report rc-correlation stage-margins scan-shift views-check clock-report-fault rc-correlation-fault \
-  stage-margins-fault route-overflow-fault scan-shift-fault
+  stage-margins-fault route-overflow-fault scan-shift-fault views-check-fault
 
 .PHONY: signoff-all
 signoff-all: $(FLOW_FINAL)
@@ -445,15 +445,23 @@ sizing: $(FLOW_PLATFORM)/config.mk
 	done
 
 # Hand-off views: the routed netlist, the parasitics at each corner, stand-alone
-# constraints of each mode, the L-shaped abstract and a timing view at each corner
+# constraints of each mode, the L-shaped abstract, and a setup and a hold
+# timing view of each mode at each corner
 FLOW_HANDOFF = $(FLOW_BUILD)/handoff
 FLOW_HANDOFF_WORK = $(FLOW_BUILD)/handoff_work
 VIEW_CORNERS = SS TT FF
+VIEW_MODES = func shift
 VIEWS_ENV = PLATFORM_DIR=$(FLOW_PLATFORM) BUFFER_MACRO=$(call flow_setting,BUFFER_MACRO) \
   NOTCH_WIDTH_SHARE=$(call flow_setting,NOTCH_WIDTH_SHARE) NOTCH_HEIGHT_SHARE=$(call flow_setting,NOTCH_HEIGHT_SHARE) \
   VIEWS_DIR=$(FLOW_HANDOFF) VIEW_WORK=$(FLOW_HANDOFF_WORK) FINAL_DEF=$(FLOW_VIEWS)/6_final.def FINAL_SPEF=$(FLOW_VIEWS)/6_final.spef
-HANDOFF_VIEWS = $(addprefix $(FLOW_HANDOFF)/fabric_router,.gds .def .v .lef _func.sdc _shift.sdc \
-  $(foreach corner,$(VIEW_CORNERS),_$(corner).lib _$(corner).spef))
+
+# Timing views are named fabric_router_SS_setup.lib in mode func and
+# fabric_router_shift_SS_setup.lib in mode shift: $(1) mode, $(2) corner
+view_stem = fabric_router_$(if $(filter func,$(1)),,$(1)_)$(2)
+TIMING_VIEWS = $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(foreach check,setup hold,\
+  $(FLOW_HANDOFF)/$(call view_stem,$(mode),$(corner))_$(check).lib)))
+HANDOFF_VIEWS = $(addprefix $(FLOW_HANDOFF)/fabric_router,.gds .def .v .lef $(addprefix _,$(addsuffix .sdc,$(VIEW_MODES))) \
+  $(foreach corner,$(VIEW_CORNERS),_$(corner).spef)) $(TIMING_VIEWS)
 
 $(FLOW_HANDOFF)/fabric_router.%: $(FLOW_FINAL)
 	@mkdir -p $(@D)
@@ -477,18 +485,24 @@ $(FLOW_HANDOFF)/fabric_router.lef: $(FLOW_FINAL)
 	  --horizontal-layer M5 --vertical-layer M4 $(FLOW_HANDOFF_WORK)/fabric_router_raw.lef $@)
 	@grep -h "^Abstract:" $(FLOW_LOGS)/views_abstract.log
 
-$(FLOW_HANDOFF)/fabric_router_%.lib: $(FLOW_HANDOFF)/fabric_router_func.sdc
-	$(call flow_step,views_timing_$*,$(VIEWS_ENV) VIEW_STEP=timing VIEW_CORNER=$* VIEW_SDC=$< \
-	  $(FLOW_OPENROAD) $(FLOW_REPO)/flow/scripts/write_views.tcl)
+# One session writes both views of a mode at a corner; the stem is SS or shift_SS
+view_mode = $(if $(findstring _,$(1)),$(firstword $(subst _, ,$(1))),func)
+view_corner = $(lastword $(subst _, ,$(1)))
+
+$(FLOW_HANDOFF)/fabric_router_%_setup.lib $(FLOW_HANDOFF)/fabric_router_%_hold.lib: $(addprefix $(FLOW_HANDOFF)/fabric_router_,$(addsuffix .sdc,$(VIEW_MODES))) \
+    $(FLOW_REPO)/flow/scripts/write_views.tcl
+	$(call flow_step,views_timing_$*,$(VIEWS_ENV) VIEW_STEP=timing VIEW_MODE=$(call view_mode,$*) VIEW_CORNER=$(call view_corner,$*) \
+	  VIEW_SDC=$(FLOW_HANDOFF)/fabric_router_$(call view_mode,$*).sdc $(FLOW_OPENROAD) $(FLOW_REPO)/flow/scripts/write_views.tcl)
 	@grep -h "^Views:" $(FLOW_LOGS)/views_timing_$*.log
 
-.PHONY: views views-check views-check-abstract
+.PHONY: views views-check views-check-abstract views-check-fault
 views: $(HANDOFF_VIEWS)
 	@ls $(FLOW_HANDOFF)
 
 # Each view read back in a fresh session: the abstract against the DEF, and
-# each timing view against the block's own timing at its corner
-VIEW_CHECKS = $(addprefix views-check-,abstract $(VIEW_CORNERS))
+# each timing view against the block's own timing in the check that it serves,
+# failing where the view is optimistic
+VIEW_CHECKS = views-check-abstract $(foreach mode,$(VIEW_MODES),$(addprefix views-check-$(mode)-,$(VIEW_CORNERS)))
 
 views-check: $(VIEW_CHECKS)
 
@@ -496,9 +510,36 @@ views-check-abstract: $(HANDOFF_VIEWS)
 	$(call flow_step,views_read_abstract,$(VIEWS_ENV) READ_STEP=abstract $(FLOW_OPENROAD) $(FLOW_REPO)/flow/scripts/read_views.tcl)
 	@grep -h "^Read back:" $(FLOW_LOGS)/views_read_abstract.log
 
-views-check-%: $(HANDOFF_VIEWS)
-	$(call flow_step,views_read_block_$*,$(VIEWS_ENV) READ_STEP=block VIEW_CORNER=$* VIEW_SDC=$(FLOW_HANDOFF)/fabric_router_func.sdc \
-	  $(FLOW_OPENROAD) $(FLOW_REPO)/flow/scripts/read_views.tcl)
-	$(call flow_step,views_read_model_$*,$(VIEWS_ENV) READ_STEP=model VIEW_CORNER=$* VIEW_SDC=$(FLOW_HANDOFF)/fabric_router_func.sdc \
-	  $(FLOW_OPENROAD) $(FLOW_REPO)/flow/scripts/read_views.tcl)
-	@grep -h "^Read back:" $(FLOW_LOGS)/views_read_model_$*.log
+# The block's slack at every port, and the wrapper for the views; the stem is func-SS
+read_mode = $(firstword $(subst -, ,$(1)))
+read_corner = $(lastword $(subst -, ,$(1)))
+
+$(FLOW_HANDOFF_WORK)/block_%.txt: $(HANDOFF_VIEWS) $(FLOW_REPO)/flow/scripts/read_views.tcl
+	$(call flow_step,views_read_block_$*,$(VIEWS_ENV) READ_STEP=block VIEW_MODE=$(call read_mode,$*) VIEW_CORNER=$(call read_corner,$*) \
+	  VIEW_SDC=$(FLOW_HANDOFF)/fabric_router_$(call read_mode,$*).sdc BLOCK_TABLE=$@ $(FLOW_OPENROAD) $(FLOW_REPO)/flow/scripts/read_views.tcl)
+	@grep -h "^Read back:" $(FLOW_LOGS)/views_read_block_$*.log
+
+# Read one timing view against the block: $(1) stem, $(2) check, $(3) view
+view_read = $(VIEWS_ENV) READ_STEP=model VIEW_MODE=$(call read_mode,$(1)) VIEW_CORNER=$(call read_corner,$(1)) \
+  VIEW_CHECK=$(2) VIEW_LIB=$(3) VIEW_SDC=$(FLOW_HANDOFF)/fabric_router_$(call read_mode,$(1)).sdc \
+  BLOCK_TABLE=$(FLOW_HANDOFF_WORK)/block_$(1).txt $(FLOW_OPENROAD) $(FLOW_REPO)/flow/scripts/read_views.tcl
+view_file = $(FLOW_HANDOFF)/$(call view_stem,$(call read_mode,$(1)),$(call read_corner,$(1)))_$(2).lib
+
+.PRECIOUS: $(FLOW_HANDOFF_WORK)/block_%.txt
+
+views-check-%: $(FLOW_HANDOFF_WORK)/block_%.txt
+	$(call flow_step,views_read_$*_setup,$(call view_read,$*,setup,$(call view_file,$*,setup)))
+	@grep -h "^Read back: .* view against the block" $(FLOW_LOGS)/views_read_$*_setup.log
+	$(call flow_step,views_read_$*_hold,$(call view_read,$*,hold,$(call view_file,$*,hold)))
+	@grep -h "^Read back: .* view against the block" $(FLOW_LOGS)/views_read_$*_hold.log
+
+# The read-back on a hold view whose one arc is made optimistic, where it must fail
+VIEW_FAULT = $(FLOW_HANDOFF_WORK)/fabric_router_SS_hold_fault.lib
+
+views-check-fault: $(FLOW_HANDOFF_WORK)/block_func-SS.txt
+	@tclsh $(FLOW_CASES)/views_hold_optimistic.tcl $(FLOW_HANDOFF)/fabric_router_SS_hold.lib $(VIEW_FAULT)
+	@if $(call view_read,func-SS,hold,$(VIEW_FAULT)) > $(FLOW_LOGS)/views_check_fault.log 2>&1; then \
+	  echo "Flow: the read-back passed an optimistic hold view, which must fail"; exit 1; fi
+	@grep -q "optimistic for hold" $(FLOW_LOGS)/views_check_fault.log || { echo "Flow: the read-back failed without 'optimistic for hold'"; exit 1; }
+	@grep -h "FAIL" $(FLOW_LOGS)/views_check_fault.log
+	@echo "Flow: the read-back failed on the optimistic hold view, as it must"
