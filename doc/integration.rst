@@ -8,21 +8,73 @@ Views
 
 ``make views`` writes the hand-off views from the final routed database into ``build/flow/handoff``, and ``make views-check`` reads each one back in a fresh session. ``make signoff`` runs both.
 
-======================================= ==========================================================================
-File                                    Contents
-======================================= ==========================================================================
-``fabric_router.gds``                   The block merged with the kit's cells. The kit has no GDS for ``fakeregfile_128x64``, so its ten instances stay black boxes that you fill.
-``fabric_router.def``                   The routed layout. Its ``DIEAREA`` is the bounding box, and a placement blockage covers the notch.
-``fabric_router.lef``                   Abstract: SIZE of the bounding box, the L as an ``OVERLAP`` polygon, obstructions only inside the L, every pin on its edge
-``fabric_router.v``                     Routed netlist with the scan chains stitched
-``fabric_router_{SS,TT,FF}.spef``       The flow's extraction with the kit's single rules file, the same file at each corner
-``fabric_router_{func,shift}.sdc``      Stand-alone constraints of each mode, every port budget a number
-``fabric_router_{SS,TT,FF}.lib``        Timing model of mode ``func`` at each corner, written one corner a session
-======================================= ==========================================================================
+============================================== ==========================================================================
+File                                           Contents
+============================================== ==========================================================================
+``fabric_router.gds``                          The block merged with the kit's cells. The kit has no GDS for ``fakeregfile_128x64``, so its ten instances stay black boxes that you fill.
+``fabric_router.def``                          The routed layout. Its ``DIEAREA`` is the bounding box, and a placement blockage covers the notch.
+``fabric_router.lef``                          Abstract: SIZE of the bounding box, the L as an ``OVERLAP`` polygon, obstructions only inside the L, every pin on its edge
+``fabric_router.v``                            Routed netlist with the scan chains stitched
+``fabric_router_{SS,TT,FF}.spef``              The flow's extraction with the kit's single rules file, the same file at each corner
+``fabric_router_{func,shift}.sdc``             Stand-alone constraints of each mode, every port budget a number
+``fabric_router_{SS,TT,FF}_setup.lib``         Timing view of mode ``func`` for setup at each corner
+``fabric_router_{SS,TT,FF}_hold.lib``          Timing view of mode ``func`` for hold at each corner
+``fabric_router_shift_{SS,TT,FF}_setup.lib``   Timing view of mode ``shift`` (clock ``scan_clk``) for setup at each corner
+``fabric_router_shift_{SS,TT,FF}_hold.lib``    Timing view of mode ``shift`` for hold at each corner
+============================================== ==========================================================================
 
-The Liberty views rest on the macro's typical-only view, so each one says in its title that it is an estimate. They hold no derates: apply your own 5% OCV to the block's cell. Your technology LEF must define an ``OVERLAP`` layer, or the outline is dropped when the abstract is read.
+Your technology LEF must define an ``OVERLAP`` layer, or the outline is dropped when the abstract is read.
 
-The read-back reads the abstract together with the technology and the final DEF, and finds the same 1,535 pins with the same 1,579 shapes in both, and no shape in the notch on any layer. It then times 36 port paths against each Liberty view at its corner. Without derates, the models give the same input setup and hold as the block's own timing, output setup within 6 ps, and output hold up to 32 ps optimistic at SS and 16 ps at FF (54 and 29 ps with derates), because each clock-to-output arc has a single table. Check hold at the outputs with flat timing, using the netlist and the SPEF. ``ahb_hrdata[31:16]`` are constant 0 and have no arc. Shift mode has no Liberty view.
+Timing views
+~~~~~~~~~~~~
+
+Each mode has two timing views at each corner. You time setup with the setup view and hold with the hold view, at the same corner and in the same mode:
+
+============ ============================================= =================
+View         Clock-to-output arcs                          Serves
+============ ============================================= =================
+``_setup``   Latest arrival at the port, late derates      Setup at the top
+``_hold``    Earliest arrival at the port, early derates   Hold at the top
+============ ============================================= =================
+
+Both views of a mode and corner carry the same input constraints. The ``setup_rising`` arc of an input is the largest setup requirement over all paths from it, and its ``hold_rising`` arc the largest hold requirement, each for a rising and a falling input. A clock-to-output arc is a table over the load at the port, at 1.44, 2.88, 5 (the budgets' load), 11.52, 23.04 and 46.08 fF, and each output's ``max_capacitance`` is the last of these. The clock pin's ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs give the earliest and the latest insertion delay at the registers. Ports held by case analysis in the mode, unloaded inputs and the constant outputs ``ahb_hrdata[31:16]`` have no arc.
+
+The arcs hold the block's derates as sign-off applies them: 5% on cells and nets, and 10% on the macros. You must therefore set a derate of 1.0 on the ``fabric_router`` cell at the top (``set_timing_derate -cell_delay`` on its library cell), or its paths are derated twice. The views rest on the macro's typical-only view, so each one says in its title that it is an estimate.
+
+Each view is written in a session of its own for its corner and mode, because with several corners loaded the fast view gets the slow corner's clock arrivals. The views are not written with ``write_timing_model``. That command sets the derates aside while it times, and gives each clock-to-output arc one table, taken from the latest path, which made the earlier views up to 54 ps optimistic for hold at the outputs at SS. The flow instead times the block with the hand-off constraints less the port drivers, the budgets and the clock uncertainty (the top applies its own), and every data input at the clock edge. An input's setup requirement is then the period less its worst setup slack, and its hold requirement is its worst hold slack negated. The clock-to-output tables are the latest and the earliest arrival at the port with that load set on every output. A load set after the extraction is read is timed with the reduced network of the earlier load, so the output nets' extraction is read again after each load. Every delay and constraint is rounded away from the optimistic side, to 1 fs.
+
+The views are timed with no driver at any port, as the top adds its own. Your driver's delay counts on top of the arcs, but the edge rate at ``clk`` or at a data input does not change them. Note that a slow clock edge lengthens the block's insertion delay at the top without the views showing it.
+
+Read-back of the timing views
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+For each mode and corner, the read-back times the block as sign-off does, with the hand-off constraints and their derates, less the port drivers, and every port at the clock edge with no budget. It records the setup and hold slack of every port, for a rising and a falling edge. The pin slacks of 42 sampled ports (the first, middle and last input and output of each interface and of the scan ports) must agree with the worst paths within 0.01 ps. A wrapper then instantiates each view, and is timed with the same constraints less the derates. The setup view is compared with the block in setup and the hold view in hold, at every port edge. The check fails where a view shows more than 1 ps more slack than the block, or where an edge is timed in one of them only. ``make views-check-fault`` lowers the rising hold requirement of ``ll0_rx_data[0]`` by 5 ps in ``fabric_router_SS_hold.lib``, and passes only when the read-back fails on it.
+
+The figures below come from ``make views views-check`` on the run 21 layout, with 4 threads a session. Model minus block is the view's slack less the block's at each port edge, so a positive figure is optimism.
+
+====== ====== ========== ============================= =============================
+Mode   Corner Port edges Setup view, model minus block Hold view, model minus block
+====== ====== ========== ============================= =============================
+func   SS     2,976      -0.001 to 0.000 ps            -0.001 to 0.000 ps
+func   TT     2,976      -0.001 to 0.000 ps            -0.001 to 0.000 ps
+func   FF     2,976      -0.001 to 0.000 ps            -0.001 to 0.000 ps
+shift  SS     2,932      -0.002 to 0.000 ps            -0.001 to 0.000 ps
+shift  TT     2,932      -0.002 to +0.001 ps           -0.001 to 0.000 ps
+shift  FF     2,932      -0.002 to 0.000 ps            -0.001 to 0.000 ps
+====== ====== ========== ============================= =============================
+
+The read-back times the outputs at the budgets' load, which is a point of every table. Between the points, the top interpolates. To see how far that moves, the read-back of mode ``func`` at SS was run once by hand with the budgets' load in the constraints changed to 8 and to 30 fF:
+
+====== ============================= =============================
+Load   Setup view, model minus block Hold view, model minus block
+====== ============================= =============================
+8 fF   -0.25 to +0.32 ps             -0.25 to +0.24 ps
+30 fF  -0.63 to +0.68 ps             -0.62 to +0.57 ps
+====== ============================= =============================
+
+On the same layout, ``make views-check-fault`` saw the read-back fail with ``ll0_rx_data[0]`` 5.00 ps optimistic in hold.
+
+``make views`` took 24 minutes, of which each timing session took 3 to 4, and ``make views-check`` took 11, of which each block session took 1 to 3. The sessions of different modes and corners are independent, so ``make -j`` shortens both.
 
 Outline and pins
 ----------------
