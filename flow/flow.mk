@@ -366,6 +366,24 @@ route-excess: $(FLOW_FINAL) $(FLOW_RESULTS)/5_1_grt.odb
 	@python3 $(FLOW_REPO)/scripts/route_excess.py $(FLOW_MEASURE)/excess --run "$(ROUTE_EXCESS_RUN)" \
 	  --extracted $(FLOW_VIEWS)/6_final.spef -o $(ROUTE_EXCESS_TABLE)
 
+# Error of the worst setup paths at global route against extraction, split by
+# stage into cell and wire delay and by cause. PATH_ERROR_RUN names the run in
+# the table, and the three layout files may be taken from a kept run.
+PATH_ERROR_TABLE ?= $(FLOW_REPO)/runs/path_error.rst
+PATH_ERROR_RUN ?= the current build
+PATH_ERROR_GLOBAL_DB ?= $(FLOW_RESULTS)/5_1_grt.odb
+PATH_ERROR_ROUTED_DB ?= $(FLOW_RESULTS)/6_final.odb
+PATH_ERROR_SPEF ?= $(FLOW_VIEWS)/6_final.spef
+PATH_ERROR_WORK = $(FLOW_MEASURE)/path_error
+
+.PHONY: path-error
+path-error: $(PATH_ERROR_GLOBAL_DB) $(PATH_ERROR_ROUTED_DB) $(PATH_ERROR_SPEF)
+	$(call flow_step,path_error,$(FLOW_MEASURE_ENV) PATH_COUNT=100 ERROR_PATH_COUNT=10 GLOBAL_DB=$(PATH_ERROR_GLOBAL_DB) \
+	  ROUTED_DB=$(PATH_ERROR_ROUTED_DB) SPEF_SLOW=$(PATH_ERROR_SPEF) SPEF_FAST=$(PATH_ERROR_SPEF) WORK_DIR=$(PATH_ERROR_WORK) \
+	  $(PNR_COMMAND) $(FLOW_REPO)/scripts/path_error.tcl)
+	@grep -h "^Path error:" $(FLOW_LOGS)/path_error.log
+	@python3 $(FLOW_REPO)/scripts/path_error.py split $(PATH_ERROR_WORK) --run "$(PATH_ERROR_RUN)" -o $(PATH_ERROR_TABLE)
+
 rc-correlation-fault: $(FLOW_FINAL)
 	@if $(FLOW_MEASURE_ENV) $(FLOW_EXTRACT_ENV) $(RC_LIMITS) LAYOUT_DEF=$(FLOW_VIEWS)/6_final.def EXTRACTED_SPEF=$(FLOW_VIEWS)/6_final.spef \
 	    LAYER_RC_FILE=$(FLOW_CASES)/layer_rc_off.tcl WORK_DIR=$(FLOW_MEASURE)/fault \
