@@ -376,13 +376,24 @@ PATH_ERROR_ROUTED_DB ?= $(FLOW_RESULTS)/6_final.odb
 PATH_ERROR_SPEF ?= $(FLOW_VIEWS)/6_final.spef
 PATH_ERROR_WORK = $(FLOW_MEASURE)/path_error
 
-.PHONY: path-error
+.PHONY: path-error path-error-fault
 path-error: $(PATH_ERROR_GLOBAL_DB) $(PATH_ERROR_ROUTED_DB) $(PATH_ERROR_SPEF)
 	$(call flow_step,path_error,$(FLOW_MEASURE_ENV) PATH_COUNT=100 ERROR_PATH_COUNT=10 GLOBAL_DB=$(PATH_ERROR_GLOBAL_DB) \
 	  ROUTED_DB=$(PATH_ERROR_ROUTED_DB) SPEF_SLOW=$(PATH_ERROR_SPEF) SPEF_FAST=$(PATH_ERROR_SPEF) WORK_DIR=$(PATH_ERROR_WORK) \
 	  $(PNR_COMMAND) $(FLOW_REPO)/scripts/path_error.tcl)
 	@grep -h "^Path error:" $(FLOW_LOGS)/path_error.log
 	@python3 $(FLOW_REPO)/scripts/path_error.py split $(PATH_ERROR_WORK) --run "$(PATH_ERROR_RUN)" -o $(PATH_ERROR_TABLE)
+
+# The split on the reports of path-error with one report's row broken over two lines
+path-error-fault:
+	@test -f $(PATH_ERROR_WORK)/extracted_0.rpt || { echo "Flow: no reports in $(PATH_ERROR_WORK), run make path-error first"; exit 1; }
+	@rm -rf $(PATH_ERROR_WORK)_fault && cp -r $(PATH_ERROR_WORK) $(PATH_ERROR_WORK)_fault
+	@sed -i -f $(FLOW_CASES)/path_error_split_row.sed $(PATH_ERROR_WORK)_fault/extracted_0.rpt
+	@if python3 $(FLOW_REPO)/scripts/path_error.py split $(PATH_ERROR_WORK)_fault --run fault > $(FLOW_LOGS)/path_error_fault.log 2>&1; then \
+	  echo "Flow: the path error split passed a broken report, which must fail"; exit 1; fi
+	@grep -q "does not parse" $(FLOW_LOGS)/path_error_fault.log || { echo "Flow: the path error split failed without 'does not parse'"; exit 1; }
+	@grep -h "FAIL" $(FLOW_LOGS)/path_error_fault.log
+	@echo "Flow: the path error split failed on the broken report, as it must"
 
 rc-correlation-fault: $(FLOW_FINAL)
 	@if $(FLOW_MEASURE_ENV) $(FLOW_EXTRACT_ENV) $(RC_LIMITS) LAYOUT_DEF=$(FLOW_VIEWS)/6_final.def EXTRACTED_SPEF=$(FLOW_VIEWS)/6_final.spef \
