@@ -54,4 +54,6 @@ Mean register clock arrival, extracted   373.2 ps      378.4 ps
 
 The global router's routes are 26% longer than the detailed routes on the same nets (728,542 against 577,263 um), and far longer on the upper layers (1.36 times on M6, 2.36 times on M7). With layer values that match extraction, the estimate is therefore late, on the data paths and on the clock trunks alike. Three attempts were made. Routing the clock trunks on M6 and M7 at global route took run 12's database from 96 to 4 paths beyond the bar, with the fitted layer values of the time. The kit's extraction rules as the estimate left 36 paths beyond it. With the fitted values on run 18, 36 paths are beyond it (worst 30.2 ps), and with the measured ones 100 there and 97 on run 21. A next attempt would shorten the estimate's routes, for example with smaller gcells or a layer assignment that follows the detailed router, rather than bend the layer values.
 
-On run 22, with sign-off's extraction and the layer values measured on it, 97 of the 100 paths are still over the bar (worst 44.7 ps). ``runs/route_excess.rst`` (``make route-excess``, run 21) splits the excess net by net. The global route's own segments are as long as the detailed route in total, and the reported 26% comes from one gcell added per segment in the report. The estimate is 9% longer than the detailed route on the nets of the worst paths, mostly wire that it adds for pin access, vias and turns, and wire on M6 and M7 that the detailed router lays lower. A fourth attempt, global routing without timing-driven promotion of critical nets to M6 and M7, was started and not finished, so it is not counted.
+On run 22, with sign-off's extraction and the layer values measured on it, 97 of the 100 paths are still over the bar (worst 44.7 ps). ``runs/route_excess.rst`` (``make route-excess``, run 21) splits the excess net by net. The global route's own segments are as long as the detailed route in total, and the reported 26% comes from one gcell added per segment in the report. The estimate is 9% longer than the detailed route on the nets of the worst paths, mostly wire that it adds for pin access, vias and turns, and wire on M6 and M7 that the detailed router lays lower. The fourth attempt routed globally without timing-driven promotion of critical nets (run 23, ``GLOBAL_ROUTE_ARGS`` with ``-critical_nets_percentage 0``). The promotion to M6 and M7 went, but the wire moved to M4 and M5 and the worst paths changed, so the figure became worse: 99 paths over the bar, worst 62.1 ps.
+
+``runs/path_error.rst`` (``make path-error``, run 24, which has run 22's figures) splits the error of the ten worst paths by cause. Of 382.8 ps in all, 289.6 ps is capacitance, 87.5 ps is the slew that this capacitance carries into the next stage, and 5.8 ps is resistance. On the 107 data nets of these paths the estimate holds 202.2 fF, the detailed route's length at the layer values 182.1 fF, and extraction 164.3 fF. The first difference is the wire that the estimate adds at each pin (0.038 fF a pin). The second is that these nets couple less than the block as a whole, on which the layer values are measured. Neither is reached by the global route's set-up. The router keeps its gcell of 0.57 um whatever grid is given, an estimate from gcell centres was far worse (worst 91.7 ps on run 24's database), and access through M1 and M2 vias in the pins left the estimate unchanged. Without any excess length these paths would still be about 19 ps late, because of the coupling part alone. Meeting the bar therefore needs an estimate that knows each net's own coupling, which per-layer values can't give without being bent away from the measured ones. The row stays open.

@@ -159,7 +159,27 @@ Each row is a run that decided something, failed ones too. The record named in t
      - 0 router
      - 14,976 of cells, taps and macros
      - ``closure.rst``, ``route_excess.rst``
+   * - 23
+     - GDS, global route without timing-driven promotion; path correlation FAIL, 99 of 100 over 15 ps, worst 62.1 ps
+     - +42.9 (flow)
+     - 0
+     - +13.0 (flow)
+     - 0
+     - 0 router
+     - n/a
+     - ``doc/flow_note.rst``
+   * - 24
+     - GDS with the flow's settings at 4 threads; path correlation FAIL, 97 of 100 over 15 ps, worst 44.7 ps
+     - +43.6 (flow)
+     - 0
+     - +13.2 (flow)
+     - 0
+     - 0 router
+     - n/a
+     - ``path_error.rst``
 
 Run 12 was made from the files of commit ``69ae5f8`` (its flow scripts were committed there after the run). Run 21 is ``make signoff`` of commit ``df1ae92`` from a clean checkout, and its sign-off figures are in ``signoff.csv``, written by ``signoff run --record``. Runs 20 and 21 are the same layout, byte for byte. The flow's own extraction gave +25.7 and +12.8 ps on run 11 and +32.5 and +13.6 ps on run 12. Cell counts leave out taps and fill.
 
 Run 22 is ``make final`` of commit ``bca7b99`` (the layout of ``452dc9a``, rebuilt byte for byte after the hook settings moved) with 8 threads. Only the slack and electrical groups of sign-off were run on it. The whole sign-off, the views and the record of release 1.1 have not been run on this layout.
+
+Runs 23 and 24 are ``make final rc-correlation`` of commit ``0d34a7e`` with 4 threads. Run 23 sets ``GLOBAL_ROUTE_ARGS`` in ``flow/config.mk`` to ``-congestion_iterations 30 -congestion_report_iter_step 5 -verbose -critical_nets_percentage 0``, and run 24 keeps the committed settings and gives run 22's figures.
