@@ -30,6 +30,9 @@ step signoff_function signoff run $config -j 8 --only lock,design,bench,mutants,
 # Every run of both benches, the two-router bench included, with the local cell models
 step bench_runs make bench
 
+# Edited copies of the RTL that the bench's own assertions must stop
+step bench_faults make bench-faults BENCH_JOBS=4
+
 # No control output unknown after reset, from an unknown start in four states
 step four_state make four-state
 
