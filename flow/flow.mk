@@ -22,7 +22,7 @@ RTL_FILES ?= $(addprefix $(FLOW_REPO)/,$(shell python3 -c 'import json, sys; pri
 FLOW_SETTINGS = FLOORPLAN_WIDTH=$(FLOORPLAN_WIDTH) FLOORPLAN_HEIGHT=$(FLOORPLAN_HEIGHT) PLACE_DENSITY=$(PLACE_DENSITY) FLOW_MODE=$(FLOW_MODE) \
   FLOW_NUM_CORES=$(FLOW_NUM_CORES)
 
-FLOW_ORFS = cd $(FLOW_WORK) && $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+FLOW_ORFS = cd $(FLOW_WORK) && $(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(FLOW_REPO)/flow/config.mk WORK_HOME=$(FLOW_WORK) FLOW_BUILD=$(FLOW_BUILD) \
   NUM_CORES=$(FLOW_NUM_CORES) OPENROAD_EXE=$(PNR_EXE) CTS_TOOL_ARGS="$(CTS_TOOL_ARGS)" \
   $(if $(FLOORPLAN_WIDTH),FLOORPLAN_WIDTH=$(FLOORPLAN_WIDTH)) $(if $(FLOORPLAN_HEIGHT),FLOORPLAN_HEIGHT=$(FLOORPLAN_HEIGHT)) \
@@ -455,6 +455,11 @@ route-overflow-fault:
 # failure is reported, and the target fails at the end.
 SIGNOFF_CONFIG ?= signoff/fabric_router.toml
 SIGNOFF_ARGS ?=
+
+# Sessions of one product or check side by side, once the layout is built. The
+# stages to GDS run one step at a time whatever -j is given, since each stage's
+# steps are separate goals of one make of the flow scripts.
+FLOW_CHECK_JOBS ?= 3
 FLOW_PRODUCTS = views congestion-map place-picture
 FLOW_CHECKS = clock-report rc-correlation stage-margins scan-shift views-check clock-report-fault rc-correlation-fault \
   stage-margins-fault route-overflow-fault scan-shift-fault views-check-fault
@@ -462,7 +467,7 @@ FLOW_CHECKS = clock-report rc-correlation stage-margins scan-shift views-check c
 .PHONY: signoff-all
 signoff-all: $(FLOW_FINAL)
 	@failed=""; \
-	for check in $(FLOW_PRODUCTS) $(FLOW_CHECKS); do $(MAKE) --no-print-directory -f $(FLOW_REPO)/flow/flow.mk $$check || failed="$$failed $$check"; done; \
+	for check in $(FLOW_PRODUCTS) $(FLOW_CHECKS); do $(MAKE) --no-print-directory -j$(FLOW_CHECK_JOBS) -f $(FLOW_REPO)/flow/flow.mk $$check || failed="$$failed $$check"; done; \
 	echo "Flow: sign-off run started, log in $(FLOW_LOGS)/signoff.log"; \
 	( cd $(FLOW_REPO) && signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) ) > $(FLOW_LOGS)/signoff.log 2>&1 || failed="$$failed signoff"; \
 	tail -3 $(FLOW_LOGS)/signoff.log; \
