@@ -36,6 +36,10 @@ export CORE_AREA = $(CORE_MARGIN) $(CORE_MARGIN) \
   $(shell echo "$(FLOORPLAN_WIDTH) $(CORE_MARGIN)" | awk '{print $$1 - $$2}') \
   $(shell echo "$(FLOORPLAN_HEIGHT) $(CORE_MARGIN)" | awk '{print $$1 - $$2}')
 
+# Die: rectangle, the bounding box with the notch blocked, or L, drawn as a
+# six-point polygon.
+export DIE_SHAPE ?= rectangle
+
 # Floorplan hooks
 export PRE_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/dont_use.tcl
 export FOOTPRINT_TCL = $(FLOW_SCRIPTS)/floorplan.tcl

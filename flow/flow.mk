@@ -20,13 +20,13 @@ RTL_FILES ?= $(addprefix $(FLOW_REPO)/,$(shell python3 -c 'import json, sys; pri
 
 # Settings that may come from the command line count into the stage keys
 FLOW_SETTINGS = FLOORPLAN_WIDTH=$(FLOORPLAN_WIDTH) FLOORPLAN_HEIGHT=$(FLOORPLAN_HEIGHT) PLACE_DENSITY=$(PLACE_DENSITY) FLOW_MODE=$(FLOW_MODE) \
-  FLOW_NUM_CORES=$(FLOW_NUM_CORES)
+  FLOW_NUM_CORES=$(FLOW_NUM_CORES) DIE_SHAPE=$(DIE_SHAPE)
 
 FLOW_ORFS = cd $(FLOW_WORK) && $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(FLOW_REPO)/flow/config.mk WORK_HOME=$(FLOW_WORK) FLOW_BUILD=$(FLOW_BUILD) \
   NUM_CORES=$(FLOW_NUM_CORES) OPENROAD_EXE=$(PNR_EXE) CTS_TOOL_ARGS="$(CTS_TOOL_ARGS)" \
   $(if $(FLOORPLAN_WIDTH),FLOORPLAN_WIDTH=$(FLOORPLAN_WIDTH)) $(if $(FLOORPLAN_HEIGHT),FLOORPLAN_HEIGHT=$(FLOORPLAN_HEIGHT)) \
-  $(if $(PLACE_DENSITY),PLACE_DENSITY=$(PLACE_DENSITY))
+  $(if $(PLACE_DENSITY),PLACE_DENSITY=$(PLACE_DENSITY)) $(if $(DIE_SHAPE),DIE_SHAPE=$(DIE_SHAPE))
 
 # Run a step with its log, and tell where it stands
 # $(1) log name, $(2) commands

@@ -30,6 +30,23 @@ foreach row [$block getRows] {
 }
 puts "Floorplan: $cut rows cut back to x = [to_um $core_notch_x] um"
 
+# Draw the die as the L itself where asked. The database takes a
+# rectilinear die only from DEF.
+if {$::env(DIE_SHAPE) eq "L"} {
+  lassign $outline(die) die_x1 die_y1 die_x2 die_y2
+  set die_def [file join $::env(RESULTS_DIR) die_area.def]
+  set channel [open $die_def w]
+  puts $channel "VERSION 5.8 ;\nDIVIDERCHAR \"/\" ;\nBUSBITCHARS \"\[\]\" ;"
+  puts $channel "DESIGN [$block getName] ;\nUNITS DISTANCE MICRONS $outline(dbu) ;"
+  puts $channel "DIEAREA ( $die_x1 $die_y1 ) ( $die_x2 $die_y1 ) ( $die_x2 $notch_y1 ) ( $notch_x1 $notch_y1 ) ( $notch_x1 $die_y2 ) ( $die_x1 $die_y2 ) ;"
+  puts $channel "END DESIGN"
+  close $channel
+  read_def -floorplan_initialize $die_def
+  puts "Floorplan: L-shaped die area with its notch from ([to_um $notch_x1], [to_um $notch_y1]) to ([to_um $die_x2], [to_um $die_y2])"
+} elseif {$::env(DIE_SHAPE) ne "rectangle"} {
+  error "DIE_SHAPE is $::env(DIE_SHAPE), not L or rectangle"
+}
+
 # Keep cells out of the notch and its margin
 odb::dbBlockage_create $block $core_notch_x $core_notch_y $notch_x2 $notch_y2
 
