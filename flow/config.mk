@@ -137,7 +137,10 @@ export GRT_LAYER_ADJUSTMENT = 0.2
 export GRT_UPPER_LAYER_ADJUSTMENT = 0
 
 # Detailed route
+# The router is the flow's own, or openroad on the L die only
+export DETAILED_ROUTER ?= flow
 export DETAILED_ROUTE_END_ITERATION = 64
+export DETAILED_ROUTE_THREADS = 6
 
 # Final report
 export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/pre_final_report.tcl

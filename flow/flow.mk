@@ -231,12 +231,42 @@ global-route: $(FLOW_RESULTS)/5_1_grt.odb
 
 # Detailed route and filler cells. The routed database is kept under its own
 # name, so that the ECO can be redone alone.
+ROUTE_SCRIPTS = $(addprefix $(FLOW_REPO)/flow/scripts/,write_def.tcl detail_route_def.tcl read_routed_def.tcl)
+ROUTER_SETTING = $(or $(DETAILED_ROUTER),$(call flow_setting,DETAILED_ROUTER))
+DIE_SETTING = $(or $(DIE_SHAPE),$(call flow_setting,DIE_SHAPE))
+
 $(FLOW_STAMPS)/route.key: $(FLOW_STAMPS)/grt.key flow-force
-	$(call flow_key,/dev/null,$(call flow_config_part,/^# Detailed route$$/,/^# Final report$$/),$(FLOW_STAMPS)/grt.key)
+	$(call flow_key,$(ROUTE_SCRIPTS),$(call flow_config_part,/^# Detailed route$$/,/^# Final report$$/) $(ROUTER_SETTING),$(FLOW_STAMPS)/grt.key)
 
 $(FLOW_RESULTS)/5_route_pre_eco.odb: $(FLOW_STAMPS)/route.key $(FLOW_RESULTS)/5_1_grt.odb
-	$(call flow_step,detail_route,$(FLOW_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+	@case "$(ROUTER_SETTING) $(DIE_SETTING)" in flow\ *) ;; "openroad L") ;; \
+	  *) echo "Flow: DETAILED_ROUTER $(ROUTER_SETTING) with DIE_SHAPE $(DIE_SETTING) is not a flow option"; exit 1;; esac
+	$(if $(filter openroad,$(ROUTER_SETTING)),$(flow_openroad_route),$(call flow_step,detail_route,$(FLOW_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc))
 	@mv $(FLOW_RESULTS)/5_route.odb $@
+
+# OpenROAD's detailed router on the L die, which the flow's router cannot
+# close. The globally routed design goes out as DEF with the flow's own
+# guides, and the routed DEF comes back into the flow's database for fill.
+FLOW_OPENROAD_ROUTE = $(FLOW_BUILD)/openroad_route
+OPENROAD_ROUTE_ENV = PLATFORM_DIR=$(FLOW_PLATFORM) BUFFER_MACRO=$(call flow_setting,BUFFER_MACRO) \
+  MIN_ROUTING_LAYER=$(call platform_setting,MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(call platform_setting,MAX_ROUTING_LAYER) \
+  DETAILED_ROUTE_END_ITERATION=$(call flow_setting,DETAILED_ROUTE_END_ITERATION) \
+  ROUTE_DEF_IN=$(FLOW_OPENROAD_ROUTE)/5_1_grt.def ROUTE_GUIDES=$(FLOW_RESULTS)/route.guide \
+  ROUTE_DRC_REPORT=$(FLOW_OPENROAD_ROUTE)/5_route_drc.rpt ROUTE_DEF_OUT=$(FLOW_OPENROAD_ROUTE)/5_2_route.def
+OPENROAD_ROUTE = openroad -exit -no_init -threads $(call flow_setting,DETAILED_ROUTE_THREADS)
+
+define flow_openroad_route
+	@mkdir -p $(FLOW_OPENROAD_ROUTE)
+	$(call flow_step,route_def,DESIGN_DB=$(FLOW_RESULTS)/5_1_grt.odb DEF_OUT=$(FLOW_OPENROAD_ROUTE)/5_1_grt.def \
+	  $(PNR_COMMAND) $(FLOW_REPO)/flow/scripts/write_def.tcl)
+	$(call flow_step,openroad_route,$(OPENROAD_ROUTE_ENV) $(OPENROAD_ROUTE) $(FLOW_REPO)/flow/scripts/detail_route_def.tcl)
+	@grep -h "^Route:" $(FLOW_LOGS)/openroad_route.log | tail -2
+	@cp $(FLOW_OPENROAD_ROUTE)/5_route_drc.rpt $(FLOW_WORK)/reports/asap7/fabric_router/base/5_route_drc.rpt
+	$(call flow_step,route_read_back,ROUTE_DB_IN=$(FLOW_RESULTS)/5_1_grt.odb ROUTE_DEF_IN=$(FLOW_OPENROAD_ROUTE)/5_2_route.def \
+	  ROUTE_DB_OUT=$(FLOW_RESULTS)/5_2_route.odb $(PNR_COMMAND) $(FLOW_REPO)/flow/scripts/read_routed_def.tcl)
+	@grep -h "^Read back:" $(FLOW_LOGS)/route_read_back.log | tail -1
+	$(call flow_step,fill_cells,$(FLOW_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc)
+endef
 
 .PHONY: route
 route: $(FLOW_RESULTS)/5_route_pre_eco.odb
