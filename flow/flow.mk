@@ -268,6 +268,27 @@ define flow_openroad_route
 	$(call flow_step,fill_cells,$(FLOW_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc)
 endef
 
+# The OpenROAD route and its read-back on deliberate faults, where each must
+# fail: cells covered on every routing layer, cut to a few nets and three
+# rounds so that it takes a minute, and a routed DEF that lost wires
+FLOW_ROUTE_FAULT = $(FLOW_OPENROAD_ROUTE)/fault
+
+.PHONY: openroad-route-fault
+openroad-route-fault: $(FLOW_RESULTS)/5_route_pre_eco.odb
+	@mkdir -p $(FLOW_ROUTE_FAULT)
+	@if $(OPENROAD_ROUTE_ENV) DETAILED_ROUTE_END_ITERATION=3 CHECK_EDIT=$(FLOW_CASES)/route_covered_cells.tcl \
+	    ROUTE_DRC_REPORT=$(FLOW_ROUTE_FAULT)/5_route_drc.rpt ROUTE_DEF_OUT=$(FLOW_ROUTE_FAULT)/5_2_route.def \
+	    $(OPENROAD_ROUTE) $(FLOW_REPO)/flow/scripts/detail_route_def.tcl > $(FLOW_LOGS)/openroad_route_fault.log 2>&1; then \
+	  echo "Flow: the route passed covered cells, which must fail"; exit 1; fi
+	@grep -h "Route: FAIL" $(FLOW_LOGS)/openroad_route_fault.log
+	@echo "Flow: the route failed on the covered cells, as it must"
+	@if CHECK_EDIT=$(FLOW_CASES)/route_wires_lost.tcl ROUTE_DB_IN=$(FLOW_RESULTS)/5_1_grt.odb \
+	    ROUTE_DEF_IN=$(FLOW_OPENROAD_ROUTE)/5_2_route.def ROUTE_DB_OUT=$(FLOW_ROUTE_FAULT)/5_2_route.odb \
+	    $(PNR_COMMAND) $(FLOW_REPO)/flow/scripts/read_routed_def.tcl > $(FLOW_LOGS)/route_read_back_fault.log 2>&1; then \
+	  echo "Flow: the read-back passed a DEF that lost wires, which must fail"; exit 1; fi
+	@grep -h "Read back: FAIL" $(FLOW_LOGS)/route_read_back_fault.log
+	@echo "Flow: the read-back failed on the DEF that lost wires, as it must"
+
 .PHONY: route
 route: $(FLOW_RESULTS)/5_route_pre_eco.odb
 

@@ -22,6 +22,10 @@ set arguments [list \
 if {[info exists ::env(OR_SEED)] && $::env(OR_SEED) ne ""} {
   lappend arguments -or_seed $::env(OR_SEED)
 }
+if {[info exists ::env(CHECK_EDIT)] && $::env(CHECK_EDIT) ne ""} {
+  puts "Route: applying $::env(CHECK_EDIT)"
+  source $::env(CHECK_EDIT)
+}
 puts "Route: detailed_route $arguments"
 detailed_route {*}$arguments
 

@@ -21,6 +21,10 @@ odb::dbChip_destroy [[ord::get_db] getChip]
 read_def $::env(ROUTE_DEF_IN)
 set block [ord::get_db_block]
 puts "Read back: routed design from $::env(ROUTE_DEF_IN)"
+if {[info exists ::env(CHECK_EDIT)] && $::env(CHECK_EDIT) ne ""} {
+  puts "Read back: applying $::env(CHECK_EDIT)"
+  source $::env(CHECK_EDIT)
+}
 
 # Check that the DEF holds the same design
 set failures 0
