@@ -37,7 +37,8 @@ export CORE_AREA = $(CORE_MARGIN) $(CORE_MARGIN) \
   $(shell echo "$(FLOORPLAN_HEIGHT) $(CORE_MARGIN)" | awk '{print $$1 - $$2}')
 
 # Die: rectangle, the bounding box with the notch blocked, or L, drawn as a
-# six-point polygon.
+# six-point polygon. The L routes clean only with DETAILED_ROUTER = openroad,
+# as the flow's router flags every pin on the notch's edges.
 export DIE_SHAPE ?= rectangle
 
 # Floorplan hooks
