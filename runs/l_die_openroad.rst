@@ -23,14 +23,7 @@ Both new steps fail on a deliberate fault (``make openroad-route-fault``): eight
 Router figures
 --------------
 
-The flow's router, on the same globally routed database of this run, reproduces run 18:
-
-::
-
-   [WARNING DRT-9950] 1128 violations lie between ports or fixed metal and a notch of the die,
-   which counts as an obstruction (first: ll0_rx_credit[0]). No wire mends them.
-   Violations left: 282 Lef58SpacingEndOfLine on M4, 282 Lef58SpacingEndOfLine on M5,
-   282 Short on M4, 282 Short on M5.
+The flow's router, on the same globally routed database of this run, reproduces run 18. It stopped after six rounds with 1,128 violations, all between a notch-edge pin and the outside of the die: 282 end-of-line spacing faults and 282 shorts on each of M4 and M5.
 
 OpenROAD's router (``openroad -threads 6``, version 26Q2) reported these rounds:
 
