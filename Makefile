@@ -7,22 +7,32 @@ include formal/model.mk
 
 SIGNOFF_CONFIG = signoff/fabric_router.toml
 
-.PHONY: help bench ci signoff
+.PHONY: help bench bench-faults ci signoff
 
 help:
 	@echo "make bench      testbench runs on the RTL"
+	@echo "make bench-faults  edited copies of the RTL that the bench's own checks must stop"
 	@echo "make model      Murphi models of the credit protocol and the buffer pipeline"
 	@echo "make synth      synthesis and the cell-list check"
 	@echo "make place      floorplan and placement"
 	@echo "make final      every stage to GDS, the ECO stage included"
 	@echo "make ci         the checks that run on every landing"
-	@echo "make views      hand-off views of the routed block: GDS, DEF, netlist, SPEF, SDC, LEF, Liberty"
-	@echo "make views-check  each view read back in a fresh session"
+	@echo "make views      hand-off views of the routed block: GDS, DEF, netlist, SPEF, SDC, LEF, Liberty for setup and hold"
+	@echo "make views-check  each view read back in a fresh session, failing where a timing view is optimistic"
 	@echo "make signoff    every stage from a clean checkout to GDS, the views and own measurements, then sign-off"
 
 # Testbench runs on the RTL
 bench:
 	bash tb/run_bench.sh
+
+# Edited copies of the RTL, each of which must be stopped by the check that it names
+bench-faults:
+	@failed=""; \
+	for case in tests/cases/bench_*.sed; do \
+	  bash tb/run_bench.sh $(if $(BENCH_JOBS),--jobs $(BENCH_JOBS)) --fault $$case || failed="$$failed $$case"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "bench faults not caught:$$failed"; exit 1; fi; \
+	echo "every bench fault was caught by its check"
 
 # Checks of every landing
 ci:

@@ -83,10 +83,17 @@ export PIN_ORDER_NORTH = ahb_hsel ahb_htrans ahb_hwrite ahb_hsize ahb_haddr ahb_
 export MACRO_HALO_X = 0.432
 export MACRO_HALO_Y = 0.54
 export TAP_DISTANCE = 25
+export PDN_M5_WIDTH = 0.12
+export PDN_M5_SPACING = 0.072
 export PDN_M5_PITCH = 5.4
+export PDN_M5_OFFSET = 0.3
+export PDN_MESH_WIDTH = 1.6
 export PDN_MESH_PITCH = 10
+export PDN_MESH_OFFSET = 2.0
 export PDN_STACK_ROWS = 5
 export PDN_MACRO_STRAP_WIDTH = 0.312
+export PDN_MACRO_STRAP_SPACING = 0.216
+export PDN_MACRO_STRAP_COUNT = 3
 export PDN_MACRO_STRAP_PITCH = 2.2
 export PDN_MACRO_STRAP_OFFSET = 1.2
 
@@ -98,13 +105,17 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_enable_tree.tcl
 export PRE_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/corner_release.tcl
 export SCAN_CHAINS = 16
+export SCAN_ENABLE_PORT = scan_en
+export SCAN_CLOCK_PORT = scan_clk
+export SCAN_IN_PORT = scan_in
+export SCAN_OUT_PORT = scan_out
 export SCAN_ENABLE_BUFFER = BUFx4_ASAP7_75t_L
 export SCAN_ENABLE_INVERTER = INVx2_ASAP7_75t_L
 export SCAN_ENABLE_FANOUT = 24
 export SCAN_ENABLE_TRUNK_BUFFER = BUFx12f_ASAP7_75t_L
 export SCAN_ENABLE_TRUNK_FANOUT = 6
 
-# Wire parasitics of the estimates, fitted to this block's extraction
+# Wire parasitics of the estimates, measured on this block's extraction
 export LAYER_PARASITICS_FILE = $(FLOW_SCRIPTS)/layer_rc.tcl
 
 # Setup margin at placement, in ps. The repairs of each stage from placement
@@ -145,9 +156,12 @@ export DETAILED_ROUTE_THREADS = 6
 
 # Final report
 export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/pre_final_report.tcl
-export POST_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/final_report.tcl
 export M8_RESISTANCE = 8.4e-3
 export M9_RESISTANCE = 8.9e-3
+
+# Extraction: the kit's rules, with the kit's via resistance on each cut layer
+# in ohms, as sign-off extracts
+export EXTRACTION_CUT_RESISTANCE = V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3
 
 # Targets of the measurements of the final layout, in ps and percent
 export CLOCK_SKEW_LIMIT = 50

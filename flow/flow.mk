@@ -292,17 +292,22 @@ openroad-route-fault: $(FLOW_RESULTS)/5_route_pre_eco.odb
 .PHONY: route
 route: $(FLOW_RESULTS)/5_route_pre_eco.odb
 
+# Extraction as sign-off runs it, for the ECO, the final report and the measurements
+FLOW_EXTRACT_ENV = PLATFORM_DIR=$(FLOW_PLATFORM) BUFFER_MACRO=$(call flow_setting,BUFFER_MACRO) \
+  EXTRACTION_CUT_RESISTANCE="$(call flow_setting,EXTRACTION_CUT_RESISTANCE)" FLOW_SDC_FILE=$(FLOW_SDC)
+
 # ECO on the extracted layout: limits, setup and hold, and the touched nets
 # routed again. Its result is 5_route.odb, which the final stage reads; the
 # result of a failed ECO is moved aside.
-ECO_SCRIPTS = $(addprefix $(FLOW_REPO)/,flow/scripts/eco.tcl flow/scripts/layer_rc.tcl scripts/timing_setup.tcl)
+ECO_SCRIPTS = $(addprefix $(FLOW_REPO)/,flow/scripts/eco.tcl flow/scripts/layer_rc.tcl scripts/timing_setup.tcl \
+  flow/scripts/extraction_setup.tcl flow/scripts/extract.tcl)
 FLOW_ECO = $(FLOW_BUILD)/eco
 
 $(FLOW_STAMPS)/eco.key: $(FLOW_STAMPS)/route.key flow-force
-	$(call flow_key,$(ECO_SCRIPTS) $(FLOW_SDC),$(call flow_setting,HOLD_DELAY_CELLS),$(FLOW_STAMPS)/route.key)
+	$(call flow_key,$(ECO_SCRIPTS) $(FLOW_SDC),$(call flow_setting,HOLD_DELAY_CELLS) $(call flow_setting,EXTRACTION_CUT_RESISTANCE),$(FLOW_STAMPS)/route.key)
 
 $(FLOW_RESULTS)/5_route.odb: $(FLOW_STAMPS)/eco.key $(FLOW_RESULTS)/5_route_pre_eco.odb
-	$(call flow_step,eco,PLATFORM_DIR=$(FLOW_PLATFORM) BUFFER_MACRO=$(call flow_setting,BUFFER_MACRO) \
+	$(call flow_step,eco,$(FLOW_EXTRACT_ENV) EXTRACT_COMMAND="$(FLOW_OPENROAD) $(FLOW_REPO)/flow/scripts/extract.tcl" \
 	  HOLD_DELAY_CELLS="$(call flow_setting,HOLD_DELAY_CELLS)" ECO_DB_IN=$(FLOW_RESULTS)/5_route_pre_eco.odb \
 	  ECO_DB_OUT=$@ ECO_REPORT=$(FLOW_ECO)/eco_report.txt $(PNR_COMMAND) $(FLOW_REPO)/flow/scripts/eco.tcl \
 	  || { if [ -f $@ ]; then mv $@ $(@:.odb=_eco_failed.odb); fi; exit 1; })
@@ -315,14 +320,23 @@ eco: $(FLOW_RESULTS)/5_route.odb
 # Final database, extraction, reports, DEF and GDS, copied to the names that sign-off reads
 FLOW_FINAL = $(addprefix $(FLOW_VIEWS)/6_final.,def gds v spef sdc)
 
-FINAL_SCRIPTS = $(addprefix $(FLOW_REPO)/flow/scripts/,pre_final_report.tcl final_report.tcl)
+FINAL_SCRIPTS = $(addprefix $(FLOW_REPO)/,flow/scripts/pre_final_report.tcl flow/scripts/final_report.tcl \
+  flow/scripts/extraction_setup.tcl flow/scripts/extract.tcl scripts/timing_setup.tcl)
 
 $(FLOW_STAMPS)/final.key: $(FLOW_STAMPS)/eco.key flow-force
 	$(call flow_key,$(FINAL_SCRIPTS),$(call flow_config_part,/^# Final report$$/,/^# Targets of the measurements/),$(FLOW_STAMPS)/eco.key)
 
+# The stock report's own extraction is replaced by the one that sign-off runs,
+# and the final timing is read on that.
 $(FLOW_RESULTS)/6_final.def: $(FLOW_STAMPS)/final.key $(FLOW_RESULTS)/5_route.odb
 	$(call flow_step,final,$(FLOW_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report)
-	@grep -h "^Final:" $(FLOW_WORK)/logs/asap7/fabric_router/base/6_report.log
+	$(call flow_step,extract,$(FLOW_EXTRACT_ENV) LAYOUT_DEF=$@ SPEF_OUT=$(FLOW_RESULTS)/6_final.spef \
+	  $(FLOW_OPENROAD) $(FLOW_REPO)/flow/scripts/extract.tcl)
+	@grep -h "^Extraction:" $(FLOW_LOGS)/extract.log
+	$(call flow_step,final_timing,PLATFORM_DIR=$(FLOW_PLATFORM) BUFFER_MACRO=$(call flow_setting,BUFFER_MACRO) FLOW_SDC_FILE=$(FLOW_SDC) \
+	  DESIGN_DB=$(FLOW_RESULTS)/6_final.odb SPEF_SLOW=$(FLOW_RESULTS)/6_final.spef SPEF_FAST=$(FLOW_RESULTS)/6_final.spef \
+	  TIMING_REPORT=$(FLOW_WORK)/reports/asap7/fabric_router/base/6_final_timing.rpt $(PNR_COMMAND) $(FLOW_REPO)/flow/scripts/final_report.tcl)
+	@grep -h "^Final:" $(FLOW_LOGS)/final_timing.log
 
 $(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/6_final.def
 	$(call flow_step,gds,$(FLOW_ORFS) do-gds)
@@ -359,7 +373,7 @@ congestion-map: $(FLOW_RESULTS)/5_1_grt.odb
 # target. The -fault targets run them on the deliberate faults under tests/cases,
 # where they must fail.
 FLOW_MEASURE = $(FLOW_BUILD)/measure
-FLOW_MEASURE_ENV = PLATFORM_DIR=$(FLOW_PLATFORM) BUFFER_MACRO=$(call flow_setting,BUFFER_MACRO) \
+FLOW_MEASURE_ENV = PLATFORM_DIR=$(FLOW_PLATFORM) BUFFER_MACRO=$(call flow_setting,BUFFER_MACRO) FLOW_SDC_FILE=$(FLOW_SDC) \
   LAYER_RC_FILE=$(FLOW_REPO)/flow/scripts/layer_rc.tcl WORK_DIR=$(FLOW_MEASURE) \
   SPEF_SLOW=$(FLOW_VIEWS)/6_final.spef SPEF_FAST=$(FLOW_VIEWS)/6_final.spef
 CLOCK_LIMITS = CLOCK_SKEW_LIMIT=$(call flow_setting,CLOCK_SKEW_LIMIT) CLOCK_INSERTION_LIMIT=$(call flow_setting,CLOCK_INSERTION_LIMIT)
@@ -383,17 +397,30 @@ clock-report-fault: $(FLOW_FINAL)
 
 .PHONY: rc-correlation rc-correlation-fault
 rc-correlation: $(FLOW_FINAL) $(FLOW_RESULTS)/5_1_grt.odb
-	$(call flow_step,rc_layers,$(FLOW_MEASURE_ENV) $(RC_LIMITS) DESIGN_DB=$(FLOW_RESULTS)/6_final.odb \
-	  EXTRACTED_SPEF=$(FLOW_VIEWS)/6_final.spef WORK_DIR=$(FLOW_MEASURE)/layers $(PNR_COMMAND) $(FLOW_REPO)/scripts/rc_layers.tcl)
+	$(call flow_step,rc_layers,$(FLOW_MEASURE_ENV) $(FLOW_EXTRACT_ENV) $(RC_LIMITS) LAYOUT_DEF=$(FLOW_VIEWS)/6_final.def \
+	  EXTRACTED_SPEF=$(FLOW_VIEWS)/6_final.spef WORK_DIR=$(FLOW_MEASURE)/layers $(FLOW_OPENROAD) $(FLOW_REPO)/scripts/rc_layers.tcl)
 	@grep -h "^RC layers:" $(FLOW_LOGS)/rc_layers.log | grep -v "extracting with"
 	$(call flow_step,rc_paths,$(FLOW_MEASURE_ENV) $(RC_LIMITS) DESIGN_DB=$(FLOW_RESULTS)/5_1_grt.odb \
 	  $(PNR_COMMAND) $(FLOW_REPO)/scripts/rc_correlation.tcl)
 	@grep -h "^RC correlation:" $(FLOW_LOGS)/rc_paths.log
 
+# Global against detailed route length on the nets of the worst setup paths and
+# on all signal nets, split into its parts. ROUTE_EXCESS_RUN names the run in the table.
+ROUTE_EXCESS_TABLE ?= $(FLOW_REPO)/runs/route_excess.rst
+ROUTE_EXCESS_RUN ?= the current build
+
+.PHONY: route-excess
+route-excess: $(FLOW_FINAL) $(FLOW_RESULTS)/5_1_grt.odb
+	$(call flow_step,route_excess,$(FLOW_MEASURE_ENV) PATH_COUNT=100 GLOBAL_DB=$(FLOW_RESULTS)/5_1_grt.odb \
+	  ROUTED_DB=$(FLOW_RESULTS)/6_final.odb WORK_DIR=$(FLOW_MEASURE)/excess $(PNR_COMMAND) $(FLOW_REPO)/scripts/route_excess.tcl)
+	@grep -h "^Route excess:" $(FLOW_LOGS)/route_excess.log
+	@python3 $(FLOW_REPO)/scripts/route_excess.py $(FLOW_MEASURE)/excess --run "$(ROUTE_EXCESS_RUN)" \
+	  --extracted $(FLOW_VIEWS)/6_final.spef -o $(ROUTE_EXCESS_TABLE)
+
 rc-correlation-fault: $(FLOW_FINAL)
-	@if $(FLOW_MEASURE_ENV) $(RC_LIMITS) DESIGN_DB=$(FLOW_RESULTS)/6_final.odb EXTRACTED_SPEF=$(FLOW_VIEWS)/6_final.spef \
+	@if $(FLOW_MEASURE_ENV) $(FLOW_EXTRACT_ENV) $(RC_LIMITS) LAYOUT_DEF=$(FLOW_VIEWS)/6_final.def EXTRACTED_SPEF=$(FLOW_VIEWS)/6_final.spef \
 	    LAYER_RC_FILE=$(FLOW_CASES)/layer_rc_off.tcl WORK_DIR=$(FLOW_MEASURE)/fault \
-	    $(PNR_COMMAND) $(FLOW_REPO)/scripts/rc_layers.tcl > $(FLOW_LOGS)/rc_fault.log 2>&1; then \
+	    $(FLOW_OPENROAD) $(FLOW_REPO)/scripts/rc_layers.tcl > $(FLOW_LOGS)/rc_fault.log 2>&1; then \
 	  echo "Flow: the layer RC check passed a layer file that is off, which must fail"; exit 1; fi
 	@grep -h "FAIL" $(FLOW_LOGS)/rc_fault.log
 	@echo "Flow: the layer RC check failed on the layer file that is off, as it must"
@@ -452,7 +479,7 @@ SIGNOFF_CONFIG ?= signoff/fabric_router.toml
 SIGNOFF_ARGS ?=
 FLOW_PRODUCTS = views congestion-map place-picture
 FLOW_CHECKS = clock-report rc-correlation stage-margins scan-shift views-check clock-report-fault rc-correlation-fault \
-  stage-margins-fault route-overflow-fault scan-shift-fault
+  stage-margins-fault route-overflow-fault scan-shift-fault views-check-fault
 
 .PHONY: signoff-all
 signoff-all: $(FLOW_FINAL)
@@ -471,7 +498,7 @@ WORST_PATHS = $(FLOW_BUILD)/worst_paths
 
 .PHONY: worst-paths
 worst-paths: $(FLOW_FINAL)
-	$(call flow_step,worst_paths,PLATFORM_DIR=$(FLOW_PLATFORM) BUFFER_MACRO=$(call flow_setting,BUFFER_MACRO) \
+	$(call flow_step,worst_paths,PLATFORM_DIR=$(FLOW_PLATFORM) BUFFER_MACRO=$(call flow_setting,BUFFER_MACRO) FLOW_SDC_FILE=$(FLOW_SDC) \
 	  LAYOUT_DEF=$(FLOW_VIEWS)/6_final.def SPEF_SS=$(SIGNOFF_PARASITICS)/SS.spef SPEF_FF=$(SIGNOFF_PARASITICS)/FF.spef \
 	  WORK_DIR=$(WORST_PATHS) $(FLOW_OPENROAD) $(FLOW_REPO)/scripts/worst_paths.tcl)
 	@python3 $(FLOW_REPO)/scripts/worst_paths.py $(WORST_PATHS) --signoff-report $(FLOW_REPO)/build/signoff/fabric_router/report.json \
@@ -496,15 +523,23 @@ sizing: $(FLOW_PLATFORM)/config.mk
 	done
 
 # Hand-off views: the routed netlist, the parasitics at each corner, stand-alone
-# constraints of each mode, the L-shaped abstract and a timing view at each corner
+# constraints of each mode, the L-shaped abstract, and a setup and a hold
+# timing view of each mode at each corner
 FLOW_HANDOFF = $(FLOW_BUILD)/handoff
 FLOW_HANDOFF_WORK = $(FLOW_BUILD)/handoff_work
 VIEW_CORNERS = SS TT FF
+VIEW_MODES = func shift
 VIEWS_ENV = PLATFORM_DIR=$(FLOW_PLATFORM) BUFFER_MACRO=$(call flow_setting,BUFFER_MACRO) \
   NOTCH_WIDTH_SHARE=$(call flow_setting,NOTCH_WIDTH_SHARE) NOTCH_HEIGHT_SHARE=$(call flow_setting,NOTCH_HEIGHT_SHARE) \
   VIEWS_DIR=$(FLOW_HANDOFF) VIEW_WORK=$(FLOW_HANDOFF_WORK) FINAL_DEF=$(FLOW_VIEWS)/6_final.def FINAL_SPEF=$(FLOW_VIEWS)/6_final.spef
-HANDOFF_VIEWS = $(addprefix $(FLOW_HANDOFF)/fabric_router,.gds .def .v .lef _func.sdc _shift.sdc \
-  $(foreach corner,$(VIEW_CORNERS),_$(corner).lib _$(corner).spef))
+
+# Timing views are named fabric_router_SS_setup.lib in mode func and
+# fabric_router_shift_SS_setup.lib in mode shift: $(1) mode, $(2) corner
+view_stem = fabric_router_$(if $(filter func,$(1)),,$(1)_)$(2)
+TIMING_VIEWS = $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(foreach check,setup hold,\
+  $(FLOW_HANDOFF)/$(call view_stem,$(mode),$(corner))_$(check).lib)))
+HANDOFF_VIEWS = $(addprefix $(FLOW_HANDOFF)/fabric_router,.gds .def .v .lef $(addprefix _,$(addsuffix .sdc,$(VIEW_MODES))) \
+  $(foreach corner,$(VIEW_CORNERS),_$(corner).spef)) $(TIMING_VIEWS)
 
 $(FLOW_HANDOFF)/fabric_router.%: $(FLOW_FINAL)
 	@mkdir -p $(@D)
@@ -528,18 +563,24 @@ $(FLOW_HANDOFF)/fabric_router.lef: $(FLOW_FINAL)
 	  --horizontal-layer M5 --vertical-layer M4 $(FLOW_HANDOFF_WORK)/fabric_router_raw.lef $@)
 	@grep -h "^Abstract:" $(FLOW_LOGS)/views_abstract.log
 
-$(FLOW_HANDOFF)/fabric_router_%.lib: $(FLOW_HANDOFF)/fabric_router_func.sdc
-	$(call flow_step,views_timing_$*,$(VIEWS_ENV) VIEW_STEP=timing VIEW_CORNER=$* VIEW_SDC=$< \
-	  $(FLOW_OPENROAD) $(FLOW_REPO)/flow/scripts/write_views.tcl)
+# One session writes both views of a mode at a corner; the stem is SS or shift_SS
+view_mode = $(if $(findstring _,$(1)),$(firstword $(subst _, ,$(1))),func)
+view_corner = $(lastword $(subst _, ,$(1)))
+
+$(FLOW_HANDOFF)/fabric_router_%_setup.lib $(FLOW_HANDOFF)/fabric_router_%_hold.lib: $(addprefix $(FLOW_HANDOFF)/fabric_router_,$(addsuffix .sdc,$(VIEW_MODES))) \
+    $(FLOW_REPO)/flow/scripts/write_views.tcl
+	$(call flow_step,views_timing_$*,$(VIEWS_ENV) VIEW_STEP=timing VIEW_MODE=$(call view_mode,$*) VIEW_CORNER=$(call view_corner,$*) \
+	  VIEW_SDC=$(FLOW_HANDOFF)/fabric_router_$(call view_mode,$*).sdc $(FLOW_OPENROAD) $(FLOW_REPO)/flow/scripts/write_views.tcl)
 	@grep -h "^Views:" $(FLOW_LOGS)/views_timing_$*.log
 
-.PHONY: views views-check views-check-abstract
+.PHONY: views views-check views-check-abstract views-check-fault
 views: $(HANDOFF_VIEWS)
 	@ls $(FLOW_HANDOFF)
 
 # Each view read back in a fresh session: the abstract against the DEF, and
-# each timing view against the block's own timing at its corner
-VIEW_CHECKS = $(addprefix views-check-,abstract $(VIEW_CORNERS))
+# each timing view against the block's own timing in the check that it serves,
+# failing where the view is optimistic
+VIEW_CHECKS = views-check-abstract $(foreach mode,$(VIEW_MODES),$(addprefix views-check-$(mode)-,$(VIEW_CORNERS)))
 
 views-check: $(VIEW_CHECKS)
 
@@ -547,9 +588,36 @@ views-check-abstract: $(HANDOFF_VIEWS)
 	$(call flow_step,views_read_abstract,$(VIEWS_ENV) READ_STEP=abstract $(FLOW_OPENROAD) $(FLOW_REPO)/flow/scripts/read_views.tcl)
 	@grep -h "^Read back:" $(FLOW_LOGS)/views_read_abstract.log
 
-views-check-%: $(HANDOFF_VIEWS)
-	$(call flow_step,views_read_block_$*,$(VIEWS_ENV) READ_STEP=block VIEW_CORNER=$* VIEW_SDC=$(FLOW_HANDOFF)/fabric_router_func.sdc \
-	  $(FLOW_OPENROAD) $(FLOW_REPO)/flow/scripts/read_views.tcl)
-	$(call flow_step,views_read_model_$*,$(VIEWS_ENV) READ_STEP=model VIEW_CORNER=$* VIEW_SDC=$(FLOW_HANDOFF)/fabric_router_func.sdc \
-	  $(FLOW_OPENROAD) $(FLOW_REPO)/flow/scripts/read_views.tcl)
-	@grep -h "^Read back:" $(FLOW_LOGS)/views_read_model_$*.log
+# The block's slack at every port, and the wrapper for the views; the stem is func-SS
+read_mode = $(firstword $(subst -, ,$(1)))
+read_corner = $(lastword $(subst -, ,$(1)))
+
+$(FLOW_HANDOFF_WORK)/block_%.txt: $(HANDOFF_VIEWS) $(FLOW_REPO)/flow/scripts/read_views.tcl
+	$(call flow_step,views_read_block_$*,$(VIEWS_ENV) READ_STEP=block VIEW_MODE=$(call read_mode,$*) VIEW_CORNER=$(call read_corner,$*) \
+	  VIEW_SDC=$(FLOW_HANDOFF)/fabric_router_$(call read_mode,$*).sdc BLOCK_TABLE=$@ $(FLOW_OPENROAD) $(FLOW_REPO)/flow/scripts/read_views.tcl)
+	@grep -h "^Read back:" $(FLOW_LOGS)/views_read_block_$*.log
+
+# Read one timing view against the block: $(1) stem, $(2) check, $(3) view
+view_read = $(VIEWS_ENV) READ_STEP=model VIEW_MODE=$(call read_mode,$(1)) VIEW_CORNER=$(call read_corner,$(1)) \
+  VIEW_CHECK=$(2) VIEW_LIB=$(3) VIEW_SDC=$(FLOW_HANDOFF)/fabric_router_$(call read_mode,$(1)).sdc \
+  BLOCK_TABLE=$(FLOW_HANDOFF_WORK)/block_$(1).txt $(FLOW_OPENROAD) $(FLOW_REPO)/flow/scripts/read_views.tcl
+view_file = $(FLOW_HANDOFF)/$(call view_stem,$(call read_mode,$(1)),$(call read_corner,$(1)))_$(2).lib
+
+.PRECIOUS: $(FLOW_HANDOFF_WORK)/block_%.txt
+
+views-check-%: $(FLOW_HANDOFF_WORK)/block_%.txt
+	$(call flow_step,views_read_$*_setup,$(call view_read,$*,setup,$(call view_file,$*,setup)))
+	@grep -h "^Read back: .* view against the block" $(FLOW_LOGS)/views_read_$*_setup.log
+	$(call flow_step,views_read_$*_hold,$(call view_read,$*,hold,$(call view_file,$*,hold)))
+	@grep -h "^Read back: .* view against the block" $(FLOW_LOGS)/views_read_$*_hold.log
+
+# The read-back on a hold view whose one arc is made optimistic, where it must fail
+VIEW_FAULT = $(FLOW_HANDOFF_WORK)/fabric_router_SS_hold_fault.lib
+
+views-check-fault: $(FLOW_HANDOFF_WORK)/block_func-SS.txt
+	@tclsh $(FLOW_CASES)/views_hold_optimistic.tcl $(FLOW_HANDOFF)/fabric_router_SS_hold.lib $(VIEW_FAULT)
+	@if $(call view_read,func-SS,hold,$(VIEW_FAULT)) > $(FLOW_LOGS)/views_check_fault.log 2>&1; then \
+	  echo "Flow: the read-back passed an optimistic hold view, which must fail"; exit 1; fi
+	@grep -q "optimistic for hold" $(FLOW_LOGS)/views_check_fault.log || { echo "Flow: the read-back failed without 'optimistic for hold'"; exit 1; }
+	@grep -h "FAIL" $(FLOW_LOGS)/views_check_fault.log
+	@echo "Flow: the read-back failed on the optimistic hold view, as it must"
