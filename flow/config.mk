@@ -36,6 +36,11 @@ export CORE_AREA = $(CORE_MARGIN) $(CORE_MARGIN) \
   $(shell echo "$(FLOORPLAN_WIDTH) $(CORE_MARGIN)" | awk '{print $$1 - $$2}') \
   $(shell echo "$(FLOORPLAN_HEIGHT) $(CORE_MARGIN)" | awk '{print $$1 - $$2}')
 
+# Die: rectangle, the bounding box with the notch blocked, or L, drawn as a
+# six-point polygon. The L routes clean only with DETAILED_ROUTER = openroad,
+# as the flow's router flags every pin on the notch's edges.
+export DIE_SHAPE ?= rectangle
+
 # Floorplan hooks
 export PRE_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/dont_use.tcl
 export FOOTPRINT_TCL = $(FLOW_SCRIPTS)/floorplan.tcl
@@ -144,7 +149,10 @@ export GRT_LAYER_ADJUSTMENT = 0.2
 export GRT_UPPER_LAYER_ADJUSTMENT = 0
 
 # Detailed route
+# The router is the flow's own, or openroad on the L die only
+export DETAILED_ROUTER ?= flow
 export DETAILED_ROUTE_END_ITERATION = 64
+export DETAILED_ROUTE_THREADS = 6
 
 # Final report
 export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/pre_final_report.tcl
