@@ -11,7 +11,7 @@ You select it with two settings of ``flow/config.mk``, which you can also give o
 
 The defaults are ``DIE_SHAPE = rectangle`` and ``DETAILED_ROUTER = flow``, so the main flow is unchanged. ``openroad`` is accepted with the L die only.
 
-The figures below are from two runs of the L. The first was made at commit ``0935023``, with the flow's former extractor and layer values, and its route was run by hand. The second is ``make final`` of the merge of main at ``6b9a3bf`` (sign-off's extraction in the flow, the layer values measured on it), in one call with four threads and the route on six. The merge changed the layer values that the repairs from placement to global route time on, so the globally routed design changed (82,208 instances and 80,282 nets against 82,262 and 80,305) and the route was run again. Run 22, the bounding box routed by the flow's router at eight threads, is the reference.
+The figures below are from two runs of the L. The first was made at commit ``0935023``, with the flow's former extractor and layer values, and its route was run by hand. The second is ``make final`` of commit ``6b9a3bf`` (sign-off's extraction in the flow, the layer values measured on it), in one call with four threads and the route on six. The merge changed the layer values that the repairs from placement to global route time on, so the globally routed design changed (82,208 instances and 80,282 nets against 82,262 and 80,305) and the route was run again. Run 22, the bounding box routed by the flow's router at eight threads, is the reference.
 
 How the router is fed
 ---------------------
@@ -147,6 +147,11 @@ Where it has something to repair, the flow's router brings the notch's faults ba
    ECO: FAIL the repairs left 1128 routing violations, 1128 design rule violations
 
 The stage fails, and in make its rule moves the result aside as ``5_route_eco_failed.odb`` and stops the call, so no faulty layout reaches GDS. But an ECO with anything to change cannot finish on the L until its reroute is also given to OpenROAD's router.
+
+The die
+-------
+
+The L routes clean with OpenROAD's router and passes sign-off's slack, electrical, layout, routing and DRC groups, but it is not made the die. It has 1.7 ps of setup slack against 47.0 ps on the rectangle, an ECO with anything to change cannot finish on it, and the whole sign-off was not run on it. The die therefore stays the bounding box with the notch blocked, and the abstract LEF carries the L. The next steps are to give the ECO stage's reroute to OpenROAD's router on the L, and to find why the cells on the L's longer upper-layer routes slow down.
 
 Not checked
 -----------
