@@ -177,9 +177,29 @@ Each row is a run that decided something, failed ones too. The record named in t
      - 0 router
      - n/a
      - ``path_error.rst``
+   * - L1
+     - GDS of the L die, routed by OpenROAD's detailed router; sign-off layout, routing and DRC groups: PASS
+     - +5.6 (flow, former extractor)
+     - 0
+     - +13.2 (flow)
+     - 0
+     - 0 router
+     - n/a
+     - ``l_die_openroad.rst``
+   * - L2
+     - GDS of the L die, routed by OpenROAD's detailed router in one make call; ``signoff run --only slack,electrical``: PASS
+     - +1.7 (sign-off), +1.5 (flow)
+     - 0
+     - +12.3 (sign-off), +11.2 (flow)
+     - 0
+     - 0 router
+     - n/a
+     - ``l_die_openroad.rst``
 
 Run 12 was made from the files of commit ``69ae5f8`` (its flow scripts were committed there after the run). Run 21 is ``make signoff`` of commit ``df1ae92`` from a clean checkout, and its sign-off figures are in ``signoff.csv``, written by ``signoff run --record``. Runs 20 and 21 are the same layout, byte for byte. The flow's own extraction gave +25.7 and +12.8 ps on run 11 and +32.5 and +13.6 ps on run 12. Cell counts leave out taps and fill.
 
 Run 22 is ``make final`` of commit ``bca7b99`` (the layout of ``452dc9a``, rebuilt byte for byte after the hook settings moved) with 8 threads. Only the slack and electrical groups of sign-off were run on it. The whole sign-off, the views and the record of release 1.1 have not been run on this layout.
 
 Runs 23 and 24 are ``make final rc-correlation`` of commit ``0d34a7e`` with 4 threads. Run 23 sets ``GLOBAL_ROUTE_ARGS`` in ``flow/config.mk`` to ``-congestion_iterations 30 -congestion_report_iter_step 5 -verbose -critical_nets_percentage 0``, and run 24 keeps the committed settings and gives run 22's figures.
+
+Run L1 is commit ``0935023`` with the route step run by hand, and run L2 is ``make final FLOW_NUM_CORES=4 DIE_SHAPE=L DETAILED_ROUTER=openroad`` of commit ``6b9a3bf``. Neither is the die: ``l_die_openroad.rst`` says why.
