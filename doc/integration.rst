@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-These notes are for the chip team that places the router and for the next block that takes over its flow. They give the views that the block hands over, how it connects, its power, and what a new block changes in the flow. Figures come from layout run 21, the one-piece ``make signoff`` of commit ``df1ae92``, unless they name another run. The wire models, stage margins and correlation figures are in ``flow_note.rst``.
+These notes are for the chip team that places the router and for the next block that takes over its flow. They give the views that the block hands over, how it connects, its power, and what a new block changes in the flow. Figures come from layout run 25, the one-piece ``make signoff`` of commit ``76c0ae8``, unless they name another run. The wire models, stage margins and correlation figures are in ``flow_note.rst``.
 
 Views
 -----
@@ -50,7 +50,7 @@ Read-back of the timing views
 
 For each mode and corner, the read-back times the block as sign-off does, with the hand-off constraints and their derates, less the port drivers, and every port at the clock edge with no budget. It records the setup and hold slack of every port, for a rising and a falling edge. The pin slacks of 42 sampled ports (the first, middle and last input and output of each interface and of the scan ports) must agree with the worst paths within 0.01 ps. A wrapper then instantiates each view, and is timed with the same constraints less the derates. The setup view is compared with the block in setup and the hold view in hold, at every port edge. The check fails where a view shows more than 1 ps more slack than the block, or where an edge is timed in one of them only. ``make views-check-fault`` lowers the rising hold requirement of ``ll0_rx_data[0]`` by 5 ps in ``fabric_router_SS_hold.lib``, and passes only when the read-back fails on it.
 
-The figures below come from ``make views views-check`` on the run 21 layout, with 4 threads a session. Model minus block is the view's slack less the block's at each port edge, so a positive figure is optimism.
+The figures below come from ``make views views-check`` on layout run 25, within ``make signoff``. Model minus block is the view's slack less the block's at each port edge, so a positive figure is optimism.
 
 ====== ====== ========== ============================= =============================
 Mode   Corner Port edges Setup view, model minus block Hold view, model minus block
@@ -58,9 +58,9 @@ Mode   Corner Port edges Setup view, model minus block Hold view, model minus bl
 func   SS     2,976      -0.001 to 0.000 ps            -0.001 to 0.000 ps
 func   TT     2,976      -0.001 to 0.000 ps            -0.001 to 0.000 ps
 func   FF     2,976      -0.001 to 0.000 ps            -0.001 to 0.000 ps
-shift  SS     2,932      -0.002 to 0.000 ps            -0.001 to 0.000 ps
-shift  TT     2,932      -0.002 to +0.001 ps           -0.001 to 0.000 ps
-shift  FF     2,932      -0.002 to 0.000 ps            -0.001 to 0.000 ps
+shift  SS     2,936      -0.002 to +0.001 ps           -0.001 to 0.000 ps
+shift  TT     2,936      -0.002 to +0.001 ps           -0.001 to 0.000 ps
+shift  FF     2,936      -0.002 to 0.000 ps            -0.001 to 0.000 ps
 ====== ====== ========== ============================= =============================
 
 The read-back times the outputs at the budgets' load, which is a point of every table. Between the points, the top interpolates. To see how far that moves, the read-back of mode ``func`` at SS was run once by hand with the budgets' load in the constraints changed to 8 and to 30 fF:
@@ -74,7 +74,7 @@ Load   Setup view, model minus block Hold view, model minus block
 
 On the same layout, ``make views-check-fault`` saw the read-back fail with ``ll0_rx_data[0]`` 5.00 ps optimistic in hold.
 
-``make views`` took 24 minutes, of which each timing session took 3 to 4, and ``make views-check`` took 11, of which each block session took 1 to 3. The sessions of different modes and corners are independent, so ``make -j`` shortens both.
+Each timing session takes 3 to 4 minutes and each block session of the read-back 1 to 3. The sessions of different modes and corners are independent, and ``make signoff`` runs three at a time: ``make views views-check views-check-fault -j3`` took 14 minutes on run 22's layout.
 
 Outline and pins
 ----------------
@@ -127,7 +127,7 @@ The router and its five neighbours are reset together. ``rst_n`` must be low for
 Power
 -----
 
-At the workload of the bench's run ``workload`` (mode ``func``, TT, ``clk`` at 1.112 ns), the block draws 91.6 mW, of which the ten macros take 70.1 mW with 2.0 mW added for each, the clock tree 7.8 mW and leakage 1.4 mW. The static drop at that power, fed at the 23 M9 straps of each rail, is 0.91% on ``VDD`` and 0.79% on ``VSS``, worst near the ``ll0`` tile. That leaves the chip's grid 1.09% and 1.21% of the supply within the 2% limit per rail.
+At the workload of the bench's run ``workload`` (mode ``func``, TT, ``clk`` at 1.112 ns), the block draws 91.5 mW, of which the ten macros take 70.1 mW with 2.0 mW added for each, the clock tree 7.7 mW and leakage 1.4 mW. The static drop at that power, fed at the 23 M9 straps of each rail, is 1.06% on ``VDD`` and 1.03% on ``VSS``, worst at (180.3, 75.3) um. That leaves the chip's grid 0.94% and 0.97% of the supply within the 2% limit per rail.
 
 Flow for the next block
 -----------------------

@@ -177,6 +177,15 @@ Each row is a run that decided something, failed ones too. The record named in t
      - 0 router
      - n/a
      - ``path_error.rst``
+   * - 25
+     - ``make signoff`` from a clean checkout: SIGNOFF PASS; path correlation FAIL
+     - +47.0 (sign-off), +43.6 (flow)
+     - 0
+     - +14.1 (sign-off), +13.2 (flow)
+     - 0
+     - 0 router, 0 deck
+     - 14,976 of cells, taps and macros (the DEF of run 22)
+     - ``worst_paths.rst``, ``path_error.rst``
    * - L1
      - GDS of the L die, routed by OpenROAD's detailed router; sign-off layout, routing and DRC groups: PASS
      - +5.6 (flow, former extractor)
@@ -198,8 +207,10 @@ Each row is a run that decided something, failed ones too. The record named in t
 
 Run 12 was made from the files of commit ``69ae5f8`` (its flow scripts were committed there after the run). Run 21 is ``make signoff`` of commit ``df1ae92`` from a clean checkout, and its sign-off figures are in ``signoff.csv``, written by ``signoff run --record``. Runs 20 and 21 are the same layout, byte for byte. The flow's own extraction gave +25.7 and +12.8 ps on run 11 and +32.5 and +13.6 ps on run 12. Cell counts leave out taps and fill.
 
-Run 22 is ``make final`` of commit ``bca7b99`` (the layout of ``452dc9a``, rebuilt byte for byte after the hook settings moved) with 8 threads. Only the slack and electrical groups of sign-off were run on it. The whole sign-off, the views and the record of release 1.1 have not been run on this layout.
+Run 22 is ``make final`` of commit ``bca7b99`` (the layout of ``452dc9a``, rebuilt byte for byte after the hook settings moved) with 8 threads. Only the slack and electrical groups of sign-off were run on it.
 
 Runs 23 and 24 are ``make final rc-correlation`` of commit ``0d34a7e`` with 4 threads. Run 23 sets ``GLOBAL_ROUTE_ARGS`` in ``flow/config.mk`` to ``-congestion_iterations 30 -congestion_report_iter_step 5 -verbose -critical_nets_percentage 0``, and run 24 keeps the committed settings and gives run 22's figures.
 
 Run L1 is commit ``0935023`` with the route step run by hand, and run L2 is ``make final FLOW_NUM_CORES=4 DIE_SHAPE=L DETAILED_ROUTER=openroad`` of commit ``6b9a3bf``. Neither is the die: ``l_die_openroad.rst`` says why.
+
+Run 25 is ``make signoff SIGNOFF_ARGS=--record`` of commit ``76c0ae8`` from a clean checkout, with 8 threads, in 1 hour 49 minutes. Its final DEF is run 22's, byte for byte, and its sign-off figures are in ``signoff.csv``. Release 1.1 stands on it. make exits 1 on it only because the own path-correlation check misses.

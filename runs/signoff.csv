@@ -1,15 +1,15 @@
 name,figure,value
 fabric_router,bench_latency_cycles,7
 fabric_router,bench_port_slots_per_cycle,1
-fabric_router,cell_area_um2,12104.7
+fabric_router,cell_area_um2,12032.6
 fabric_router,core_area_um2,33361.5
 fabric_router,die_area_um2,34226.3
 fabric_router,excepted_endpoints,0
 fabric_router,exceptions,6
-fabric_router,hold_slack_ns,0.013773
+fabric_router,hold_slack_ns,0.014099
 fabric_router,period_ns,1.111
-fabric_router,power_mw,91.5902
-fabric_router,setup_slack_ns,0.043025
+fabric_router,power_mw,91.5393
+fabric_router,setup_slack_ns,0.04699
 fabric_router,synth_cells,65712
 fabric_router,timed_endpoints,63512
-fabric_router,wire_length_um,606348
+fabric_router,wire_length_um,610119
