@@ -115,3 +115,15 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - The pool's free count is clamped at 0, unmet reserves get free slots before any pool credit, a raised reserve is issued as slots free up and a lowered one is released as its VC sends.
      - Bench run ``admission``: reserves lowered on five VCs and raised on one while their credits are out. Credit model with reserve writes.
      - Passes. The credit model holds where no VC is stalled; a stalled VC can delay a raise (MC-4), as the specification now states.
+   * - REV1-1
+     - Both twins' tables send one destination across, after a table written in mid-traffic or for a destination that neither half owns. Its packets circulate between the twins without end and hold twin-link credits and buffer slots in both.
+     - high
+     - Revision 1: a header that arrives on ``tw`` with route entry 2 is unrouted. Every slot of its packet is discarded at the input, counted in ``DISCARDED[2]``, and its credit is owed back at once. The other ports keep their U-turns.
+     - Bench run ``twin_loop``: single- and multi-slot packets to entry 2 on ``tw``, the other VCs of port 2 alongside, U-turns on the other four ports, and a route write on both sides of its edge. Two-router bench run ``twin_loop``: both tables send one destination across, and the packet ends discarded at the second router with both routers' credits whole.
+     - See ``README.rst`` for the state on revision 1.
+   * - REV1-2
+     - Software cannot tell release 1.1's netlist from revision 1, whose routing differs on ``tw``.
+     - low
+     - ``INFO`` bits 15:8 read the design revision, 0 for release 1.1 and 1 from revision 1. Bits 7:0 stay ``BUFFER_DEPTH``.
+     - Bench run ``ahb``: ``INFO`` reads the revision and the depth.
+     - See ``README.rst`` for the state on revision 1.

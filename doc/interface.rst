@@ -62,7 +62,9 @@ The sender must obey two rules. It sends a slot on VC *v* only while it holds a 
 Routing and discard
 ~~~~~~~~~~~~~~~~~~~
 
-The header's destination ID selects one of the 64 entries of the route table (``ROUTE``). An entry of 0 to 4 names the output port, and every slot of the packet goes there on the same VC. An entry of 5 to 7 means unrouted. Every slot of an unrouted packet is discarded at the input, counted in ``DISCARDED`` and never sent, and its credit is owed back to the sender at once. A packet may be routed back to the port it came from.
+The header's destination ID selects one of the 64 entries of the route table (``ROUTE``). An entry of 0 to 4 names the output port, and every slot of the packet goes there on the same VC. An entry of 5 to 7 means unrouted. Every slot of an unrouted packet is discarded at the input, counted in ``DISCARDED`` and never sent, and its credit is owed back to the sender at once. A packet may be routed back to the port it came from, with one exception from revision 1.
+
+From revision 1, a header that arrives on port 2 (``tw``) and whose entry is 2 is unrouted, exactly as for an entry of 5 to 7. Every slot of its packet is discarded at the input, counted in ``DISCARDED[2]``, and its credit is owed back at once. Without this rule, a destination that both twins' tables send across would circulate between them without end and hold twin-link credits and buffer slots in both. The other four ports keep their U-turns. Release 1.1's netlist is revision 0, on which a ``tw`` header with entry 2 is sent back out of ``tw``. ``INFO`` tells the two apart.
 
 The table is read only for the header, so a route change never splits a packet. A write to an entry whose address phase is in cycle *a* is applied at edge *a* + 2. A header looked up in cycle *a* + 2 or later uses the new entry, and one looked up earlier uses the old entry.
 
@@ -198,10 +200,10 @@ All registers are 32 bits wide. Bits that the table does not list read 0 and ign
      - Slots of input *p* discarded as unrouted, saturating
    * - ``INFO``
      - 0x1E0
-     - 7:0
+     - 15:0
      - RO
-     - depth
-     - ``BUFFER_DEPTH``
+     - see meaning
+     - Bits 15:8 the design revision (0 for release 1.1's netlist, 1 from revision 1), bits 7:0 ``BUFFER_DEPTH``
 
 .. [#] 13 at depths of 112 and more, and (``BUFFER_DEPTH`` - 8) / 8 below, so that the reset values pass the reserve check.
 
@@ -214,7 +216,7 @@ Changes in mid-traffic
 
 Every configuration register may be written while traffic flows. A new value takes effect from the cycle after the write is applied, with these outcomes.
 
-* ``ROUTE``: headers looked up from then on use the new entry. Packets already past their header keep their route.
+* ``ROUTE``: headers looked up from then on use the new entry. Packets already past their header keep their route. This holds for a write that makes port 2's entry 2 too. A ``tw`` header looked up in the cycle after the write is applied is discarded, and a packet whose header was looked up before keeps its old route to the end.
 * ``WEIGHT``: as stated under allocation.
 * ``AGE_LIMIT``: heads are compared with the new limit from then on. A head that was counted as starved is not counted again.
 * ``VC_RESERVE``, ``CLASS_RESERVE`` and ``THRESHOLD``: the credit decisions use the new values from cycle *a* + 3. A raised reserve is issued as free slots allow, ahead of any pool credit. A lowered one is released as its VC sends. The pool's free count is clamped at 0 while credits issued under the old values are still held. A raised reserve waits for free slots as long as the buffer is held by VCs whose outputs are stalled, and its VC keeps its old reserve meanwhile.

@@ -12,6 +12,7 @@ Units
 Unit                        Copies Job
 =========================== ====== =====================================================================
 ``rtr_input_unit``          5      Receive register at the pins, header decode, route lookup, discard
+``rtr_revision_pkg``        1      Design revision that ``INFO`` reads
 ``rtr_buffer_manager``      5      Per-VC linked lists, free list, per-slot bits, macro write and read
 ``rtr_admission``           5      Reserve, class and pool accounting, dynamic threshold, credit return
 ``rtr_switch_allocator``    1      Separable allocator with DWRR and the age order
@@ -24,6 +25,13 @@ Unit                        Copies Job
 ``rtr_clock_mux``           1      Selects ``scan_clk`` in test mode
 ``rtr_reset_pipe``          1      Two registers from ``rst_n`` to the internal reset
 =========================== ====== =====================================================================
+
+Revisions
+---------
+
+Release 1.1's netlist is revision 0. Revision 1 changes two things in the function and nothing at the pins. A header that arrives on the ``tw`` port and whose route entry is 2 is unrouted, so a destination that both twins send across is discarded at the second router instead of circulating between them. ``INFO`` bits 15:8 read the revision. The input unit of port 2 computes the loop as a compare of the looked-up route with 2, in the RC stage beside the existing check for entries 5 to 7, so the discard keeps its timing, its count and its credit path. The revision comes from ``rtl/rtr_revision.sv``, and release 1.1 is built with ``rtl/release_1_1/rtr_revision.sv`` in its place (``designs/fabric_router_1_1.json``).
+
+Revision 1 is made as an ECO on release 1.1's routed layout. The patch adds the compare and the gating of the routed bit in port 2's input unit, and changes the constant read data of ``INFO``. Placement, the clock tree, the scan chains and every other wire stay as release 1.1 left them.
 
 Pipeline
 --------
