@@ -233,7 +233,9 @@ module fabric_router
     logic slot_routed;
     logic [SLOT_BITS-1:0] slot_data;
 
-    rtr_input_unit u_input (
+    rtr_input_unit #(
+      .PORT(p)
+    ) u_input (
       .clk(core_clk),
       .reset(reset),
       .scan_en(scan_en),

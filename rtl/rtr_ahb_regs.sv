@@ -299,7 +299,7 @@ module rtr_ahb_regs
       GROUP_OCCUPANCY: group_value = index[2] ? 16'(occupancy[4]) : 16'(occupancy[index[1:0]]);
       GROUP_STARVED: group_value = index[2] ? starved[4] : starved[index[1:0]];
       GROUP_DISCARDED: group_value = index[2] ? discarded[4] : discarded[index[1:0]];
-      GROUP_INFO: group_value = 16'(BUFFER_DEPTH);
+      GROUP_INFO: group_value = {8'(rtr_revision_pkg::REVISION), 8'(BUFFER_DEPTH)};
       default: group_value = 16'd0;
     endcase
   end

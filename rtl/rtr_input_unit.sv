@@ -2,7 +2,9 @@
 
 module rtr_input_unit
   import rtr_pkg::*;
-(
+#(
+  parameter int PORT = 0
+) (
   input  logic clk,
   input  logic reset,
   input  logic scan_en,
@@ -37,6 +39,7 @@ module rtr_input_unit
   logic [NUM_VCS-1:0][PORT_BITS-1:0] packet_route;
   logic header;
   logic [PORT_BITS-1:0] table_route;
+  logic twin_loop;
 
   // Register the pins
   always_ff @(posedge clk) begin
@@ -61,7 +64,10 @@ module rtr_input_unit
   assign slot_vc = receive_vc;
   assign slot_eop = receive_eop;
   assign slot_route = header ? table_route : packet_route[receive_vc];
-  assign slot_routed = slot_route < PORT_BITS'(NUM_PORTS);
+  // From revision 1, a packet that arrives on the twin port and is routed
+  // back to it is unrouted, so that it cannot circulate between the twins
+  assign twin_loop = rtr_revision_pkg::REVISION >= 1 && PORT == PORT_TW && slot_route == PORT_BITS'(PORT_TW);
+  assign slot_routed = slot_route < PORT_BITS'(NUM_PORTS) && !twin_loop;
   assign slot_data = receive_data;
 
   // Track the packet on each VC
