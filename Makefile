@@ -7,10 +7,11 @@ include formal/model.mk
 
 SIGNOFF_CONFIG = signoff/fabric_router.toml
 
-.PHONY: help bench bench-faults ci signoff
+.PHONY: help bench bench-1.1 bench-faults ci signoff
 
 help:
-	@echo "make bench      testbench runs on the RTL"
+	@echo "make bench      testbench runs on revision 1's RTL"
+	@echo "make bench-1.1  testbench runs on release 1.1's RTL"
 	@echo "make bench-faults  edited copies of the RTL that the bench's own checks must stop"
 	@echo "make model      Murphi models of the credit protocol and the buffer pipeline"
 	@echo "make synth      synthesis and the cell-list check"
@@ -21,9 +22,12 @@ help:
 	@echo "make views-check  each view read back in a fresh session, failing where a timing view is optimistic"
 	@echo "make signoff    every stage from a clean checkout to GDS, the views and own measurements, then sign-off"
 
-# Testbench runs on the RTL
+# Testbench runs on revision 1's RTL, and on release 1.1's
 bench:
-	bash tb/run_bench.sh
+	bash tb/run_bench.sh $(if $(BENCH_JOBS),--jobs $(BENCH_JOBS))
+
+bench-1.1:
+	bash tb/run_bench.sh $(if $(BENCH_JOBS),--jobs $(BENCH_JOBS)) --design designs/fabric_router_1_1.json
 
 # Edited copies of the RTL, each of which must be stopped by the check that it names
 bench-faults:

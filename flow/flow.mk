@@ -16,7 +16,9 @@ FLOW_VIEWS = $(FLOW_BUILD)/results
 FLOW_PLACED_DEF = $(FLOW_VIEWS)/3_place.def
 
 # RTL: the design's own file list; the macro's model is not synthesized
-RTL_FILES ?= $(addprefix $(FLOW_REPO)/,$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(FLOW_REPO)/design.json))
+# Design description: release 1.1 by default, revision 1 with FLOW_DESIGN = design.json
+FLOW_DESIGN ?= designs/fabric_router_1_1.json
+RTL_FILES ?= $(addprefix $(FLOW_REPO)/,$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(FLOW_REPO)/$(FLOW_DESIGN)))
 
 # Settings that may come from the command line count into the stage keys
 FLOW_SETTINGS = FLOORPLAN_WIDTH=$(FLOORPLAN_WIDTH) FLOORPLAN_HEIGHT=$(FLOORPLAN_HEIGHT) PLACE_DENSITY=$(PLACE_DENSITY) FLOW_MODE=$(FLOW_MODE) \

@@ -10,22 +10,24 @@ jobs=$(nproc)
 main_runs=(workload throughput dwrr age admission discard ahb reset random single)
 twin_runs=(crossing release_skew_1 release_skew_2 release_skew_15 assert_skew single_vc)
 
-# Design files: the package first, then every other RTL file, then the macro model
-rtl_files=(rtl/rtr_pkg.sv)
-for file in rtl/*.sv; do
-  [ "$file" = rtl/rtr_pkg.sv ] || rtl_files+=("$file")
-done
-rtl_files+=(macros/fakeregfile_128x64.sv tb/cells/icg_model.sv)
-
 # Read the options ahead of the run names
 fault=""
+design=design.json
 while [ $# -gt 0 ]; do
   case "$1" in
     --jobs) jobs=$2; shift 2 ;;
     --fault) fault=$2; shift 2 ;;
+    --design) design=$2; build_dir=build/tb_$(basename "$design" .json); shift 2 ;;
     *) break ;;
   esac
 done
+
+# Design files in the order of the design description, then the macro model
+[ -f "$design" ] || { echo "FAIL design description $design is missing"; exit 1; }
+read -r -a rtl_files <<< "$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' "$design")"
+[ "${#rtl_files[@]}" -gt 0 ] || { echo "FAIL design description $design lists no files"; exit 1; }
+echo "design $design: ${#rtl_files[@]} RTL files"
+rtl_files+=(macros/fakeregfile_128x64.sv tb/cells/icg_model.sv)
 
 # Build a fault case from an edited copy of one design file in its own folder.
 # Its header names the file, the runs and the check that must stop them.
@@ -37,7 +39,7 @@ if [ -n "$fault" ]; then
     echo "FAIL fault case $fault names no design file or no expected check"
     exit 1
   fi
-  build_dir=build/tb/fault_$(basename "$fault" .sed)
+  build_dir=$build_dir/fault_$(basename "$fault" .sed)
   mkdir -p "$build_dir/rtl"
   edited="$build_dir/rtl/$(basename "$fault_file")"
   sed -f "$fault" "$fault_file" > "$edited"
