@@ -1,5 +1,5 @@
 include = "signoff/fabric_router.limits.toml"
-design = "design.json"
+design = "designs/fabric_router_1_1.json"
 
 [files]
 synth = "build/flow/results/1_synth.v"
