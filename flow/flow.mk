@@ -544,6 +544,10 @@ worst-paths: $(FLOW_FINAL)
 # Tool commands, and the targets that only the tools' own commands make
 include $(FLOW_REPO)/tools/tools.mk
 
+# Revision 1, made on release 1.1's routed layout
+include $(FLOW_REPO)/flow/revision_1_patch.mk
+include $(FLOW_REPO)/flow/revision_1.mk
+
 # Sizing: synthesis at the candidate buffer depths, for the choice of BUFFER_DEPTH
 SIZING_DEPTHS ?= 64 112 128
 SIZING = $(FLOW_BUILD)/sizing
