@@ -118,12 +118,13 @@ ci-equivalence: $(FLOW_GP_NETLIST) $(FLOW_NETLIST)
 # simulator that runs four states; its fault run holds no reset and must fail
 FOUR_STATE_EXE ?= $(shell command -v poppy)
 FOUR_STATE_BUILD = $(FLOW_REPO)/build/reset_x
+FOUR_STATE_DESIGN ?= design.json
 
 .PHONY: four-state
 four-state:
 	@[ -n "$(FOUR_STATE_EXE)" ] || { echo "Error: the four-state simulator is missing from PATH"; exit 1; }
 	@mkdir -p $(FOUR_STATE_BUILD)
-	@( cd $(FLOW_REPO) && echo rtl/rtr_pkg.sv && ls rtl/*.sv | grep -v rtr_pkg.sv && \
+	@( cd $(FLOW_REPO) && python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' $(FOUR_STATE_DESIGN) && \
 	   echo macros/fakeregfile_128x64.sv && echo tb/cells/icg_model.sv && echo tb/reset_x_tb.sv ) > $(FOUR_STATE_BUILD)/files.f
 	@echo "Four-state: reset check started, log in $(FOUR_STATE_BUILD)/run.log"
 	@cd $(FLOW_REPO) && $(FOUR_STATE_EXE) sim -f $(FOUR_STATE_BUILD)/files.f --top reset_x_tb --seed 1 \
