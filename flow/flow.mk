@@ -529,7 +529,8 @@ signoff-all: $(FLOW_FINAL)
 	echo "Flow: sign-off and every measurement passed"
 
 # The ten worst setup and hold paths of each mode, timed on sign-off's extraction
-SIGNOFF_PARASITICS = $(FLOW_REPO)/build/signoff/fabric_router/parasitics
+SIGNOFF_RUN_DIR ?= $(FLOW_REPO)/build/signoff/fabric_router
+SIGNOFF_PARASITICS = $(SIGNOFF_RUN_DIR)/parasitics
 WORST_PATHS = $(FLOW_BUILD)/worst_paths
 
 .PHONY: worst-paths
@@ -537,16 +538,13 @@ worst-paths: $(FLOW_FINAL)
 	$(call flow_step,worst_paths,PLATFORM_DIR=$(FLOW_PLATFORM) BUFFER_MACRO=$(call flow_setting,BUFFER_MACRO) FLOW_SDC_FILE=$(FLOW_SDC) \
 	  LAYOUT_DEF=$(FLOW_VIEWS)/6_final.def SPEF_SS=$(SIGNOFF_PARASITICS)/SS.spef SPEF_FF=$(SIGNOFF_PARASITICS)/FF.spef \
 	  WORK_DIR=$(WORST_PATHS) $(FLOW_OPENROAD) $(FLOW_REPO)/scripts/worst_paths.tcl)
-	@python3 $(FLOW_REPO)/scripts/worst_paths.py $(WORST_PATHS) --signoff-report $(FLOW_REPO)/build/signoff/fabric_router/report.json \
+	@python3 $(FLOW_REPO)/scripts/worst_paths.py $(WORST_PATHS) --signoff-report $(SIGNOFF_RUN_DIR)/report.json \
 	  -o $(WORST_PATHS)/worst_paths.rst
 	@echo "Flow: worst paths in $(WORST_PATHS)/worst_paths.rst"
 
 # Tool commands, and the targets that only the tools' own commands make
 include $(FLOW_REPO)/tools/tools.mk
 
-# Revision 1, made on release 1.1's routed layout
-include $(FLOW_REPO)/flow/revision_1_patch.mk
-include $(FLOW_REPO)/flow/revision_1.mk
 
 # Sizing: synthesis at the candidate buffer depths, for the choice of BUFFER_DEPTH
 SIZING_DEPTHS ?= 64 112 128
@@ -661,3 +659,11 @@ views-check-fault: $(FLOW_HANDOFF_WORK)/block_func-SS.txt
 	@grep -q "optimistic for hold" $(FLOW_LOGS)/views_check_fault.log || { echo "Flow: the read-back failed without 'optimistic for hold'"; exit 1; }
 	@grep -h "FAIL" $(FLOW_LOGS)/views_check_fault.log
 	@echo "Flow: the read-back failed on the optimistic hold view, as it must"
+
+# Revision 1, made on release 1.1's routed layout. Its synthesis runs this
+# file again on design.json, in a build of its own, without these targets.
+ifeq ($(FLOW_DESIGN),designs/fabric_router_1_1.json)
+include $(FLOW_REPO)/flow/revision_1_patch.mk
+include $(FLOW_REPO)/flow/revision_1.mk
+include $(FLOW_REPO)/flow/revision_1_final.mk
+endif
