@@ -134,3 +134,30 @@ four-state:
 	    +reset_cycles=0 > $(FOUR_STATE_BUILD)/fault.log 2>&1; then \
 	  echo "Four-state: the run without reset passed, which it must not"; exit 1; fi
 	@echo "Four-state: PASS, and the run without reset fails as it must"
+
+# Equivalence of a netlist with a synthesized one, registers paired by name,
+# as the placement step of ci-equivalence runs it. The call fails unless the
+# checker exits with the status expected: 0 for equal, 1 for a difference found.
+# $(1) work folder (real path, named equiv*), $(2) golden netlist, $(3) candidate netlist, $(4) label, $(5) status expected
+define equiv_paired
+	@case "$(1)" in /?*/equiv*) ;; *) echo "Error: no build folder for the equivalence check"; exit 1;; esac
+	@for file in $(2) $(3); do [ -f $$file ] || { echo "Error: no netlist $$file"; exit 1; }; done
+	@rm -rf $(1) && mkdir -p $(1)/in/lib
+	@for lib in $(filter-out %fakeram% %FAKE%,$(EQUIV_LIBS)); do \
+	  name=$$(basename $$lib .gz); if [ $$lib != $${lib%.gz} ]; then gunzip -c $$lib > $(1)/in/lib/$$name; else cp $$lib $(1)/in/lib/$$name; fi; done
+	@tclsh $(TOOLS_DIR)/eqcheck_netlist.tcl $(2) $(1)/in/golden.v scan_out
+	@tclsh $(TOOLS_DIR)/eqcheck_netlist.tcl $(3) $(1)/in/candidate.v scan_out
+	@cd $(1) && ( \
+	   echo "input_paths: ['in/golden.v', 'in/candidate.v']"; \
+	   $(equiv_job_common); \
+	   echo "registers: paired"; \
+	   echo "budget_wall_s: 900"; \
+	   echo "report_json: 'report.json'"; \
+	   echo "log_file: 'eqcheck.log'" ) > job.yaml
+	@echo "Equivalence: $(4) started, log in $(1)/run.out"
+	@cd $(1) && start=$$(date +%s); \
+	  $(EQUIV_EXE) --config job.yaml > run.out 2>&1; status=$$?; \
+	  if grep -q "Verdict:" run.out; then grep -h "Verdict:" run.out | sed "s/^.*Verdict:/Equivalence: $(4):/"; else tail -5 run.out; fi; \
+	  echo "Equivalence: $(4) ended with exit $$status after $$(( $$(date +%s) - start )) s"; \
+	  if [ $$status -ne $(5) ]; then echo "Equivalence: $(4) FAILED, exit $$status where $(5) is expected"; exit 1; fi
+endef
