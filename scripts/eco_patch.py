@@ -8,6 +8,7 @@ import os
 import re
 import sys
 import time
+from itertools import combinations
 
 import numpy as np
 
@@ -15,6 +16,7 @@ WORDS = 256
 SCAN_PORTS = ("scan_out",)
 HELD_LOW = ("scan_en", "test_mode")
 BUFFER_PREFIXES = ("BUF", "HB")
+PROTECTED_MASTERS = ("SDF", "DFF", "ICG", "fakeregfile")
 GATE_MASTERS = {
     "INV": "INVx1_ASAP7_75t_L",
     "AND": "AND2x2_ASAP7_75t_L",
@@ -58,7 +60,7 @@ class Master:
 
 
 LIBERTY_TOKEN = re.compile(
-    r'\b(cell|pin|bus|ff|latch|statetable)\s*\(\s*"?([^)"]*?)"?\s*\)'
+    r'\b(cell|pin|bus|ff|latch)\s*\(\s*"?([^)"]*?)"?\s*\)'
     r'|\b(direction|function|clock_gating_integrated_cell|clock)\s*:\s*"?([^";]*?)"?\s*;')
 
 
@@ -85,8 +87,6 @@ def read_liberty(paths):
                 pin = name
             elif group in ("ff", "latch"):
                 master.kind = "register"
-            elif group == "statetable":
-                pass
             elif attribute == "clock_gating_integrated_cell":
                 master.kind = "clock_gate"
             elif attribute == "direction":
@@ -302,6 +302,11 @@ class Design:
         for name in netlist.order:
             cell = netlist.cells[name]
             master = self.masters[cell.master]
+            for pin in cell.pins:
+                if pin.split("[")[0] not in master.inputs and pin not in master.outputs and pin.split("[")[0] not in master.buses:
+                    fail(f"{self.label}: {cell.master} has no pin {pin} (cell {name})")
+            if master.kind == "logic" and any(pin not in cell.pins for pin in master.inputs):
+                fail(f"{self.label}: cell {name} has an unconnected input")
             for pin, net in cell.pins.items():
                 if self.pin_kind(cell, pin) == "output":
                     if net in self.driver:
@@ -377,13 +382,11 @@ class Design:
         self.logic = ordered
         self.rank = {name: index for index, name in enumerate(ordered)}
 
-    def simulate(self, seed, forced=None):
+    def simulate(self, seed):
         values = {"1'b0": np.zeros(WORDS, np.uint64), "1'b1": np.full(WORDS, ONES)}
         for net, key in self.sources.items():
             values[net] = source_value(key, seed)
-        if forced:
-            values.update(forced)
-        self.run(values, self.logic, forced or {})
+        self.run(values, self.logic, set())
         return values
 
     def run(self, values, cells, forced):
@@ -454,7 +457,10 @@ def canonical(value):
 # Rectification
 
 class Rectifier:
-    def __init__(self, old, new, old_values, new_values):
+    def __init__(self, old, new, old_values, new_values, differing):
+        self.differing = differing
+        self.leaves = None
+        self.matrix = None
         self.old = old
         self.new = new
         self.old_values = old_values
@@ -539,13 +545,11 @@ class Rectifier:
 
     def trial(self, net):
         cells, nets, points = self.fanout(net)
-        values = {n: self.old_values[n] for n in nets}
-        base = self.matches({**self.old_values}, points)
+        base = self.matches(self.old_values, points)
         flipped = dict(self.old_values)
         flipped[net] = ~self.old_values[net]
-        self.old.run(flipped, cells, {net: True})
+        self.old.run(flipped, cells, {net})
         turned = self.matches(flipped, points)
-        del values
         return points, base, turned, nets
 
     def coverage(self, remaining):
@@ -665,7 +669,6 @@ class Rectifier:
                 if not np.any(~literal & ones):
                     pool.append((other, phase, literal))
         best = None
-        from itertools import combinations
         for count in range(1, size + 1):
             for combination in combinations(pool, count):
                 if len({item[0] for item in combination}) < count:
@@ -676,7 +679,10 @@ class Rectifier:
                 if np.any(product & zeros):
                     continue
                 literals = [(item[0], item[1]) for item in combination]
-                inverters = sum(1 for item in literals if item[1] and self.complement(item[0], fanout_nets) is None)
+                if count > 1 and all(phase for _, phase in literals):
+                    inverters = 0
+                else:
+                    inverters = sum(1 for name, phase in literals if phase and self.complement(name, fanout_nets) is None)
                 if best is None or inverters < best[1]:
                     best = (literals, inverters)
             if best is not None:
@@ -685,12 +691,11 @@ class Rectifier:
 
     def new_leaves(self):
         """Old nets that feed the logic of the new netlist that the old one lacks."""
-        if hasattr(self, "leaves"):
+        if self.leaves is not None:
             return self.leaves
-        differing = [key for key in self.point_of_keys if key in self.differing]
         unmatched = set()
         leaves = set()
-        stack = [self.new.points[key] for key in differing]
+        stack = [self.new.points[key] for key in self.differing]
         while stack:
             net = stack.pop()
             if net in unmatched or net not in self.new.driver:
@@ -718,12 +723,12 @@ class Rectifier:
     def complement(self, net, fanout_nets):
         code, inverted = canonical(self.old_values[net])
         for other, stored in self.old_index.get(code, []):
-            if stored != inverted and other not in fanout_nets:
+            if stored != inverted and other not in fanout_nets and other not in self.barred:
                 return other
         return None
 
     def new_matrix(self):
-        if not hasattr(self, "matrix"):
+        if self.matrix is None:
             names = [net for net in self.new_values if not net.startswith("1'b")]
             self.matrix_names = names
             self.matrix = np.stack([self.new_values[net] for net in names])
@@ -827,7 +832,7 @@ class PatchBuilder:
     def new_cell(self, lines, master):
         self.cell_count += 1
         name = f"eco1_{self.cell_count}"
-        lines.append(("cell", name, master))
+        lines.append(("cell", name, self.cell_masters.choose(master)))
         return name
 
     def inverter(self, lines, net, output=None):
@@ -875,7 +880,7 @@ class PatchBuilder:
         for name in sorted(cone["cells"], key=self.new.rank.get):
             cell = self.new.netlist.cells[name]
             master = self.new.masters[cell.master]
-            instance = self.new_cell(lines, self.cell_masters.choose(cell.master))
+            instance = self.new_cell(lines, cell.master)
             for pin in master.inputs:
                 lines.append(("pin", instance, pin, resolve(cell.pins[pin])))
             for pin in master.outputs:
@@ -1140,9 +1145,7 @@ def generate(args):
         fail("the netlists agree at every compare point, so there is nothing to patch")
     for key in differing[:40]:
         say(f"  differs: {key}")
-    rectifier = Rectifier(old, new, old_values, new_values)
-    rectifier.differing = set(differing)
-    rectifier.point_of_keys = sorted(new.points)
+    rectifier = Rectifier(old, new, old_values, new_values, differing)
     changes = [item.split("=", 1) for item in args.change]
     builder = PatchBuilder(old, new, Masters(args.lists))
     builder.rectifier = rectifier
@@ -1202,6 +1205,15 @@ def patch_size(old, lines):
     return len(added), len(dropped), len([l for l in pins if l[1] in old.netlist.cells]), len(pins), touched
 
 
+def point_kinds(points):
+    counts = {}
+    for point in points:
+        kind = re.match(r"(register|clock gate|macro|output|scan)", point).group(1)
+        counts[kind] = counts.get(kind, 0) + 1
+    names = {"register": "register D pins", "clock gate": "clock gate enables", "macro": "macro pins", "output": "output ports"}
+    return ", ".join(f"{counts[kind]} {names[kind]}" for kind in names if kind in counts)
+
+
 def write_patch(args, builder, differing, old, patched, swept):
     lines = [line for group in builder.groups for line in group[2]]
     added, dropped, reconnected, pins, touched = patch_size(old, lines)
@@ -1210,7 +1222,7 @@ def write_patch(args, builder, differing, old, patched, swept):
         "# Generated by scripts/eco_patch.py; regenerate it with make rev1-patch rather than edit it",
         f"# Old netlist: release 1.1 final netlist {os.path.basename(args.old)}, sha256 {sha256(args.old)}",
         f"# New netlist: revision 1 synthesis {os.path.basename(args.new)}, sha256 {sha256(args.new)}",
-        f"# Compare points that differ before the patch: {len(differing)}",
+        f"# Compare points that differ before the patch: {len(differing)} ({point_kinds(differing)})",
         f"# Cells added {added}, cells removed {dropped}, pins of existing cells reconnected {reconnected},"
         f" pin lines {pins}, nets whose pins change {len(touched)}",
         "",
@@ -1241,9 +1253,15 @@ def format_line(line):
 
 
 def apply(args):
+    lines = read_patch(args.patch)
+    with open(args.patch) as handle:
+        stated = re.search(r"^# Old netlist: .* sha256 ([0-9a-f]{64})$", handle.read(), re.M)
+    if not stated:
+        fail(f"{args.patch} does not state the sha256 of its old netlist")
+    if stated.group(1) != sha256(args.old):
+        fail(f"{args.old} is not the netlist that {args.patch} was made for (sha256 differs)")
     say(f"reading the old netlist {args.old}")
     netlist = read_verilog(args.old)
-    lines = read_patch(args.patch)
     check_names(lines, netlist)
     apply_lines(netlist, lines)
     write_verilog(args.old, netlist, lines, args.output)
@@ -1265,6 +1283,9 @@ def check_names(lines, netlist):
             fail(f"patch: new net {line[1]} is not named eco1_net_<n>")
         if line[0] == "pin" and (line[3].startswith("clknet") or line[3].startswith("scan_enable")):
             fail(f"patch: pin line touches the clock or scan net {line[3]}")
+        if line[0] in ("pin", "drop") and line[1] in netlist.cells \
+                and netlist.cells[line[1]].master.startswith(PROTECTED_MASTERS):
+            fail(f"patch: register, clock gate or macro {line[1]} may not be changed")
 
 
 def main():
