@@ -158,6 +158,7 @@ define equiv_paired
 	@cd $(1) && start=$$(date +%s); \
 	  $(EQUIV_EXE) --config job.yaml > run.out 2>&1; status=$$?; \
 	  if grep -q "Verdict:" run.out; then grep -h "Verdict:" run.out | sed "s/^.*Verdict:/Equivalence: $(4):/"; else tail -5 run.out; fi; \
+	  grep -h "Found difference for PO:" run.out | head -3 | sed "s/^.*Found difference for PO:/Equivalence: differs at/"; \
 	  echo "Equivalence: $(4) ended with exit $$status after $$(( $$(date +%s) - start )) s"; \
 	  if [ $$status -ne $(5) ]; then echo "Equivalence: $(4) FAILED, exit $$status where $(5) is expected"; exit 1; fi
 endef
