@@ -581,7 +581,7 @@ class Rectifier:
 
         def preference(item):
             driver = self.old.netlist.cells[self.old.driver[item[0]][0]]
-            return (driver.master.startswith(BUFFER_PREFIXES), -self.old.rank[driver.name])
+            return (driver.master.startswith(BUFFER_PREFIXES), self.old.rank[driver.name])
 
         plans = []
         for net, points, base, turned, nets in sorted(valid, key=preference)[:keep]:
