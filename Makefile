@@ -18,6 +18,8 @@ help:
 	@echo "make place      floorplan and placement"
 	@echo "make final      every stage to GDS, the ECO stage included"
 	@echo "make ci         the checks that run on every landing"
+	@echo "make rev1-patch revision 1's ECO patch generated again and compared with eco/revision_1.patch"
+	@echo "make rev1-patch-check  the patch applied to the final netlist and proved equal to revision 1's synthesis"
 	@echo "make views      hand-off views of the routed block: GDS, DEF, netlist, SPEF, SDC, LEF, Liberty for setup and hold"
 	@echo "make views-check  each view read back in a fresh session, failing where a timing view is optimistic"
 	@echo "make signoff    every stage from a clean checkout to GDS, the views and own measurements, then sign-off"
