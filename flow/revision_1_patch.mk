@@ -43,3 +43,11 @@ rev1-patch-fault: $(FLOW_PLATFORM)/config.mk
 	$(REV1_PATCH_SCRIPT) apply --old $(REV1_OLD_NETLIST) --patch $(REV1_WRONG_PATCH) -o $(REV1_PATCH_BUILD)/6_final_wrong.v
 	$(call equiv_paired,$(REV1_PATCH_BUILD)/equiv_wrong,$(REV1_SYNTH_NETLIST),$(REV1_PATCH_BUILD)/6_final_wrong.v,wrongly patched netlist against revision 1,1)
 	@echo "ECO patch: the wrong patch failed the proof, as it must"
+	@sed -f $(FLOW_CASES)/eco_patch_clock.sed $(REV1_PATCH) > $(REV1_PATCH_BUILD)/revision_1_clock.patch
+	@if $(REV1_PATCH_SCRIPT) apply --old $(REV1_OLD_NETLIST) --patch $(REV1_PATCH_BUILD)/revision_1_clock.patch \
+	    -o $(REV1_PATCH_BUILD)/6_final_clock.v > $(REV1_PATCH_BUILD)/clock_fault.log 2>&1; then \
+	  echo "ECO patch: a patch that touches a clock net was applied, which must fail"; exit 1; fi
+	@grep -q "clock or scan net" $(REV1_PATCH_BUILD)/clock_fault.log || { tail -3 $(REV1_PATCH_BUILD)/clock_fault.log; \
+	  echo "ECO patch: the clock net patch failed without 'clock or scan net'"; exit 1; }
+	@grep -h "FAIL" $(REV1_PATCH_BUILD)/clock_fault.log
+	@echo "ECO patch: the patch that touches a clock net was refused, as it must be"

@@ -1281,11 +1281,14 @@ def check_names(lines, netlist):
             fail(f"patch: new cell {line[1]} is not named eco1_<n>")
         if line[0] == "net" and not re.fullmatch(r"eco1_net_\d+", line[1]):
             fail(f"patch: new net {line[1]} is not named eco1_net_<n>")
-        if line[0] == "pin" and (line[3].startswith("clknet") or line[3].startswith("scan_enable")):
+        if line[0] == "pin" and line[3].startswith(("clknet", "scan_enable")):
             fail(f"patch: pin line touches the clock or scan net {line[3]}")
-        if line[0] in ("pin", "drop") and line[1] in netlist.cells \
-                and netlist.cells[line[1]].master.startswith(PROTECTED_MASTERS):
-            fail(f"patch: register, clock gate or macro {line[1]} may not be changed")
+        if line[0] in ("pin", "drop") and line[1] in netlist.cells:
+            cell = netlist.cells[line[1]]
+            if cell.master.startswith(PROTECTED_MASTERS):
+                fail(f"patch: register, clock gate or macro {line[1]} may not be changed")
+            if any(net.startswith(("clknet", "scan_enable")) for net in cell.pins.values()):
+                fail(f"patch: cell {line[1]} of the clock tree or the scan enable tree may not be changed")
 
 
 def main():
