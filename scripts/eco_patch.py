@@ -961,8 +961,6 @@ def net_text(name, buses):
 
 
 def apply_lines(netlist, lines):
-    """Apply patch lines to a netlist in place, and return the cells and nets they touch."""
-    touched_cells = set()
     for line in lines:
         if line[0] == "net":
             if line[1] in netlist.wires:
@@ -980,7 +978,6 @@ def apply_lines(netlist, lines):
             if net not in netlist.wires:
                 fail(f"patch: no net {net}")
             netlist.cells[name].pins[pin] = net
-            touched_cells.add(name)
         elif line[0] == "drop":
             if line[1] not in netlist.cells:
                 fail(f"patch: no cell {line[1]} to drop")
@@ -988,7 +985,6 @@ def apply_lines(netlist, lines):
             netlist.order.remove(line[1])
         else:
             fail(f"patch: unknown line {line}")
-    return touched_cells
 
 
 def read_patch(path):
@@ -1202,7 +1198,7 @@ def patch_size(old, lines):
         touched.update(cell.pins.values())
     touched.discard("1'b0")
     touched.discard("1'b1")
-    return len(added), len(dropped), len([l for l in pins if l[1] in old.netlist.cells]), len(pins), touched
+    return len(added), len(dropped), len([line for line in pins if line[1] in old.netlist.cells]), len(pins), touched
 
 
 def point_kinds(points):
