@@ -6,8 +6,7 @@ REV1_PATCH = $(FLOW_REPO)/eco/revision_1.patch
 
 # Synthesize revision 1 with the unchanged synthesis script, in a build of its own
 .PHONY: rev1-synth
-rev1-synth: $(FLOW_PLATFORM)/config.mk
-	$(MAKE) --no-print-directory -f $(FLOW_REPO)/flow/flow.mk FLOW_BUILD=$(REV1_BUILD) FLOW_DESIGN=design.json synth
+rev1-synth: $(REV1_SYNTH_NETLIST)
 
 # Patch generation from release 1.1's final netlist and revision 1's synthesis
 REV1_OLD_NETLIST ?= $(FLOW_VIEWS)/6_final.v
@@ -17,7 +16,7 @@ REV1_CHANGES = --change "g_port[2].=rtl/rtr_input_unit.sv, slot_routed of port 2
   --change "u_ahb_regs.=rtl/rtr_ahb_regs.sv, group_value of INFO, read data bit 8"
 
 .PHONY: rev1-patch rev1-patch-check rev1-patch-fault
-rev1-patch: $(FLOW_PLATFORM)/config.mk
+rev1-patch: $(FLOW_PLATFORM)/config.mk $(REV1_OLD_NETLIST) $(REV1_SYNTH_NETLIST)
 	@[ -f $(REV1_OLD_NETLIST) ] || { echo "ECO patch: no final netlist $(REV1_OLD_NETLIST), run make final"; exit 1; }
 	@[ -f $(REV1_SYNTH_NETLIST) ] || { echo "ECO patch: no netlist $(REV1_SYNTH_NETLIST), run make rev1-synth"; exit 1; }
 	$(REV1_PATCH_SCRIPT) generate --old $(REV1_OLD_NETLIST) --new $(REV1_SYNTH_NETLIST) \
@@ -27,7 +26,7 @@ rev1-patch: $(FLOW_PLATFORM)/config.mk
 
 # The committed patch applied to the final netlist, proved equal to revision 1's
 # synthesis; the unpatched netlist must be found to differ
-rev1-patch-check: $(FLOW_PLATFORM)/config.mk
+rev1-patch-check: $(FLOW_PLATFORM)/config.mk $(REV1_OLD_NETLIST) $(REV1_SYNTH_NETLIST)
 	$(REV1_PATCH_SCRIPT) apply --old $(REV1_OLD_NETLIST) --patch $(REV1_PATCH) --new $(REV1_SYNTH_NETLIST) \
 	  --liberty $(FLOW_PLATFORM)/lib/NLDM -o $(REV1_PATCH_BUILD)/6_final_rev1.v
 	$(call equiv_paired,$(REV1_PATCH_BUILD)/equiv_patched,$(REV1_SYNTH_NETLIST),$(REV1_PATCH_BUILD)/6_final_rev1.v,patched netlist against revision 1,0)
@@ -36,7 +35,7 @@ rev1-patch-check: $(FLOW_PLATFORM)/config.mk
 
 # A deliberately wrong patch must fail the same proof
 REV1_WRONG_PATCH = $(REV1_PATCH_BUILD)/revision_1_wrong.patch
-rev1-patch-fault: $(FLOW_PLATFORM)/config.mk
+rev1-patch-fault: $(FLOW_PLATFORM)/config.mk $(REV1_OLD_NETLIST) $(REV1_SYNTH_NETLIST)
 	@sed -f $(FLOW_CASES)/eco_patch_wrong.sed $(REV1_PATCH) > $(REV1_WRONG_PATCH)
 	@if cmp -s $(REV1_PATCH) $(REV1_WRONG_PATCH); then echo "ECO patch: the wrong patch equals the patch"; exit 1; fi
 	@diff $(REV1_PATCH) $(REV1_WRONG_PATCH) | grep "^[<>]" || true
