@@ -101,6 +101,17 @@ rev1-eco-check: $(REV1_ECO)/0_start.def $(REV1_ECO)/4_fill.def $(REV1_ECO)/5_rep
 rev1-eco: rev1-eco-check
 	@echo "Revision 1: layout in $(REV1_ECO)/5_repair.odb"
 
+# The stage on each test patch under tests/cases, each in a build of its own
+REV1_TEST_CASES = buffers hold_drop
+
+.PHONY: rev1-eco-test
+rev1-eco-test:
+	@for case in $(REV1_TEST_CASES); do \
+	  echo "Revision 1: test patch $$case"; \
+	  $(MAKE) --no-print-directory -f $(FLOW_REPO)/flow/flow.mk rev1-eco REV1_PATCH=$(FLOW_CASES)/eco_patch_$$case.patch \
+	    REV1_BUILD=$(FLOW_REPO)/build/rev1_test/$$case || exit 1; \
+	done
+
 # The apply and the check on deliberately wrong patches, where the check must
 # fail with its own message
 # $(1) case name under tests/cases, $(2) message expected
@@ -122,6 +133,19 @@ define rev1_fault
 	@echo "Revision 1: the check failed on fault $(1), as it must"
 endef
 
+# The buffers case's filled layout, checked against a patch that lacks its gate
+REV1_FAULT_LAYOUT = $(FLOW_REPO)/build/rev1_test/buffers/eco/4_fill.def
+
 rev1-eco-fault: $(REV1_ECO)/0_start.def
 	$(call rev1_fault,clock_pin,FAIL clock net clknet_leaf_307__016533_ has other pins)
 	$(call rev1_fault,pin_conflict,is not on net eco1_net_1)
+	@$(MAKE) --no-print-directory -f $(FLOW_REPO)/flow/flow.mk REV1_PATCH=$(FLOW_CASES)/eco_patch_buffers.patch \
+	  REV1_BUILD=$(FLOW_REPO)/build/rev1_test/buffers $(REV1_FAULT_LAYOUT)
+	@echo "Revision 1: fault gate_left_out started, log in $(REV1_LOGS)/fault_gate_left_out_check.log"
+	@if $(REV1_CHECK) --placed --start $(REV1_ECO)/0_start.def --result $(REV1_FAULT_LAYOUT) \
+	    --patch $(FLOW_CASES)/eco_patch_gate_left_out.patch > $(REV1_LOGS)/fault_gate_left_out_check.log 2>&1; then \
+	  echo "Revision 1: the check passed the fault gate_left_out, which must fail"; exit 1; fi
+	@grep -q "net eco1_net_3 routed again, and neither the patch nor the repair names it" $(REV1_LOGS)/fault_gate_left_out_check.log \
+	  || { echo "Revision 1: the check failed on gate_left_out without the wires of eco1_net_3"; exit 1; }
+	@grep -h "Patch check: FAIL" $(REV1_LOGS)/fault_gate_left_out_check.log | head -5
+	@echo "Revision 1: the check failed on fault gate_left_out, as it must"

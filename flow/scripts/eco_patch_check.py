@@ -73,7 +73,7 @@ class Layout:
         pins = set()
         for inst, pin in PIN_PATTERN.findall(head):
             pins.add(("PIN", plain(pin)) if inst == "PIN" else (plain(inst), pin))
-        routing = " ".join(tail.split()) if plus else ""
+        routing = " ".join((plus + tail).split())
         self.nets[plain(name)] = (frozenset(pins), hashlib.sha256(routing.encode()).hexdigest())
         if re.search(r"\+ USE CLOCK\b", routing) or any(pin in CLOCK_PINS for _, pin in pins):
             self.clock_nets.add(plain(name))
@@ -120,6 +120,24 @@ def read_repair(path):
                 if line.startswith(heading):
                     current = key
     return lists
+
+
+def repair_chain(result, net_of, pin, target, added):
+    """Cells that the repair put between a pin and its net of the patch.
+
+    The repair buffers a load only with cells of one input (A) and one
+    output (Y), so the chain is followed back from the pin through those."""
+    chain = []
+    net = net_of.get(pin)
+    while net is not None and len(chain) < 16:
+        drivers = [inst for inst, name in result.nets[net][0] if inst in added and name == "Y"]
+        if len(drivers) != 1:
+            return None
+        chain.append(drivers[0])
+        net = net_of.get((drivers[0], "A"))
+        if net == target:
+            return chain
+    return None
 
 
 def read_names(path):
@@ -169,8 +187,17 @@ def main():
             fail(f"dropped cell {name} was not in the start design")
         if name in result.cells:
             fail(f"dropped cell {name} is still there")
+    result_net_of = {}
+    for net, (pins, _) in result.nets.items():
+        for pin in pins:
+            result_net_of[pin] = net
     for number, inst, pin, net in patch["pins"]:
-        if net not in result.nets or (inst, pin) not in result.nets[net][0]:
+        if net in result.nets and (inst, pin) in result.nets[net][0]:
+            continue
+        chain = repair_chain(result, result_net_of, (inst, pin), net, set(repair["added"]))
+        if chain:
+            say(f"line {number}: pin {inst}/{pin} reaches net {net} through {', '.join(chain)}, added by the repair")
+        else:
             fail(f"line {number}: pin {inst}/{pin} is not on net {net}")
 
     # Nets that the patch and the repair may change: those of its lines, the

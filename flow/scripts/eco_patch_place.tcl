@@ -27,7 +27,6 @@ foreach inst [$block getInsts] {
   }
 }
 puts "Patch place: [llength $new_cells] cells to place"
-if {![llength $new_cells]} { fail "no unplaced cell in $::env(STEP_DB_IN)" }
 
 # Centre of a placed cell or a port
 proc centre {box} {
@@ -78,7 +77,8 @@ while {[llength $waiting]} {
   set waiting $still
 }
 
-# Legalize the new cells alone, every other cell locked
+# Legalize the new cells alone, every other cell locked. A patch without new
+# cells only loses its fillers here.
 set locked {}
 foreach inst [$block getInsts] {
   if {[dict exists $starts [$inst getName]]} continue
@@ -87,7 +87,8 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
-set failed [catch { detailed_placement } message]
+set failed 0
+if {[llength $new_cells]} { set failed [catch { detailed_placement } message] }
 foreach inst $locked { $inst setPlacementStatus PLACED }
 if {$failed} { fail "detailed placement: $message" }
 if {[catch { check_placement -verbose } message]} { fail "placement check: $message" }
