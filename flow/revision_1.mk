@@ -9,7 +9,8 @@ REV1_START_DB = $(FLOW_RESULTS)/6_final.odb
 REV1_START_SDC = $(FLOW_RESULTS)/6_final.sdc
 REV1_SCRIPTS = $(FLOW_REPO)/flow/scripts
 REV1_LISTS = $(addprefix $(FLOW_PLATFORM)/lists/,logic.txt tie.txt scan.txt hold.txt clock_gate.txt filler.txt)
-REV1_CHECK = python3 $(REV1_SCRIPTS)/eco_patch_check.py --fillers $(FLOW_PLATFORM)/lists/filler.txt
+REV1_CHECK = python3 $(REV1_SCRIPTS)/eco_patch_check.py --fillers $(FLOW_PLATFORM)/lists/filler.txt \
+  --lef $(foreach flavor,L SL R,$(FLOW_PLATFORM)/lef/asap7sc7p5t_28_$(flavor)_1x_220121a.lef)
 
 # Run a step with its log and its time. A failed step's database is moved aside.
 # $(1) log name, $(2) commands
@@ -139,6 +140,7 @@ REV1_FAULT_LAYOUT = $(FLOW_REPO)/build/rev1_test/buffers/eco/4_fill.def
 rev1-eco-fault: $(REV1_ECO)/0_start.def
 	$(call rev1_fault,clock_pin,FAIL clock net clknet_leaf_307__016533_ has other pins)
 	$(call rev1_fault,pin_conflict,is not on net eco1_net_1)
+	$(call rev1_fault,scan_pin,FAIL scan net _011015_ has other scan pins)
 	@$(MAKE) --no-print-directory -f $(FLOW_REPO)/flow/flow.mk REV1_PATCH=$(FLOW_CASES)/eco_patch_buffers.patch \
 	  REV1_BUILD=$(FLOW_REPO)/build/rev1_test/buffers $(REV1_FAULT_LAYOUT)
 	@echo "Revision 1: fault gate_left_out started, log in $(REV1_LOGS)/fault_gate_left_out_check.log"

@@ -140,6 +140,25 @@ def repair_chain(result, net_of, pin, target, added):
     return None
 
 
+def read_outputs(paths):
+    """Output pins of each master in the cell LEFs."""
+    outputs = {}
+    master = pin = None
+    for path in paths:
+        with open(path) as channel:
+            for line in channel:
+                words = line.split()
+                if len(words) >= 2 and words[0] == "MACRO":
+                    master = words[1]
+                elif len(words) >= 2 and words[0] == "PIN":
+                    pin = words[1]
+                elif len(words) >= 2 and words[0] == "DIRECTION" and words[1] == "OUTPUT" and master:
+                    outputs.setdefault(master, set()).add(pin)
+    if not outputs:
+        raise ValueError("the cell LEFs hold no output pin")
+    return outputs
+
+
 def read_names(path):
     with open(path) as channel:
         return {line.strip() for line in channel if line.strip()}
@@ -152,6 +171,7 @@ def main():
     parser.add_argument("--patch", required=True)
     parser.add_argument("--fillers", required=True, help="list of filler masters")
     parser.add_argument("--repair-report", help="report of the ECO that followed the patch")
+    parser.add_argument("--lef", nargs="+", required=True, help="cell LEFs, for the pins that drive a net")
     parser.add_argument("--placed", action="store_true", help="the new cells must be placed")
     parser.add_argument("--reroute-share", type=float, default=1.0,
                         help="most nets routed again, in percent of the design's nets")
@@ -159,6 +179,7 @@ def main():
 
     patch = read_patch(arguments.patch)
     fillers = read_names(arguments.fillers)
+    outputs = read_outputs(arguments.lef)
     repair = read_repair(arguments.repair_report if arguments.repair_report else "/dev/null")
     say(f"reading {arguments.start}")
     start = Layout(arguments.start)
@@ -258,16 +279,25 @@ def main():
         else:
             fail(f"cell {name} {start.cells[name][0]} was removed")
 
-    # Pins of every other net, of clock nets and of scan nets
+    # Pins of every other net and of clock nets. A scan net keeps its scan
+    # pins, its driver and its ports, and may gain or lose other loads.
+    def scan_part(layout, pins):
+        return {pin for pin in pins if pin[1] in SCAN_PINS or pin[0] == "PIN"
+                or pin[1] in outputs.get(layout.cells.get(pin[0], ("", None))[0], ())}
+
     for net, (pins, _) in start.nets.items():
         changed = net not in result.nets or result.nets[net][0] != pins
         if not changed:
             continue
         if net in start.clock_nets:
             fail(f"clock net {net} has other pins than at the start")
-        elif any(pin[1] in SCAN_PINS for pin in pins):
-            fail(f"scan net {net} has other pins than at the start")
-        elif net not in patch_nets and net not in repair_nets:
+            continue
+        if any(pin[1] in SCAN_PINS for pin in pins):
+            after = result.nets[net][0] if net in result.nets else frozenset()
+            if scan_part(start, pins) != scan_part(result, after):
+                fail(f"scan net {net} has other scan pins, driver or ports than at the start")
+                continue
+        if net not in patch_nets and net not in repair_nets:
             fail(f"net {net} is rewired, and neither the patch nor the repair names it")
     for net, (pins, _) in result.nets.items():
         if net in start.nets:
