@@ -2,8 +2,8 @@
 
 REV1_ECO = $(REV1_BUILD)/eco
 REV1_REPAIR = $(REV1_ECO)/repair
-REV1_LOGS = $(REV1_BUILD)/logs
-REV1_STAMPS = $(REV1_BUILD)/stamps
+REV1_LOGS = $(REV1_ECO)/logs
+REV1_STAMPS = $(REV1_ECO)/stamps
 REV1_FAULT = $(REV1_BUILD)/eco_fault
 REV1_START_DB = $(FLOW_RESULTS)/6_final.odb
 REV1_START_SDC = $(FLOW_RESULTS)/6_final.sdc

@@ -107,7 +107,7 @@ if {$moved} { fail "$moved cells of the routed design moved" }
 set units [[ord::get_db_tech] getDbUnitsPerMicron]
 foreach inst $new_cells {
   lassign [dict get $starts [$inst getName]] start_x start_y
-  lassign [$inst getOrigin] x y
+  lassign [$inst getLocation] x y
   puts [format "Patch place: %s %s at (%.3f, %.3f) um, %.3f um from its start" [$inst getName] \
     [[$inst getMaster] getName] [expr {double($x) / $units}] [expr {double($y) / $units}] \
     [expr {(abs($x - $start_x) + abs($y - $start_y)) / double($units)}]]
