@@ -18,6 +18,8 @@ help:
 	@echo "make place      floorplan and placement"
 	@echo "make final      every stage to GDS, the ECO stage included"
 	@echo "make ci         the checks that run on every landing"
+	@echo "make rev1-eco   revision 1's patch on release 1.1's routed layout, and its check"
+	@echo "make rev1-eco-fault  the patch check on wrong patches, where it must fail"
 	@echo "make views      hand-off views of the routed block: GDS, DEF, netlist, SPEF, SDC, LEF, Liberty for setup and hold"
 	@echo "make views-check  each view read back in a fresh session, failing where a timing view is optimistic"
 	@echo "make signoff    every stage from a clean checkout to GDS, the views and own measurements, then sign-off"

@@ -1,0 +1,71 @@
+Revision 1 stage on the test patches
+====================================
+
+These runs tried the revision 1 layout stage (``doc/revision_1_layout.rst``) on the two test patches under ``tests/cases`` before the real patch was there. Both started from release 1.1's ``6_final.odb``, built by ``make final`` at eight threads (79,850 signal nets, setup +43.6 ps at the slow corner and hold +13.2 ps at the fast one in the flow's extraction). The runs were made with ``make rev1-eco-test`` at eight threads, and the stage took 4 minutes 2 seconds for both.
+
+Buffers patch
+-------------
+
+The patch puts two buffers in front of the D pin of ``g_port[4].u_admission.class_applied[0][0]``, an AND gate with both inputs on net ``_022790_`` in front of ``_099108_/B3``, and drops the hold buffer ``hold12760`` with its load moved to the buffer's input net. The new cells were placed within half a micron of their starts:
+
+========= ===================== ================== ===========================
+Cell      Master                Location (um)      Distance from its start (um)
+========= ===================== ================== ===========================
+eco1_1    BUFx2_ASAP7_75t_L     (38.772, 48.060)   0.310
+eco1_2    BUFx2_ASAP7_75t_L     (55.890, 42.660)   0.025
+eco1_3    AND2x2_ASAP7_75t_L    (39.312, 48.330)   0.136
+========= ===================== ================== ===========================
+
+The route step routed 5 nets. Its first three iterations left one cut-spacing violation (on V3 or V4), and the fourth left none. No antenna violation was found. The ECO stage found nothing to repair and copied the database through.
+
+Hold drop patch
+---------------
+
+The patch drops the delay cell ``hold11920`` (HB4xp67) in front of ``g_port[0].u_input.receive_data[4]`` and connects the register's D pin to the cell's input net. The route step routed that one net clean. The ECO stage then found hold missed at both corners, added one delay cell (``hold13900``, HB4xp67) between the net and the register, and routed 2 nets again with no routing, antenna or design rule violation. The check found the patched pin behind that cell and passed it with the cell named.
+
+Figures
+-------
+
+The slack is the worst of the design, from the ECO report of each run.
+
+================================= ============= ============ ================ ===============
+Figure                            Buffers       Buffers      Hold drop        Hold drop
+                                  before ECO    after ECO    before ECO       after ECO
+================================= ============= ============ ================ ===============
+Setup slack, slow (ps)            43.6          43.6         43.6             43.6
+Hold slack, slow (ps)             30.6          30.6         -16.4            30.6
+Hold slack, fast (ps)             13.2          13.2         -20.8            13.2
+Hold TNS (ps)                     0.0           0.0          -20.8            0.0
+Cells added, patch and repair     3             3            0                1
+Cells removed                     1             1            1                1
+Cells of release 1.1 moved        0             0            0                0
+Nets routed again                 5             5            1                2
+Nets routed again, others         0             0            0                0
+Routing violations                0             0            0                0
+================================= ============= ============ ================ ===============
+
+The buffers patch does not change the design's worst paths. On the ECO's own extraction, the setup slack at the patched D pin went from 862.0 to 781.4 ps and its hold slack from 45.9 to 84.8 ps, and the worst setup path through ``_099108_/B3`` from 847.9 to 817.8 ps.
+
+======================= ============ ============
+Step                    Buffers (s)  Hold drop (s)
+======================= ============ ============
+1, patch                1            1
+2, place                1            0
+3, route                3            2
+4, fill                 1            1
+5, ECO                  54           112
+Each check              about 13     about 13
+======================= ============ ============
+
+The check failed on each of the four wrong patches of ``make rev1-eco-fault`` with the message that the target expects, for example:
+
+::
+
+   Patch check: FAIL clock net clknet_leaf_307__016533_ has other pins than at the start
+   Patch check: FAIL scan net _011015_ has other scan pins, driver or ports than at the start
+   Patch check: FAIL net eco1_net_3 routed again, and neither the patch nor the repair names it
+
+Not checked
+-----------
+
+The functional effect of a patch is not checked here. The equivalence of the patched netlist with revision 1's RTL belongs with the patch. No case has the repair resize or move a cell, so the check's handling of those has not run. The first run of the hold drop patch failed the check after step 5, because a patched pin that the repair had put behind a delay cell was read as not connected. The check now follows the chain of repair cells back to the patched net, and that run passed.
