@@ -103,7 +103,7 @@ rev1-eco: rev1-eco-check
 	@echo "Revision 1: layout in $(REV1_ECO)/5_repair.odb"
 
 # The stage on each test patch under tests/cases, each in a build of its own
-REV1_TEST_CASES = buffers hold_drop
+REV1_TEST_CASES = buffers hold_drop setup_delay
 
 .PHONY: rev1-eco-test
 rev1-eco-test:
@@ -136,6 +136,7 @@ endef
 
 # The buffers case's filled layout, checked against a patch that lacks its gate
 REV1_FAULT_LAYOUT = $(FLOW_REPO)/build/rev1_test/buffers/eco/4_fill.def
+REV1_OVERLOAD = $(FLOW_REPO)/build/rev1_test/setup_overload
 
 rev1-eco-fault: $(REV1_ECO)/0_start.def
 	$(call rev1_fault,clock_pin,FAIL clock net clknet_leaf_307__016533_ has other pins)
@@ -151,3 +152,11 @@ rev1-eco-fault: $(REV1_ECO)/0_start.def
 	  || { echo "Revision 1: the check failed on gate_left_out without the wires of eco1_net_3"; exit 1; }
 	@grep -h "Patch check: FAIL" $(REV1_LOGS)/fault_gate_left_out_check.log | head -5
 	@echo "Revision 1: the check failed on fault gate_left_out, as it must"
+	@echo "Revision 1: fault setup_overload started, a patch 200 ps late that the repair cannot mend"
+	@if $(MAKE) --no-print-directory -f $(FLOW_REPO)/flow/flow.mk REV1_PATCH=$(FLOW_CASES)/eco_patch_setup_overload.patch \
+	    REV1_BUILD=$(REV1_OVERLOAD) rev1-repair > $(REV1_LOGS)/fault_setup_overload.log 2>&1; then \
+	  echo "Revision 1: the stage passed the fault setup_overload, which must fail"; exit 1; fi
+	@grep -q "ECO: FAIL the repairs left setup" $(REV1_LOGS)/fault_setup_overload.log \
+	  || { echo "Revision 1: the stage failed on setup_overload without the ECO's setup failure"; tail -5 $(REV1_LOGS)/fault_setup_overload.log; exit 1; }
+	@grep -h "ECO: FAIL\|ECO: after, slow" $(REV1_LOGS)/fault_setup_overload.log
+	@echo "Revision 1: the stage failed on fault setup_overload, as it must"

@@ -196,9 +196,13 @@ def main():
         fail("the die, the rows or the ports differ from the start")
 
     # Connections of the patch
+    resized = []
     for name, master in patch["cells"].items():
         if name not in result.cells:
             fail(f"new cell {name} is missing")
+        elif result.cells[name][0] != master and name in repair["resized"]:
+            resized.append(name)
+            say(f"new cell {name} resized by the repair ({repair['resized'][name]})")
         elif result.cells[name][0] != master:
             fail(f"new cell {name} is {result.cells[name][0]}, not {master}")
         elif arguments.placed and result.cells[name][1][0] != "PLACED":
@@ -247,7 +251,6 @@ def main():
     removed = sorted(name for name in start.cells
                      if name not in result.cells and start.cells[name][0] not in fillers)
     moved = []
-    resized = []
     for name, (master, place) in start.cells.items():
         if master in fillers or name not in result.cells:
             continue
@@ -279,33 +282,49 @@ def main():
         else:
             fail(f"cell {name} {start.cells[name][0]} was removed")
 
-    # Pins of every other net and of clock nets. A scan net keeps its scan
-    # pins, its driver and its ports, and may gain or lose other loads.
+    # Pins that each net must have: the start's, with the patch's lines
+    # applied in order and the dropped cells' pins taken off
+    expected = {net: set(pins) for net, (pins, _) in start.nets.items()}
+    where = {pin: net for net, pins in expected.items() for pin in pins}
+    for net in patch["nets"]:
+        expected.setdefault(net, set())
+    for _, inst, pin, net in patch["pins"]:
+        if (inst, pin) in where:
+            expected[where[(inst, pin)]].discard((inst, pin))
+        expected.setdefault(net, set()).add((inst, pin))
+        where[(inst, pin)] = net
+    for inst in patch["drops"]:
+        for net in start_net_of.get(inst, ()):
+            expected[net] = {pin for pin in expected[net] if pin[0] != inst}
+
+    # Pins of every net, and of clock and scan nets. A scan net keeps its
+    # scan pins, its driver and its ports, and may gain or lose other loads.
     def scan_part(layout, pins):
         return {pin for pin in pins if pin[1] in SCAN_PINS or pin[0] == "PIN"
                 or pin[1] in outputs.get(layout.cells.get(pin[0], ("", None))[0], ())}
 
-    for net, (pins, _) in start.nets.items():
-        changed = net not in result.nets or result.nets[net][0] != pins
-        if not changed:
-            continue
-        if net in start.clock_nets:
+    def shown(pins):
+        names = sorted("/".join(pin) for pin in pins)
+        return ", ".join(names[:3]) + (f" and {len(names) - 3} more" if len(names) > 3 else "")
+
+    for net in sorted(set(expected) | set(result.nets)):
+        before = start.nets[net][0] if net in start.nets else frozenset()
+        after = result.nets[net][0] if net in result.nets else frozenset()
+        if net in start.clock_nets and after != before:
             fail(f"clock net {net} has other pins than at the start")
             continue
-        if any(pin[1] in SCAN_PINS for pin in pins):
-            after = result.nets[net][0] if net in result.nets else frozenset()
-            if scan_part(start, pins) != scan_part(result, after):
-                fail(f"scan net {net} has other scan pins, driver or ports than at the start")
-                continue
-        if net not in patch_nets and net not in repair_nets:
-            fail(f"net {net} is rewired, and neither the patch nor the repair names it")
-    for net, (pins, _) in result.nets.items():
-        if net in start.nets:
+        if any(pin[1] in SCAN_PINS for pin in before) and scan_part(start, before) != scan_part(result, after):
+            fail(f"scan net {net} has other scan pins, driver or ports than at the start")
             continue
-        if any(pin[1] in CLOCK_PINS | SCAN_PINS for pin in pins):
+        if net not in start.nets and any(pin[1] in CLOCK_PINS | SCAN_PINS for pin in after):
             fail(f"new net {net} reaches a clock or scan pin")
-        if net not in patch_nets and net not in repair_nets:
-            fail(f"net {net} is new, and neither the patch nor the repair names it")
+        wanted = expected.get(net, set())
+        if after == wanted or net in repair_nets:
+            continue
+        missing = wanted - after
+        extra = after - wanted
+        fail(f"net {net} differs from the patch" + (f", lacks {shown(missing)}" if missing else "")
+             + (f", also has {shown(extra)}" if extra else ""))
 
     # Routing of each net against the start
     rerouted = sorted(net for net, (_, wire) in result.nets.items()
