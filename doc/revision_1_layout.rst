@@ -65,9 +65,9 @@ The check
 
 ``flow/scripts/eco_patch_check.py`` compares the DEF of a result with the DEF of release 1.1, reading pin directions from the cell LEFs. It prints its progress and its counts on lines that begin with ``Patch check:``, and it ends with ``PASS`` or with one ``FAIL`` line for each finding and exit 1. It checks the following:
 
-* Every ``pin`` line's pin is on its net, each new cell exists with its master (and is placed after step 2), and each dropped cell is gone. After step 5 a patched pin may instead reach its net through cells that the repair added, which the check names.
+* Every ``pin`` line's pin is on its net, each new cell exists with its master (and is placed after step 2), and each dropped cell is gone. After step 5 a patched pin may instead reach its net through cells that the repair added, and a new cell may have the master that the repair gave it. The check names those cells.
 * No cell of release 1.1 moved, changed master or was removed, except the dropped cells and the cells that the repair report lists, which the check names with their reason. Fillers are not counted.
-* Every other net has exactly the pins it had, ports included. A net may change only where the patch names it, where a patched pin or dropped cell left it, or where the repair touched it.
+* Every net has exactly the pins of release 1.1 with the patch's lines applied in order and the dropped cells' pins taken off, ports included. Only the nets that the repair touched may differ.
 * Clock nets (``USE CLOCK``, or with a register's clock pin) keep exactly their pins. Scan nets (with an ``SI`` or ``SE`` pin) keep their scan pins, their driver and their ports, and may gain or lose other loads. A new net may reach no clock or scan pin.
 * The wires of every net that neither the patch nor the repair touched are exactly those of release 1.1. The nets routed again are counted and listed, and they must stay under 1% of the design's nets (``--reroute-share``).
 * The die, the rows and the ports are unchanged.
@@ -77,13 +77,15 @@ A missing or unreadable file, or a patch line that does not parse, fails the che
 Test patches
 ------------
 
-The test patches and the wrong patches are in ``tests/cases``. ``make rev1-eco-test`` runs the whole stage on each test patch, and ``make rev1-eco-fault`` runs the apply and the check on each wrong one and passes only where the check fails with the message given here.
+The test patches and the wrong patches are in ``tests/cases``. ``make rev1-eco-test`` runs the whole stage on each test patch. ``make rev1-eco-fault`` runs the apply and the check on each wrong one, and the stage up to step 5 on the overload, and passes only where each fails with the message given here.
 
 =============================== ====== ===================================================================
 Patch                           Kind   Contents, and the message expected
 =============================== ====== ===================================================================
 ``eco_patch_buffers``           test   Two buffers in front of a register's D pin, an AND gate with both inputs on one net in front of another load, and a hold buffer dropped
 ``eco_patch_hold_drop``         test   The delay cell in front of an input register's D pin dropped, which the repair must mend
+``eco_patch_setup_delay``       test   A delay cell in front of the worst setup endpoint, which the repair must mend
+``eco_patch_setup_overload``    fault  Three delay cells there, 200 ps late, which the repair cannot mend: ``ECO: FAIL the repairs left setup``
 ``eco_patch_clock_pin``         fault  A register's clock pin moved behind a new buffer: ``clock net clknet_leaf_307__016533_ has other pins``
 ``eco_patch_pin_conflict``      fault  A later line takes a pin back to its old net: ``is not on net eco1_net_1``
 ``eco_patch_scan_pin``          fault  A scan input moved behind a new buffer: ``scan net _011015_ has other scan pins``

@@ -1,7 +1,7 @@
 Revision 1 stage on the test patches
 ====================================
 
-These runs tried the revision 1 layout stage (``doc/revision_1_layout.rst``) on the two test patches under ``tests/cases`` before the real patch was there. Both started from release 1.1's ``6_final.odb``, built by ``make final`` at eight threads (79,850 signal nets, setup +43.6 ps at the slow corner and hold +13.2 ps at the fast one in the flow's extraction). The runs were made with ``make rev1-eco-test`` at eight threads, and the stage took 4 minutes 2 seconds for both.
+These runs tried the revision 1 layout stage (``doc/revision_1_layout.rst``) on the test patches under ``tests/cases`` before the real patch was there. Both started from release 1.1's ``6_final.odb``, built by ``make final`` at eight threads (79,850 signal nets, setup +43.6 ps at the slow corner and hold +13.2 ps at the fast one in the flow's extraction). The runs were made with ``make rev1-eco`` and ``make rev1-eco-test`` at eight threads. The buffers and hold drop patches took 4 minutes 2 seconds together.
 
 Buffers patch
 -------------
@@ -23,49 +23,62 @@ Hold drop patch
 
 The patch drops the delay cell ``hold11920`` (HB4xp67) in front of ``g_port[0].u_input.receive_data[4]`` and connects the register's D pin to the cell's input net. The route step routed that one net clean. The ECO stage then found hold missed at both corners, added one delay cell (``hold13900``, HB4xp67) between the net and the register, and routed 2 nets again with no routing, antenna or design rule violation. The check found the patched pin behind that cell and passed it with the cell named.
 
+Setup delay patches
+-------------------
+
+The first try put three delay cells (HB4xp67) in front of the D pin of ``g_port[4].u_admission.free_slots[5]``, the end of the worst setup path. Setup then missed by 200.2 ps. The ECO set that end apart as one that lies far behind all others (RSZ-9934), changed nothing and failed with ``ECO: FAIL the repairs left setup at slow``. The patch is kept as ``eco_patch_setup_overload``, and ``make rev1-eco-fault`` expects that failure.
+
+With one delay cell (``eco_patch_setup_delay``), setup missed by 35.6 ps. The ECO resized the patch's own cell from HB4xp67 to BUFx2 and ended at +22.0 ps, routing 2 nets again. The check first failed that result, because the new cell no longer had the patch's master, although the repair report lists the resize. It now accepts a patch cell that the report lists as resized and names it, and the run passes. Note that the repair treats the patch's cells as its own and may resize them.
+
 Figures
 -------
 
 The slack is the worst of the design, from the ECO report of each run.
 
-================================= ============= ============ ================ ===============
-Figure                            Buffers       Buffers      Hold drop        Hold drop
-                                  before ECO    after ECO    before ECO       after ECO
-================================= ============= ============ ================ ===============
-Setup slack, slow (ps)            43.6          43.6         43.6             43.6
-Hold slack, slow (ps)             30.6          30.6         -16.4            30.6
-Hold slack, fast (ps)             13.2          13.2         -20.8            13.2
-Hold TNS (ps)                     0.0           0.0          -20.8            0.0
-Cells added, patch and repair     3             3            0                1
-Cells removed                     1             1            1                1
-Cells of release 1.1 moved        0             0            0                0
-Nets routed again                 5             5            1                2
-Nets routed again, others         0             0            0                0
-Routing violations                0             0            0                0
-================================= ============= ============ ================ ===============
+================================= ========== ========== ========== ========== ========== ==========
+Figure                            Buffers    Buffers    Hold drop  Hold drop  Setup      Setup
+                                  before     after      before     after      delay      delay
+                                  ECO        ECO        ECO        ECO        before ECO after ECO
+================================= ========== ========== ========== ========== ========== ==========
+Setup slack, slow (ps)            43.6       43.6       43.6       43.6       -35.6      22.0
+Hold slack, slow (ps)             30.6       30.6       -16.4      30.6       30.6       30.6
+Hold slack, fast (ps)             13.2       13.2       -20.8      13.2       13.2       13.2
+Setup TNS (ps)                    0.0        0.0        0.0        0.0        -35.6      0.0
+Hold TNS (ps)                     0.0        0.0        -20.8      0.0        0.0        0.0
+Cells added, patch and repair     3          3          0          1          1          1
+Cells resized                     0          0          0          0          0          1
+Cells removed                     1          1          1          1          0          0
+Cells of release 1.1 moved        0          0          0          0          0          0
+Nets routed again                 5          5          1          2          2          2
+Nets routed again, others         0          0          0          0          0          0
+Routing violations                0          0          0          0          0          0
+================================= ========== ========== ========== ========== ========== ==========
 
 The buffers patch does not change the design's worst paths. On the ECO's own extraction, the setup slack at the patched D pin went from 862.0 to 781.4 ps and its hold slack from 45.9 to 84.8 ps, and the worst setup path through ``_099108_/B3`` from 847.9 to 817.8 ps.
 
-======================= ============ ============
-Step                    Buffers (s)  Hold drop (s)
-======================= ============ ============
-1, patch                1            1
-2, place                1            0
-3, route                3            2
-4, fill                 1            1
-5, ECO                  54           112
-Each check              about 13     about 13
-======================= ============ ============
+The setup delay patch's cell was placed at (76.356, 20.790) um, 0.419 um from its start.
 
-The check failed on each of the four wrong patches of ``make rev1-eco-fault`` with the message that the target expects, for example:
+======================= ============ ============== ==============
+Step                    Buffers (s)  Hold drop (s)  Setup delay (s)
+======================= ============ ============== ==============
+1, patch                1            1              1
+2, place                1            0              1
+3, route                3            2              2
+4, fill                 1            1              1
+5, ECO                  54           112            115
+Each check              about 13     about 13       about 13
+======================= ============ ============== ==============
+
+The check failed on each of the four wrong patches of ``make rev1-eco-fault`` with the message that the target expects, and ``make rev1-eco-fault`` took 2 minutes 45 seconds with the overload. For example:
 
 ::
 
    Patch check: FAIL clock net clknet_leaf_307__016533_ has other pins than at the start
    Patch check: FAIL scan net _011015_ has other scan pins, driver or ports than at the start
+   Patch check: FAIL net _022790_ differs from the patch, lacks _099108_/B3, also has eco1_3/A, eco1_3/B
    Patch check: FAIL net eco1_net_3 routed again, and neither the patch nor the repair names it
 
 Not checked
 -----------
 
-The functional effect of a patch is not checked here. The equivalence of the patched netlist with revision 1's RTL belongs with the patch. No case has the repair resize or move a cell, so the check's handling of those has not run. The first run of the hold drop patch failed the check after step 5, because a patched pin that the repair had put behind a delay cell was read as not connected. The check now follows the chain of repair cells back to the patched net, and that run passed.
+The functional effect of a patch is not checked here. The equivalence of the patched netlist with revision 1's RTL belongs with the patch. No case has the repair resize or move a cell of release 1.1, so the check's handling of those has not run. The first run of the hold drop patch failed the check after step 5, because a patched pin that the repair had put behind a delay cell was read as not connected. The check now follows the chain of repair cells back to the patched net, and that run passed.
