@@ -16,6 +16,7 @@ REV1_CHECK = python3 $(REV1_SCRIPTS)/eco_patch_check.py --fillers $(FLOW_PLATFOR
 # $(1) log name, $(2) commands
 define rev1_step
 	@mkdir -p $(REV1_LOGS) $(REV1_ECO)
+	@rm -f $@ $(basename $@)_failed$(suffix $@)
 	@echo "Revision 1: $(1) started, log in $(REV1_LOGS)/$(1).log"
 	@start=$$(date +%s); ( $(2) ) > $(REV1_LOGS)/$(1).log 2>&1 || { \
 	  if [ -f $@ ]; then mv $@ $(basename $@)_failed$(suffix $@); fi; \
