@@ -13,16 +13,16 @@ You build release 1.1 first (``make final``), then run the stage with the patch 
    make rev1-eco
    make rev1-eco REV1_PATCH=$PWD/tests/cases/eco_patch_buffers.patch
 
-Each step saves its database in ``build/rev1/eco``, so that a step can be redone alone. A step is redone when the content of its inputs changes (release 1.1's database and constraints, the patch, the step's script or an earlier step), not their dates. The logs are in ``build/rev1/eco/logs``.
+Each step saves its database in ``build/rev1/eco``, so that a step can be redone alone. A step is redone when the content of its inputs changes (release 1.1's database and constraints, the patch, the step's script or an earlier step), not their dates. The logs are in ``build/rev1/logs``.
 
 ============================ ===================== ==================================================================
 Target                       Result                What it does
 ============================ ===================== ==================================================================
-``rev1-patch``               ``1_patch.odb``       Applies the patch with odb and joins the new cells' supply pins
-``rev1-place``               ``2_place.odb``       Takes the fillers out and places the new cells, every other cell locked
-``rev1-route``               ``3_route.odb``       Routes the nets whose pins changed, and only those
-``rev1-fill``                ``4_fill.odb``        Fills the rows again with the flow's fillers
-``rev1-repair``              ``5_repair.odb``      The flow's ECO stage (``flow/scripts/eco.tcl``), called as ``make eco`` calls it
+``rev1-eco-patch``           ``1_patch.odb``       Applies the patch with odb and joins the new cells' supply pins
+``rev1-eco-place``           ``2_place.odb``       Takes the fillers out and places the new cells, every other cell locked
+``rev1-eco-route``           ``3_route.odb``       Routes the nets whose pins changed, and only those
+``rev1-eco-fill``            ``4_fill.odb``        Fills the rows again with the flow's fillers
+``rev1-eco-repair``          ``5_repair.odb``      The flow's ECO stage (``flow/scripts/eco.tcl``), called as ``make eco`` calls it
 ``rev1-eco-check``           logs                  The check of ``4_fill`` and ``5_repair`` against release 1.1
 ``rev1-eco``                 all of the above      Steps 1 to 5 and the check
 ``rev1-eco-test``            ``build/rev1_test``   The stage on each test patch, in builds of their own

@@ -2,14 +2,14 @@
 
 REV1_ECO = $(REV1_BUILD)/eco
 REV1_REPAIR = $(REV1_ECO)/repair
-REV1_LOGS = $(REV1_ECO)/logs
-REV1_STAMPS = $(REV1_ECO)/stamps
+REV1_LOGS = $(REV1_BUILD)/logs
+REV1_STAMPS = $(REV1_BUILD)/stamps
 REV1_FAULT = $(REV1_BUILD)/eco_fault
 REV1_START_DB = $(FLOW_RESULTS)/6_final.odb
 REV1_START_SDC = $(FLOW_RESULTS)/6_final.sdc
 REV1_SCRIPTS = $(FLOW_REPO)/flow/scripts
 REV1_LISTS = $(addprefix $(FLOW_PLATFORM)/lists/,logic.txt tie.txt scan.txt hold.txt clock_gate.txt filler.txt)
-REV1_CHECK = python3 $(REV1_SCRIPTS)/eco_patch_check.py --fillers $(FLOW_PLATFORM)/lists/filler.txt \
+REV1_ECO_CHECK = python3 $(REV1_SCRIPTS)/eco_patch_check.py --fillers $(FLOW_PLATFORM)/lists/filler.txt \
   --lef $(foreach flavor,L SL R,$(FLOW_PLATFORM)/lef/asap7sc7p5t_28_$(flavor)_1x_220121a.lef)
 
 # Run a step with its log and its time. A failed step's database is moved aside.
@@ -25,43 +25,43 @@ define rev1_step
 endef
 
 # Stage keys, on the contents of release 1.1's database, the patch and the scripts
-$(REV1_STAMPS)/start.key: $(FLOW_RESULTS)/6_final.def flow-force
+$(REV1_STAMPS)/eco_start.key: $(FLOW_RESULTS)/6_final.def flow-force
 	$(call flow_key,$(REV1_START_DB) $(REV1_START_SDC),,)
 
-$(REV1_STAMPS)/patch.key: $(REV1_STAMPS)/start.key flow-force
-	$(call flow_key,$(REV1_PATCH) $(REV1_SCRIPTS)/eco_patch_apply.tcl $(REV1_LISTS),$(FLOW_NUM_CORES),$(REV1_STAMPS)/start.key)
+$(REV1_STAMPS)/eco_patch.key: $(REV1_STAMPS)/eco_start.key flow-force
+	$(call flow_key,$(REV1_PATCH) $(REV1_SCRIPTS)/eco_patch_apply.tcl $(REV1_LISTS),$(FLOW_NUM_CORES),$(REV1_STAMPS)/eco_start.key)
 
-$(REV1_STAMPS)/place.key: $(REV1_STAMPS)/patch.key flow-force
-	$(call flow_key,$(REV1_SCRIPTS)/eco_patch_place.tcl,,$(REV1_STAMPS)/patch.key)
+$(REV1_STAMPS)/eco_place.key: $(REV1_STAMPS)/eco_patch.key flow-force
+	$(call flow_key,$(REV1_SCRIPTS)/eco_patch_place.tcl,,$(REV1_STAMPS)/eco_patch.key)
 
-$(REV1_STAMPS)/route.key: $(REV1_STAMPS)/place.key flow-force
-	$(call flow_key,$(REV1_SCRIPTS)/eco_patch_route.tcl,,$(REV1_STAMPS)/place.key)
+$(REV1_STAMPS)/eco_route.key: $(REV1_STAMPS)/eco_place.key flow-force
+	$(call flow_key,$(REV1_SCRIPTS)/eco_patch_route.tcl,,$(REV1_STAMPS)/eco_place.key)
 
-$(REV1_STAMPS)/fill.key: $(REV1_STAMPS)/route.key flow-force
-	$(call flow_key,$(REV1_SCRIPTS)/eco_patch_fill.tcl,,$(REV1_STAMPS)/route.key)
+$(REV1_STAMPS)/eco_fill.key: $(REV1_STAMPS)/eco_route.key flow-force
+	$(call flow_key,$(REV1_SCRIPTS)/eco_patch_fill.tcl,,$(REV1_STAMPS)/eco_route.key)
 
-$(REV1_STAMPS)/repair.key: $(REV1_STAMPS)/fill.key flow-force
-	$(call flow_key,$(ECO_SCRIPTS) $(FLOW_SDC),$(call flow_setting,HOLD_DELAY_CELLS) $(call flow_setting,EXTRACTION_CUT_RESISTANCE),$(REV1_STAMPS)/fill.key)
+$(REV1_STAMPS)/repair.key: $(REV1_STAMPS)/eco_fill.key flow-force
+	$(call flow_key,$(ECO_SCRIPTS) $(FLOW_SDC),$(call flow_setting,HOLD_DELAY_CELLS) $(call flow_setting,EXTRACTION_CUT_RESISTANCE),$(REV1_STAMPS)/eco_fill.key)
 
 # Apply the patch: new nets and cells, pins connected, cells dropped, supply pins joined
-$(REV1_ECO)/1_patch.odb: $(REV1_STAMPS)/patch.key
+$(REV1_ECO)/1_patch.odb: $(REV1_STAMPS)/eco_patch.key
 	$(call rev1_step,1_patch,PATCH_FILE=$(REV1_PATCH) PATCH_DB_IN=$(REV1_START_DB) PATCH_DB_OUT=$@ \
 	  PATCH_NETS=$(REV1_ECO)/1_patch_nets.txt PLATFORM_DIR=$(FLOW_PLATFORM) $(PNR_COMMAND) $(REV1_SCRIPTS)/eco_patch_apply.tcl)
 	@grep -h "^Patch:" $(REV1_LOGS)/1_patch.log
 
 # Place the new cells beside their loads, every other cell locked
-$(REV1_ECO)/2_place.odb: $(REV1_STAMPS)/place.key $(REV1_ECO)/1_patch.odb
+$(REV1_ECO)/2_place.odb: $(REV1_STAMPS)/eco_place.key $(REV1_ECO)/1_patch.odb
 	$(call rev1_step,2_place,STEP_DB_IN=$(REV1_ECO)/1_patch.odb STEP_DB_OUT=$@ $(PNR_COMMAND) $(REV1_SCRIPTS)/eco_patch_place.tcl)
 	@grep -h "^Patch place:" $(REV1_LOGS)/2_place.log
 
 # Route the changed nets again
-$(REV1_ECO)/3_route.odb: $(REV1_STAMPS)/route.key $(REV1_ECO)/2_place.odb
+$(REV1_ECO)/3_route.odb: $(REV1_STAMPS)/eco_route.key $(REV1_ECO)/2_place.odb
 	$(call rev1_step,3_route,STEP_DB_IN=$(REV1_ECO)/2_place.odb STEP_DB_OUT=$@ PATCH_NETS=$(REV1_ECO)/1_patch_nets.txt \
 	  ROUTE_WORK=$(REV1_ECO) $(PNR_COMMAND) $(REV1_SCRIPTS)/eco_patch_route.tcl)
 	@grep -h "^Patch route:" $(REV1_LOGS)/3_route.log
 
 # Fill the rows again
-$(REV1_ECO)/4_fill.odb: $(REV1_STAMPS)/fill.key $(REV1_ECO)/3_route.odb
+$(REV1_ECO)/4_fill.odb: $(REV1_STAMPS)/eco_fill.key $(REV1_ECO)/3_route.odb
 	$(call rev1_step,4_fill,STEP_DB_IN=$(REV1_ECO)/3_route.odb STEP_DB_OUT=$@ PLATFORM_DIR=$(FLOW_PLATFORM) \
 	  $(PNR_COMMAND) $(REV1_SCRIPTS)/eco_patch_fill.tcl)
 	@grep -h "^Patch fill:" $(REV1_LOGS)/4_fill.log
@@ -75,15 +75,15 @@ $(REV1_ECO)/5_repair.odb: $(REV1_STAMPS)/repair.key $(REV1_ECO)/4_fill.odb
 	@cp $(REV1_START_SDC) $(REV1_ECO)/5_repair.sdc
 	@grep -h "^ECO:" $(REV1_LOGS)/5_repair.log
 
-.PHONY: rev1-patch rev1-place rev1-route rev1-fill rev1-repair
-rev1-patch: $(REV1_ECO)/1_patch.odb
-rev1-place: $(REV1_ECO)/2_place.odb
-rev1-route: $(REV1_ECO)/3_route.odb
-rev1-fill: $(REV1_ECO)/4_fill.odb
-rev1-repair: $(REV1_ECO)/5_repair.odb
+.PHONY: rev1-eco-patch rev1-eco-place rev1-eco-route rev1-eco-fill rev1-eco-repair
+rev1-eco-patch: $(REV1_ECO)/1_patch.odb
+rev1-eco-place: $(REV1_ECO)/2_place.odb
+rev1-eco-route: $(REV1_ECO)/3_route.odb
+rev1-eco-fill: $(REV1_ECO)/4_fill.odb
+rev1-eco-repair: $(REV1_ECO)/5_repair.odb
 
 # Layouts as DEF for the check
-$(REV1_ECO)/0_start.def: $(REV1_STAMPS)/start.key
+$(REV1_ECO)/0_start.def: $(REV1_STAMPS)/eco_start.key
 	$(call rev1_step,start_def,DESIGN_DB=$(REV1_START_DB) DEF_OUT=$@ $(PNR_COMMAND) $(REV1_SCRIPTS)/write_def.tcl)
 
 $(REV1_ECO)/%.def: $(REV1_ECO)/%.odb
@@ -93,10 +93,10 @@ $(REV1_ECO)/%.def: $(REV1_ECO)/%.odb
 .PHONY: rev1-eco rev1-eco-check rev1-eco-fault
 rev1-eco-check: $(REV1_ECO)/0_start.def $(REV1_ECO)/4_fill.def $(REV1_ECO)/5_repair.def
 	@echo "Revision 1: check of 4_fill started, log in $(REV1_LOGS)/check_fill.log"
-	@$(REV1_CHECK) --placed --start $(REV1_ECO)/0_start.def --result $(REV1_ECO)/4_fill.def --patch $(REV1_PATCH) \
+	@$(REV1_ECO_CHECK) --placed --start $(REV1_ECO)/0_start.def --result $(REV1_ECO)/4_fill.def --patch $(REV1_PATCH) \
 	  > $(REV1_LOGS)/check_fill.log 2>&1; status=$$?; grep -v " routed again (" $(REV1_LOGS)/check_fill.log; exit $$status
 	@echo "Revision 1: check of 5_repair started, log in $(REV1_LOGS)/check_repair.log"
-	@$(REV1_CHECK) --placed --start $(REV1_ECO)/0_start.def --result $(REV1_ECO)/5_repair.def --patch $(REV1_PATCH) \
+	@$(REV1_ECO_CHECK) --placed --start $(REV1_ECO)/0_start.def --result $(REV1_ECO)/5_repair.def --patch $(REV1_PATCH) \
 	  --repair-report $(REV1_REPAIR)/eco_report.txt > $(REV1_LOGS)/check_repair.log 2>&1; status=$$?; \
 	  grep -v " routed again (" $(REV1_LOGS)/check_repair.log; exit $$status
 
@@ -127,7 +127,7 @@ define rev1_fault
 	@DESIGN_DB=$(REV1_FAULT)/$(1)/1_patch.odb DEF_OUT=$(REV1_FAULT)/$(1)/1_patch.def \
 	  $(PNR_COMMAND) $(REV1_SCRIPTS)/write_def.tcl > $(REV1_LOGS)/fault_$(1)_def.log 2>&1 \
 	  || { echo "Revision 1: fault $(1) gave no DEF"; exit 1; }
-	@if $(REV1_CHECK) --start $(REV1_ECO)/0_start.def --result $(REV1_FAULT)/$(1)/1_patch.def \
+	@if $(REV1_ECO_CHECK) --start $(REV1_ECO)/0_start.def --result $(REV1_FAULT)/$(1)/1_patch.def \
 	    --patch $(FLOW_CASES)/eco_patch_$(1).patch > $(REV1_LOGS)/fault_$(1)_check.log 2>&1; then \
 	  echo "Revision 1: the check passed the fault $(1), which must fail"; exit 1; fi
 	@grep -q "$(2)" $(REV1_LOGS)/fault_$(1)_check.log || { echo "Revision 1: the check failed on $(1) without '$(2)'"; exit 1; }
@@ -146,7 +146,7 @@ rev1-eco-fault: $(REV1_ECO)/0_start.def
 	@$(MAKE) --no-print-directory -f $(FLOW_REPO)/flow/flow.mk REV1_PATCH=$(FLOW_CASES)/eco_patch_buffers.patch \
 	  REV1_BUILD=$(FLOW_REPO)/build/rev1_test/buffers $(REV1_FAULT_LAYOUT)
 	@echo "Revision 1: fault gate_left_out started, log in $(REV1_LOGS)/fault_gate_left_out_check.log"
-	@if $(REV1_CHECK) --placed --start $(REV1_ECO)/0_start.def --result $(REV1_FAULT_LAYOUT) \
+	@if $(REV1_ECO_CHECK) --placed --start $(REV1_ECO)/0_start.def --result $(REV1_FAULT_LAYOUT) \
 	    --patch $(FLOW_CASES)/eco_patch_gate_left_out.patch > $(REV1_LOGS)/fault_gate_left_out_check.log 2>&1; then \
 	  echo "Revision 1: the check passed the fault gate_left_out, which must fail"; exit 1; fi
 	@grep -q "net eco1_net_3 routed again, and neither the patch nor the repair names it" $(REV1_LOGS)/fault_gate_left_out_check.log \
@@ -155,7 +155,7 @@ rev1-eco-fault: $(REV1_ECO)/0_start.def
 	@echo "Revision 1: the check failed on fault gate_left_out, as it must"
 	@echo "Revision 1: fault setup_overload started, a patch 200 ps late that the repair cannot mend"
 	@if $(MAKE) --no-print-directory -f $(FLOW_REPO)/flow/flow.mk REV1_PATCH=$(FLOW_CASES)/eco_patch_setup_overload.patch \
-	    REV1_BUILD=$(REV1_OVERLOAD) rev1-repair > $(REV1_LOGS)/fault_setup_overload.log 2>&1; then \
+	    REV1_BUILD=$(REV1_OVERLOAD) rev1-eco-repair > $(REV1_LOGS)/fault_setup_overload.log 2>&1; then \
 	  echo "Revision 1: the stage passed the fault setup_overload, which must fail"; exit 1; fi
 	@grep -q "ECO: FAIL the repairs left setup" $(REV1_LOGS)/fault_setup_overload.log \
 	  || { echo "Revision 1: the stage failed on setup_overload without the ECO's setup failure"; tail -5 $(REV1_LOGS)/fault_setup_overload.log; exit 1; }
