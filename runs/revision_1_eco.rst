@@ -1,7 +1,32 @@
-Revision 1 stage on the test patches
-====================================
+Revision 1 stage on its patch and the test patches
+==================================================
 
-These runs tried the revision 1 layout stage (``doc/revision_1_layout.rst``) on the test patches under ``tests/cases`` before the real patch was there. Both started from release 1.1's ``6_final.odb``, built by ``make final`` at eight threads (79,850 signal nets, setup +43.6 ps at the slow corner and hold +13.2 ps at the fast one in the flow's extraction). The runs were made with ``make rev1-eco`` and ``make rev1-eco-test`` at eight threads. The buffers and hold drop patches took 4 minutes 2 seconds together.
+These runs tried the revision 1 layout stage (``doc/revision_1_layout.rst``) on the test patches under ``tests/cases``, and then on revision 1's own patch, ``eco/revision_1.patch``. Both started from release 1.1's ``6_final.odb``, built by ``make final`` at eight threads (79,850 signal nets, setup +43.6 ps at the slow corner and hold +13.2 ps at the fast one in the flow's extraction). The runs were made with ``make rev1-eco`` and ``make rev1-eco-test`` at eight threads. The buffers and hold drop patches took 4 minutes 2 seconds together.
+
+Revision 1's patch
+------------------
+
+The patch adds 4 cells at two points (``slot_routed`` of port 2 and bit 8 of the INFO register's read data), connects 15 pins and changes the pins of 11 nets. It was made on release 1.1's final netlist with the same SHA-256 as this build's ``6_final.v``. The new cells were placed as follows:
+
+========= ===================== ================== ===========================
+Cell      Master                Location (um)      Distance from its start (um)
+========= ===================== ================== ===========================
+eco1_1    NAND2x1_ASAP7_75t_L   (33.372, 65.610)   5.125
+eco1_2    AND2x2_ASAP7_75t_L    (44.874, 64.800)   0.915
+eco1_3    NAND3x1_ASAP7_75t_L   (51.300, 88.830)   0.111
+eco1_4    AND2x2_ASAP7_75t_L    (47.412, 96.390)   0.377
+========= ===================== ================== ===========================
+
+``eco1_1`` starts at the centroid of the loads of its two input nets and found its nearest free site 5.1 um away. The route step routed the 11 nets with no routing or antenna violation. The patched layout then missed setup at the slow corner by 74.1 ps (TNS -730.2 ps). The ECO resized 8 cells, the patch's ``eco1_1`` (to SLVT) and 7 cells of release 1.1 (5 to SLVT, 2 to a larger drive), moved none, routed 36 nets again and ended at +11.7 ps with no routing, antenna or design rule violation. The check passed after step 4 and after step 5 and named each resized cell with the report's reason:
+
+::
+
+   Patch check: new cell eco1_1 resized by the repair (NAND2x1_ASAP7_75t_L -> NAND2x1_ASAP7_75t_SL)
+   Patch check: cell _095104_ resized by the repair (INVx1_ASAP7_75t_L -> INVx3_ASAP7_75t_L)
+   Patch check: cells resized 8
+   Patch check: nets routed again 34 of 79850, 0 outside the patch and the repair
+
+The report lists 36 nets that lost their wires, and 34 of them came back with other wires than at the start. Setup at the slow corner is 11.7 ps against release 1.1's 43.6 ps, in the flow's extraction. The steps took 1, 1, 2, 0 and 119 seconds, and the whole stage with both checks 2 minutes 34 seconds.
 
 Buffers patch
 -------------
@@ -81,4 +106,4 @@ The check failed on each of the four wrong patches of ``make rev1-eco-fault`` wi
 Not checked
 -----------
 
-The functional effect of a patch is not checked here. The equivalence of the patched netlist with revision 1's RTL belongs with the patch. No case has the repair resize or move a cell of release 1.1, so the check's handling of those has not run. The first run of the hold drop patch failed the check after step 5, because a patched pin that the repair had put behind a delay cell was read as not connected. The check now follows the chain of repair cells back to the patched net, and that run passed.
+The functional effect of a patch is not checked here. The patch's own targets prove the patched netlist equal to revision 1's synthesis, but the netlist of ``5_repair.odb`` has not been written out and proven so after the repair's resizes. Revision 1's patch is the only run in which the repair resized cells of release 1.1. No run has the repair move or remove one, so the check's handling of those has not run. The first run of the hold drop patch failed the check after step 5, because a patched pin that the repair had put behind a delay cell was read as not connected. The check now follows the chain of repair cells back to the patched net, and that run passed.
