@@ -462,11 +462,17 @@ module fabric_router_tb;
     read_info();
   endtask
 
+  // Take the depth from INFO bits 7:0 once the revision in bits 15:8 matches the RTL's
   task automatic read_info();
     logic [31:0] value;
     reg_read(ADDR_INFO, value);
-    if (value < 64 || value > 128) rtr_log::error($sformatf("INFO reads %0d, outside 64 to 128", value));
-    model.depth = int'(value);
+    if (value[31:16] != 0 || int'(value[15:8]) != REVISION) begin
+      rtr_log::error($sformatf("INFO reads 0x%08h, expected revision %0d in bits 15:8 and 0 above", value, REVISION));
+    end
+    if (value[7:0] < 64 || value[7:0] > 128) begin
+      rtr_log::error($sformatf("INFO bits 7:0 read %0d, outside 64 to 128", value[7:0]));
+    end
+    model.depth = int'(value[7:0]);
     for (int p = 0; p < NUM_PORTS; p++) admission[p].depth = model.depth;
   endtask
 
@@ -553,7 +559,7 @@ module fabric_router_tb;
     reset_router();
     for (int o = 0; o < NUM_PORTS; o++) set_route(o, o);
 
-    rtr_log::info("zero-load latency, 200 input, output and VC combinations");
+    rtr_log::info("zero-load latency over every input, output and VC");
     scoreboard.clear_latency();
     scoreboard.required_latency = ZERO_LOAD_LATENCY;
     start = cycle + 10;
@@ -569,6 +575,13 @@ module fabric_router_tb;
     for (int i = 0; i < NUM_PORTS; i++) begin
       for (int o = 0; o < NUM_PORTS; o++) begin
         for (int v = 0; v < NUM_VCS; v++) begin
+          // From revision 1 the tw U-turn is discarded, so that pair must stay empty
+          if (model.route_of(o, i) < 0) begin
+            if (scoreboard.pair_latency[i][o][v] >= 0) begin
+              rtr_log::error($sformatf("input %0d reached output %0d on VC %0d, expected a discard", i, o, v));
+            end
+            continue;
+          end
           if (scoreboard.pair_latency[i][o][v] < 0) begin
             rtr_log::error($sformatf("no latency sample from input %0d to output %0d on VC %0d", i, o, v));
           end
@@ -1182,7 +1195,8 @@ module fabric_router_tb;
   endtask
 
   // One VC of every input grows into the pool alone until its threshold stops it
-  // Input p sends on VC (pass + p) mod 8 to its own held output, so eight passes cover every VC of every input.
+  // Input p sends on VC (pass + p) mod 8 to output p + 1, which is held, so eight passes cover every VC of every
+  // input. The outputs are shifted by one because revision 1 discards the tw U-turn.
   task automatic admission_single_vc(int pass);
     int reserves [NUM_VCS];
     int class_reserves [NUM_CLASSES];
@@ -1214,7 +1228,7 @@ module fabric_router_tb;
       end
       sender[p].admission = admission[p];
       sender[p].track_admission = 1;
-      stream(p, 8'(1 << active[p]), p, 1, 1);
+      stream(p, 8'(1 << active[p]), (p + 1) % NUM_PORTS, 1, 1);
     end
     last_credit = cycle;
     last_slot = cycle;
@@ -1613,7 +1627,7 @@ module fabric_router_tb;
     reg_expect(ADDR_WEIGHT, 32'(model.weight[0]), "WEIGHT[0] after rejected writes");
     for (int p = 0; p < NUM_PORTS; p++) reg_write(ADDR_OCCUPANCY + 12'(4 * p), 32'h1, 1);
     reg_write(ADDR_INFO, 32'h40, 1);
-    reg_expect(ADDR_INFO, 32'(model.depth), "INFO after a rejected write");
+    reg_expect(ADDR_INFO, model.info_value(), "INFO after a rejected write");
     reg_write(ADDR_THRESHOLD, 32'h4, 1);
     reg_write(ADDR_THRESHOLD, 32'hFFFF_FFFC, 1);
     reg_expect(ADDR_THRESHOLD, 32'(model.threshold_bits), "THRESHOLD after rejected writes");
@@ -1854,9 +1868,11 @@ module fabric_router_tb;
     reset_router();
     for (int d = 0; d < NUM_PORTS; d++) set_route(d, d);
 
-    rtr_log::info("each output VC holds 12 to 44 credits and gets five slots more than that");
+    rtr_log::info("each output VC holds 12 to 44 credits and gets five slots more than that from the input below it");
     for (int p = 0; p < NUM_PORTS; p++) begin
-      for (int v = 0; v < NUM_VCS; v++) repeat (receiver[p].initial_credits[v] + 5) void'(send(p, v, p, 1));
+      for (int v = 0; v < NUM_VCS; v++) begin
+        repeat (receiver[(p + 1) % NUM_PORTS].initial_credits[v] + 5) void'(send(p, v, (p + 1) % NUM_PORTS, 1));
+      end
     end
     wait_senders_idle(1000, "output credits");
     wait_cycles(40);

@@ -18,6 +18,10 @@ package rtr_ref_model_pkg;
   localparam int FIRST_CREDIT_AFTER_RELEASE = RESET_STAGES + 1 + CREDIT_INIT_DELAY;
   localparam int FIRST_SLOT_AFTER_RELEASE = RESET_STAGES;
 
+  // Design revision of the RTL under test, and the port whose U-turn it removes
+  localparam int REVISION = int'(rtr_revision_pkg::REVISION);
+  localparam int PORT_TW = 2;
+
   // Register map
   localparam logic [11:0] ADDR_ROUTE = 12'h000;
   localparam logic [11:0] ADDR_WEIGHT = 12'h100;
@@ -92,6 +96,7 @@ package rtr_ref_model_pkg;
   // Register image, route table and AHB response rules
   class rtr_ref_model;
     int depth;
+    int revision;
     int route [ROUTE_ENTRIES];
     int weight [NUM_VCS];
     int age_limit [NUM_VCS];
@@ -104,6 +109,7 @@ package rtr_ref_model_pkg;
 
     function new(int depth_value = BUFFER_DEPTH);
       depth = depth_value;
+      revision = REVISION;
       reset();
     endfunction
 
@@ -123,10 +129,17 @@ package rtr_ref_model_pkg;
       writes_applied = 0;
     endfunction
 
-    // Output port of a destination, or -1 when unrouted
-    function int route_of(int dest);
-      if (route[dest & 63] <= 4) return route[dest & 63];
-      return -1;
+    // Output port of a header that arrives on an input, or -1 when unrouted.
+    // From revision 1 a tw header whose entry is tw is unrouted.
+    function int route_of(int dest, int input_port);
+      int entry = route[dest & 63];
+      if (entry > 4) return -1;
+      if (revision >= 1 && input_port == PORT_TW && entry == PORT_TW) return -1;
+      return entry;
+    endfunction
+
+    function logic [31:0] info_value();
+      return {16'h0, 8'(revision), 8'(depth)};
     endfunction
 
     function int threshold_k();
@@ -214,7 +227,7 @@ package rtr_ref_model_pkg;
         REG_VC_RESERVE: value = 32'(vc_reserve[index]);
         REG_CLASS_RESERVE: value = 32'(class_reserve[index]);
         REG_THRESHOLD: value = 32'(threshold_bits);
-        REG_INFO: value = 32'(depth);
+        REG_INFO: value = info_value();
         default: return 0;
       endcase
       return 1;

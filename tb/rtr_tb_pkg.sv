@@ -447,7 +447,7 @@ package rtr_tb_pkg;
         if (index == 0) begin
           if (packet.not_before > cycle) continue;
           if (freeze[packet.dest]) continue;
-          packet.sink = use_model_route ? model.route_of(packet.dest) : endpoint_of_dest[packet.dest];
+          packet.sink = use_model_route ? model.route_of(packet.dest, router_port) : endpoint_of_dest[packet.dest];
         end
         valid = 1;
         eop = (index == packet.length - 1);

@@ -434,7 +434,11 @@ module twin_tb;
     rtr_ahb_op op;
     op = new(ADDR_INFO, 0, 32'h0);
     reg_access(r, op);
-    model[r].depth = int'(op.rdata);
+    if (op.rdata[31:8] != 24'(REVISION)) begin
+      rtr_log::error($sformatf("router %0d: INFO reads 0x%08h, expected revision %0d in bits 15:8", r, op.rdata,
+                               REVISION));
+    end
+    model[r].depth = int'(op.rdata[7:0]);
     admission[r].depth = model[r].depth;
     for (int e = 0; e < NUM_ENDPOINTS; e++) begin
       reg_write(r, ADDR_ROUTE + 12'(4 * e), (router_of(e) == r) ? 32'(port_of(e)) : 32'(PORT_TWIN));
