@@ -1574,6 +1574,14 @@ module fabric_router_tb;
     end
     for (int c = 0; c < NUM_CLASSES; c++) reg_expect(ADDR_CLASS_RESERVE + 12'(4 * c), 0, "CLASS_RESERVE reset value");
     reg_expect(ADDR_THRESHOLD, THRESHOLD_RESET, "THRESHOLD reset value");
+
+    // REV1-2: the revision of the RTL under test and the specified depth
+    reg_read(ADDR_INFO, value);
+    rtr_log::info($sformatf("INFO reads 0x%04h: revision %0d, depth %0d", value, value[15:8], value[7:0]));
+    if (value !== {16'h0, 8'(REVISION), 8'(BUFFER_DEPTH)}) begin
+      rtr_log::error($sformatf("INFO reads 0x%08h, expected revision %0d in bits 15:8 and BUFFER_DEPTH %0d in 7:0",
+                               value, REVISION, BUFFER_DEPTH));
+    end
     for (int p = 0; p < NUM_PORTS; p++) begin
       reg_expect(ADDR_OCCUPANCY + 12'(4 * p), 0, "OCCUPANCY reset value");
       reg_expect(ADDR_STARVED + 12'(4 * p), 0, "STARVED reset value");
