@@ -56,7 +56,8 @@
       "+test=ahb",
       "+test=reset",
       "+test=random",
-      "+test=single"
+      "+test=single",
+      "+test=twin_loop"
     ]
   },
   "spec": "doc/plan.rst",

@@ -1933,6 +1933,180 @@ module fabric_router_tb;
     test_output_credits();
   endtask
 
+  // Slots of one packet that left one output during the log
+  function automatic int slots_at(int sink, rtr_packet packet);
+    int count = 0;
+    for (int i = 0; i < scoreboard.log_packet.size(); i++) begin
+      if (scoreboard.log_sink[i] == sink && scoreboard.log_packet[i] == packet.id) count++;
+    end
+    return count;
+  endfunction
+
+  // Expect every slot of a packet at one output, or none of it anywhere
+  task automatic expect_outcome(rtr_packet packet, int sink, string what);
+    for (int o = 0; o < NUM_PORTS; o++) begin
+      int want = (o == sink) ? packet.length : 0;
+      if (slots_at(o, packet) != want) begin
+        rtr_log::error($sformatf("%s: %0d slots of %s left output %0d, expected %0d", what, slots_at(o, packet),
+                                 packet.describe(), o, want));
+      end
+    end
+  endtask
+
+  // A route write whose address phase is in cycle a, with tw headers at the pins in cycles a and a + 1
+  // The header at the pins in cycle n is looked up in cycle n + 1 and the entry is new from cycle a + 2,
+  // so the header of cycle a takes the old entry and the header of cycle a + 1 the new one.
+  task automatic route_edge(int dest, int old_port, int new_port, string what);
+    rtr_ahb_op write;
+    rtr_packet early;
+    rtr_packet late;
+    int address_cycle;
+    int discarded;
+    logic [31:0] value;
+    rtr_log::info($sformatf("%s: ROUTE[%0d] from %0d to %0d between tw headers one cycle apart", what, dest,
+                            old_port, new_port));
+    set_route(dest, old_port);
+    reg_write(ADDR_DISCARDED + 12'h8, 32'h0);
+    address_cycle = cycle + 20;
+    ahb_master.hold_until = address_cycle;
+    write = new(ADDR_ROUTE + 12'(4 * dest), 1, 32'(new_port));
+    ahb_master.push(write);
+    early = send(2, 0, dest, 4, address_cycle);
+    late = send(2, 1, dest, 3, address_cycle + 1);
+    scoreboard.clear_log();
+    scoreboard.log_enable = 1;
+    while (!write.done) @(posedge clk);
+    wait_drain(1000, what);
+    scoreboard.log_enable = 0;
+    if (write.address_cycle != address_cycle || write.error) begin
+      rtr_log::error($sformatf("%s: route write taken in cycle %0d (error %0d), planned for %0d", what,
+                               write.address_cycle, write.error, address_cycle));
+    end
+    if (early.sent_cycle[0] != address_cycle || late.sent_cycle[0] != address_cycle + 1) begin
+      rtr_log::error($sformatf("%s: headers sent in cycles %0d and %0d, planned for %0d and %0d", what,
+                               early.sent_cycle[0], late.sent_cycle[0], address_cycle, address_cycle + 1));
+    end
+
+    // Outcomes by the specified rule, the bench model aside
+    discarded = 0;
+    if (old_port == PORT_TW && REVISION >= 1) begin
+      expect_outcome(early, -1, $sformatf("%s, header in the address cycle", what));
+      discarded += early.length;
+    end else begin
+      expect_outcome(early, old_port, $sformatf("%s, header in the address cycle", what));
+    end
+    if (new_port == PORT_TW && REVISION >= 1) begin
+      expect_outcome(late, -1, $sformatf("%s, header one cycle later", what));
+      discarded += late.length;
+    end else begin
+      expect_outcome(late, new_port, $sformatf("%s, header one cycle later", what));
+    end
+    reg_read(ADDR_DISCARDED + 12'h8, value);
+    rtr_log::info($sformatf("%s: DISCARDED[2] reads %0d, expected %0d", what, value, discarded));
+    if (int'(value) != discarded) begin
+      rtr_log::error($sformatf("%s: DISCARDED[2] reads %0d, expected %0d", what, value, discarded));
+    end
+    model.discarded[2] = int'(value);
+  endtask
+
+  // REV1-1: a tw header routed back to tw, U-turns elsewhere, and route writes at the edge
+  task automatic test_twin_loop();
+    rtr_packet loops [$];
+    int lengths [8] = '{1, 3, 1, 8, 2, 1, 5, 1};
+    int loop_slots;
+    int expected_cycle;
+    int delay;
+    int received_before;
+    int sent_before;
+    int window_start;
+    logic [31:0] value;
+    reset_router();
+    for (int d = 0; d < NUM_PORTS; d++) set_route(d, d);
+    set_route(5, 3);
+    if (REVISION >= 1) rtr_log::info($sformatf("revision %0d: a tw header with entry 2 is discarded", REVISION));
+    else rtr_log::info($sformatf("revision %0d: a tw header with entry 2 is sent back out of tw", REVISION));
+
+    // Credit of a discard owed at the RC edge n + 2 is at the pins in cycle n + 3, that of a
+    // departure in cycle n + 5 as in the credit round trip
+    delay = (REVISION >= 1) ? 3 : 5;
+    rtr_log::info("tw packets to entry 2 on VC 4 while the other VCs of tw run to mc0 at full rate");
+    scoreboard.required_latency = ZERO_LOAD_LATENCY;
+    sender[2].log_credits = 1;
+    received_before = receiver[2].total_received;
+    stream(2, 8'hEF, 5, 1, 4);
+    wait_cycles(40);
+    window_start = cycle;
+    sent_before = sender[2].total_sent;
+    loop_slots = 0;
+    for (int i = 0; i < 8; i++) begin
+      loops.push_back(send(2, 4, 2, lengths[i], cycle + 10 + 30 * i));
+      loop_slots += lengths[i];
+    end
+    wait_until(window_start + 300);
+    if (sender[2].total_sent - sent_before != 300) begin
+      rtr_log::error($sformatf("tw sent %0d slots in 300 cycles beside the loop packets, expected 300",
+                               sender[2].total_sent - sent_before));
+    end
+    stop_streams();
+    wait_drain(2000, "tw loop packets");
+    scoreboard.required_latency = -1;
+    sender[2].log_credits = 0;
+    if (receiver[2].total_received - received_before != ((REVISION >= 1) ? 0 : loop_slots)) begin
+      rtr_log::error($sformatf("%0d slots left tw, expected %0d", receiver[2].total_received - received_before,
+                               (REVISION >= 1) ? 0 : loop_slots));
+    end
+
+    // One credit per loop slot on VC 4, each exactly in its cycle
+    if (sender[2].credit_cycles[4].size() != loop_slots) begin
+      rtr_log::error($sformatf("%0d credits returned on tw VC 4 for %0d loop slots", sender[2].credit_cycles[4].size(),
+                               loop_slots));
+    end else begin
+      int index = 0;
+      foreach (loops[i]) begin
+        for (int j = 0; j < loops[i].length; j++) begin
+          expected_cycle = loops[i].sent_cycle[j] + delay;
+          if (sender[2].credit_cycles[4][index] != expected_cycle) begin
+            rtr_log::error($sformatf("credit of slot %0d of %s in cycle %0d, expected %0d (%0d after the slot)", j,
+                                     loops[i].describe(), sender[2].credit_cycles[4][index], expected_cycle, delay));
+          end
+          index++;
+        end
+      end
+    end
+    if (sender[2].out_credits(4) != VC_RESERVE_RESET + 1) begin
+      rtr_log::error($sformatf("tw VC 4 holds %0d credits after the loop packets, expected %0d",
+                               sender[2].out_credits(4), VC_RESERVE_RESET + 1));
+    end
+    reg_read(ADDR_DISCARDED + 12'h8, value);
+    rtr_log::info($sformatf("DISCARDED[2] reads %0d after %0d loop slots", value, loop_slots));
+    if (int'(value) != ((REVISION >= 1) ? loop_slots : 0)) begin
+      rtr_log::error($sformatf("DISCARDED[2] reads %0d after %0d loop slots, expected %0d", value, loop_slots,
+                               (REVISION >= 1) ? loop_slots : 0));
+    end
+    model.discarded[2] = int'(value);
+    check_quiescent("tw loop packets");
+
+    rtr_log::info("U-turns on ll0, ll1, mc0 and mc1");
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      if (p == PORT_TW) continue;
+      received_before = receiver[p].total_received;
+      for (int v = 0; v < NUM_VCS; v += 3) begin
+        void'(send(p, v, p, 1));
+        void'(send(p, v, p, 6));
+      end
+      wait_drain(1000, "U-turns");
+      if (receiver[p].total_received - received_before != 21) begin
+        rtr_log::error($sformatf("port %0d: %0d slots of its own U-turns left it, expected 21", p,
+                                 receiver[p].total_received - received_before));
+      end
+      reg_expect(ADDR_DISCARDED + 12'(4 * p), 32'h0, $sformatf("DISCARDED[%0d] after U-turns", p));
+    end
+
+    route_edge(7, 3, PORT_TW, "entry made 2");
+    route_edge(7, PORT_TW, 3, "entry changed from 2");
+    check_quiescent("twin loop");
+  endtask
+
   initial begin
     for (int p = 0; p < NUM_PORTS; p++) begin
       rx_valid[p] = 1'b0;
@@ -1974,6 +2148,7 @@ module fabric_router_tb;
       "reset": test_reset();
       "random": test_random();
       "single": test_single();
+      "twin_loop": test_twin_loop();
       default: rtr_log::error($sformatf("unknown run %s", test_name));
     endcase
     rtr_log::info($sformatf("done after %0d cycles", cycle));

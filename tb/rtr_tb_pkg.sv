@@ -327,6 +327,8 @@ package rtr_tb_pkg;
     int last_slot_cycle;
     int last_credit_cycle;
     int first_credit_cycle;
+    bit log_credits;
+    int credit_cycles [NUM_VCS][$];
     int total_sent;
     int packets_sent;
     bit use_model_route;
@@ -368,7 +370,9 @@ package rtr_tb_pkg;
         discards_sent[v] = 0;
         queue[v].delete();
         slot_index[v] = 0;
+        credit_cycles[v].delete();
       end
+      log_credits = 0;
       credit_line.delete();
       rr = 0;
       idle_permille = 0;
@@ -413,6 +417,7 @@ package rtr_tb_pkg;
       for (int v = 0; v < NUM_VCS; v++) begin
         if (bits[v]) begin
           credits_seen[v]++;
+          if (log_credits) credit_cycles[v].push_back(cycle);
           if (track_admission && credits_seen[v] > admission.held[v]) begin
             rtr_log::error($sformatf("input %0d VC %0d: credit %0d received, the credit rules allow %0d",
                                      router_port, v, credits_seen[v], admission.held[v]));
