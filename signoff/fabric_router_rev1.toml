@@ -48,4 +48,4 @@ reason = "a transfer is taken on htrans[1] alone (NONSEQ and SEQ alike), and no 
 top = "twin_tb"
 files = ["tb/twin_tb.sv"]
 inc = ["."]
-plusargs = ["+test=crossing", "+test=release_skew_1", "+test=release_skew_2", "+test=release_skew_15", "+test=assert_skew", "+test=single_vc"]
+plusargs = ["+test=crossing", "+test=release_skew_1", "+test=release_skew_2", "+test=release_skew_15", "+test=assert_skew", "+test=single_vc", "+test=twin_loop"]

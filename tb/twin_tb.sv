@@ -745,6 +745,120 @@ module twin_tb;
     wait_drain(4000, "single VC");
   endtask
 
+  // Slots that crossed the link from router d so far
+  function automatic int link_total(int d);
+    int count = 0;
+    for (int v = 0; v < NUM_VCS; v++) count += link_slots[d][v];
+    return count;
+  endfunction
+
+  task automatic read_discarded(int r, output int count);
+    rtr_ahb_op op = new(ADDR_DISCARDED + 12'h8, 0, 32'h0);
+    reg_access(r, op);
+    count = int'(op.rdata);
+  endtask
+
+  // REV1-1: both tables send one destination across
+  task automatic test_twin_loop();
+    int loop_dest = 9;
+    int lengths [3] = '{1, 4, 8};
+    int loop_slots;
+    int held_before [NUM_ROUTERS][NUM_VCS];
+    int crossed_before [NUM_ROUTERS];
+    int crossed [NUM_ROUTERS];
+    int discarded [NUM_ROUTERS];
+    int window_start [NUM_ROUTERS];
+    rtr_packet packet;
+    for (int e = 0; e < NUM_ENDPOINTS; e++) begin
+      hold_after_reset[e] = 8'h00;
+      respond_after_reset[e] = 0;
+    end
+    reset_episode(0, MIN_RESET_CYCLES, 0, MIN_RESET_CYCLES);
+    configure_both(-1);
+    fork
+      reg_write(0, ADDR_ROUTE + 12'(4 * loop_dest), 32'(PORT_TWIN));
+      reg_write(1, ADDR_ROUTE + 12'(4 * loop_dest), 32'(PORT_TWIN));
+    join
+    for (int d = 0; d < NUM_ROUTERS; d++) begin
+      crossed_before[d] = link_total(d);
+      for (int v = 0; v < NUM_VCS; v++) held_before[d][v] = link_credits[d][v] - link_slots[d][v];
+    end
+
+    // Send packets to the loop destination from ll0 of A and ll1 of B, and a crossing read beside them
+    rtr_log::info($sformatf("revision %0d: both tables send destination %0d across, 13 slots from each router",
+                            REVISION, loop_dest));
+    loop_slots = 0;
+    foreach (lengths[i]) begin
+      packet = new(0, 1, loop_dest, lengths[i], rng);
+      source[0].push(packet);
+      packet = new(5, 6, loop_dest, lengths[i], rng);
+      source[5].push(packet);
+      loop_slots += lengths[i];
+    end
+    packet = new(0, 2, 7, 3, rng);
+    source[0].push(packet);
+    packet = new(5, 2, 2, 3, rng);
+    source[5].push(packet);
+
+    if (REVISION >= 1) begin
+      wait_cycles(400);
+      for (int d = 0; d < NUM_ROUTERS; d++) begin
+        crossed[d] = link_total(d) - crossed_before[d];
+        read_discarded(1 - d, discarded[1 - d]);
+        rtr_log::info($sformatf("router %0d sent %0d slots across, router %0d discarded %0d at its twin input", d,
+                                crossed[d], 1 - d, discarded[1 - d]));
+        if (crossed[d] != loop_slots + 3) begin
+          rtr_log::error($sformatf("router %0d sent %0d slots across, expected %0d: each loop slot crosses once", d,
+                                   crossed[d], loop_slots + 3));
+        end
+        if (discarded[1 - d] != loop_slots) begin
+          rtr_log::error($sformatf("router %0d discarded %0d slots at its twin input, expected %0d", 1 - d,
+                                   discarded[1 - d], loop_slots));
+        end
+      end
+      wait_drain(3000, "twin loop");
+    end else begin
+      // Revision 0 sends the tw U-turn back, so the packets must still be crossing long after
+      wait_cycles(600);
+      for (int d = 0; d < NUM_ROUTERS; d++) window_start[d] = link_total(d);
+      wait_cycles(200);
+      for (int d = 0; d < NUM_ROUTERS; d++) begin
+        crossed[d] = link_total(d) - window_start[d];
+        read_discarded(d, discarded[d]);
+        rtr_log::info($sformatf("router %0d sent %0d slots across in 200 cycles, 600 cycles after the last was sent",
+                                d, crossed[d]));
+        if (crossed[d] < loop_slots) begin
+          rtr_log::error($sformatf("router %0d sent %0d slots across in 200 cycles, the %0d loop slots should still circulate",
+                                   d, crossed[d], loop_slots));
+        end
+        if (discarded[d] != 0) rtr_log::error($sformatf("router %0d discarded %0d slots", d, discarded[d]));
+      end
+
+      // Stop the loop with an unrouted entry in B, where every loop slot then ends discarded once
+      rtr_log::info($sformatf("ROUTE[%0d] of B made 7, so the circulating packets end at B's twin input", loop_dest));
+      reg_write(1, ADDR_ROUTE + 12'(4 * loop_dest), 32'd7);
+      wait_drain(3000, "twin loop stopped");
+      read_discarded(0, discarded[0]);
+      read_discarded(1, discarded[1]);
+      rtr_log::info($sformatf("twin inputs discarded %0d in A and %0d in B", discarded[0], discarded[1]));
+      if (discarded[0] != 0 || discarded[1] != 2 * loop_slots) begin
+        rtr_log::error($sformatf("twin inputs discarded %0d in A and %0d in B, expected 0 and %0d", discarded[0],
+                                 discarded[1], 2 * loop_slots));
+      end
+    end
+
+    // Every link credit back with its sender
+    for (int d = 0; d < NUM_ROUTERS; d++) begin
+      for (int v = 0; v < NUM_VCS; v++) begin
+        if (link_credits[d][v] - link_slots[d][v] != held_before[d][v]) begin
+          rtr_log::error($sformatf("router %0d holds %0d credits for VC %0d of the link after the loop, expected %0d",
+                                   d, link_credits[d][v] - link_slots[d][v], v, held_before[d][v]));
+        end
+      end
+    end
+    check_quiescent("twin loop");
+  endtask
+
   initial begin
     for (int r = 0; r < NUM_ROUTERS; r++) begin
       rst_n[r] = 1'b0;
@@ -805,6 +919,7 @@ module twin_tb;
       "release_skew_15": test_release_skew(15);
       "assert_skew": test_assert_skew();
       "single_vc": test_single_vc();
+      "twin_loop": test_twin_loop();
       default: rtr_log::error($sformatf("unknown run %s", test_name));
     endcase
     rtr_log::info($sformatf("done after %0d cycles", cycle));
