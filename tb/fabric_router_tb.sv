@@ -768,6 +768,60 @@ module fabric_router_tb;
     wait_drain(3000, what);
   endtask
 
+  // Ties between inputs at one output VC under sustained contention, from reset
+  // Each contending input must be served once per round, in index order and lowest first.
+  task automatic input_round_robin(int sink, int vc);
+    int contenders [$];
+    int departures;
+    int mismatches;
+    string first_mismatch;
+    string line;
+    hold_after_reset[sink] = 8'(1 << vc);
+    reset_router();
+    hold_after_reset[sink] = 8'h00;
+    set_route(sink, sink);
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      if (model.route_of(sink, p) < 0) continue;
+      contenders.push_back(p);
+      stream(p, 8'(1 << vc), sink, 1, 1);
+    end
+    rtr_log::info($sformatf("%0d inputs contend for output %0d VC %0d", contenders.size(), sink, vc));
+    wait_cycles(40);
+    scoreboard.clear_log();
+    scoreboard.log_enable = 1;
+    receiver[sink].hold = 8'h00;
+    wait_cycles(160);
+    stop_streams();
+    scoreboard.log_enable = 0;
+
+    // Compare the first 100 departures with the rotation
+    departures = 0;
+    mismatches = 0;
+    line = "";
+    for (int i = 0; i < scoreboard.log_sink.size() && departures < 100; i++) begin
+      if (scoreboard.log_sink[i] != sink) continue;
+      if (departures < 12) line = {line, $sformatf(" %0d", scoreboard.log_source[i])};
+      if (scoreboard.log_source[i] != contenders[departures % contenders.size()]) begin
+        if (mismatches == 0) begin
+          first_mismatch = $sformatf("departure %0d came from input %0d, expected %0d", departures,
+                                     scoreboard.log_source[i], contenders[departures % contenders.size()]);
+        end
+        mismatches++;
+      end
+      departures++;
+    end
+    rtr_log::info($sformatf("output %0d VC %0d served inputs%s ...", sink, vc, line));
+    if (departures < 100) begin
+      rtr_log::error($sformatf("output %0d VC %0d: %0d departures under contention, expected 100", sink, vc,
+                               departures));
+    end
+    if (mismatches > 0) begin
+      rtr_log::error($sformatf("output %0d VC %0d: %0d departures out of round-robin order, first %s", sink, vc,
+                               mismatches, first_mismatch));
+    end
+    wait_drain(2000, "input round robin");
+  endtask
+
   // DR-3: weights act between the VCs of one input
   task automatic test_dwrr();
     reset_router();
@@ -778,6 +832,10 @@ module fabric_router_tb;
     dwrr_case(0, 1, 0, 0, 2, 2, 3, "one input, VC 1 and VC 2, weights 0:2 (0 acts as 1)");
     dwrr_case(0, 1, 3, 1, 5, 1, 2, "two inputs, VC 1 and VC 5, weights 3:1");
     check_quiescent("dwrr");
+
+    rtr_log::info("ties between inputs go round robin, lowest index first after reset");
+    for (int o = 0; o < NUM_PORTS; o++) input_round_robin(o, (3 * o + 1) % NUM_VCS);
+    check_quiescent("input round robin");
   endtask
 
   // Wait until every sender has sent its queue
