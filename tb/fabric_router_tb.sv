@@ -153,6 +153,11 @@ module fabric_router_tb;
   // Credit bound checks per input
   bit bound_check = 1;
 
+  // Every slot at the tx pins, matched or not, while raw_log is set
+  bit raw_log = 0;
+  int raw_sink [$];
+  logic [127:0] raw_data [$];
+
   // Heads of the age run in arrival order, and what they should add to STARVED
   int plan_input [NUM_PORTS * NUM_VCS];
   int plan_vc [NUM_PORTS * NUM_VCS];
@@ -199,6 +204,10 @@ module fabric_router_tb;
     for (int p = 0; p < NUM_PORTS; p++) begin
       receiver[p].active = reset_seen && (cycle > reset_cycle0 + reset_length + 2);
       receiver[p].observe(cycle, tx_valid[p] === 1'b1, tx_eop[p], tx_vc[p], tx_data[p]);
+      if (raw_log && tx_valid[p] === 1'b1) begin
+        raw_sink.push_back(p);
+        raw_data.push_back(tx_data[p]);
+      end
       if (!reset_seen || cycle > reset_cycle0 + 2) sender[p].observe_credit(cycle, rx_credit[p]);
     end
 
@@ -1991,11 +2000,12 @@ module fabric_router_tb;
     test_output_credits();
   endtask
 
-  // Slots of one packet that left one output during the log
+  // Slots of one packet seen at the pins of one output, whether the scoreboard expected them or not
   function automatic int slots_at(int sink, rtr_packet packet);
     int count = 0;
-    for (int i = 0; i < scoreboard.log_packet.size(); i++) begin
-      if (scoreboard.log_sink[i] == sink && scoreboard.log_packet[i] == packet.id) count++;
+    for (int i = 0; i < raw_sink.size(); i++) begin
+      if (raw_sink[i] != sink) continue;
+      for (int j = 0; j < packet.length; j++) if (raw_data[i] == packet.slot[j]) count++;
     end
     return count;
   endfunction
@@ -2031,11 +2041,12 @@ module fabric_router_tb;
     ahb_master.push(write);
     early = send(2, 0, dest, 4, address_cycle);
     late = send(2, 1, dest, 3, address_cycle + 1);
-    scoreboard.clear_log();
-    scoreboard.log_enable = 1;
+    raw_sink.delete();
+    raw_data.delete();
+    raw_log = 1;
     while (!write.done) @(posedge clk);
     wait_drain(1000, what);
-    scoreboard.log_enable = 0;
+    raw_log = 0;
     if (write.address_cycle != address_cycle || write.error) begin
       rtr_log::error($sformatf("%s: route write taken in cycle %0d (error %0d), planned for %0d", what,
                                write.address_cycle, write.error, address_cycle));
