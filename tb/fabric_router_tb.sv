@@ -153,6 +153,11 @@ module fabric_router_tb;
   // Credit bound checks per input
   bit bound_check = 1;
 
+  // Every slot at the tx pins, matched or not, while raw_log is set
+  bit raw_log = 0;
+  int raw_sink [$];
+  logic [127:0] raw_data [$];
+
   // Heads of the age run in arrival order, and what they should add to STARVED
   int plan_input [NUM_PORTS * NUM_VCS];
   int plan_vc [NUM_PORTS * NUM_VCS];
@@ -199,6 +204,10 @@ module fabric_router_tb;
     for (int p = 0; p < NUM_PORTS; p++) begin
       receiver[p].active = reset_seen && (cycle > reset_cycle0 + reset_length + 2);
       receiver[p].observe(cycle, tx_valid[p] === 1'b1, tx_eop[p], tx_vc[p], tx_data[p]);
+      if (raw_log && tx_valid[p] === 1'b1) begin
+        raw_sink.push_back(p);
+        raw_data.push_back(tx_data[p]);
+      end
       if (!reset_seen || cycle > reset_cycle0 + 2) sender[p].observe_credit(cycle, rx_credit[p]);
     end
 
@@ -462,11 +471,17 @@ module fabric_router_tb;
     read_info();
   endtask
 
+  // Take the depth from INFO bits 7:0 once the revision in bits 15:8 matches the RTL's
   task automatic read_info();
     logic [31:0] value;
     reg_read(ADDR_INFO, value);
-    if (value < 64 || value > 128) rtr_log::error($sformatf("INFO reads %0d, outside 64 to 128", value));
-    model.depth = int'(value);
+    if (value[31:16] != 0 || int'(value[15:8]) != REVISION) begin
+      rtr_log::error($sformatf("INFO reads 0x%08h, expected revision %0d in bits 15:8 and 0 above", value, REVISION));
+    end
+    if (value[7:0] < 64 || value[7:0] > 128) begin
+      rtr_log::error($sformatf("INFO bits 7:0 read %0d, outside 64 to 128", value[7:0]));
+    end
+    model.depth = int'(value[7:0]);
     for (int p = 0; p < NUM_PORTS; p++) admission[p].depth = model.depth;
   endtask
 
@@ -553,7 +568,7 @@ module fabric_router_tb;
     reset_router();
     for (int o = 0; o < NUM_PORTS; o++) set_route(o, o);
 
-    rtr_log::info("zero-load latency, 200 input, output and VC combinations");
+    rtr_log::info("zero-load latency over every input, output and VC");
     scoreboard.clear_latency();
     scoreboard.required_latency = ZERO_LOAD_LATENCY;
     start = cycle + 10;
@@ -569,6 +584,13 @@ module fabric_router_tb;
     for (int i = 0; i < NUM_PORTS; i++) begin
       for (int o = 0; o < NUM_PORTS; o++) begin
         for (int v = 0; v < NUM_VCS; v++) begin
+          // From revision 1 the tw U-turn is discarded, so that pair must stay empty
+          if (model.route_of(o, i) < 0) begin
+            if (scoreboard.pair_latency[i][o][v] >= 0) begin
+              rtr_log::error($sformatf("input %0d reached output %0d on VC %0d, expected a discard", i, o, v));
+            end
+            continue;
+          end
           if (scoreboard.pair_latency[i][o][v] < 0) begin
             rtr_log::error($sformatf("no latency sample from input %0d to output %0d on VC %0d", i, o, v));
           end
@@ -755,6 +777,60 @@ module fabric_router_tb;
     wait_drain(3000, what);
   endtask
 
+  // Ties between inputs at one output VC under sustained contention, from reset
+  // Each contending input must be served once per round, in index order and lowest first.
+  task automatic input_round_robin(int sink, int vc);
+    int contenders [$];
+    int departures;
+    int mismatches;
+    string first_mismatch;
+    string line;
+    hold_after_reset[sink] = 8'(1 << vc);
+    reset_router();
+    hold_after_reset[sink] = 8'h00;
+    set_route(sink, sink);
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      if (model.route_of(sink, p) < 0) continue;
+      contenders.push_back(p);
+      stream(p, 8'(1 << vc), sink, 1, 1);
+    end
+    rtr_log::info($sformatf("%0d inputs contend for output %0d VC %0d", contenders.size(), sink, vc));
+    wait_cycles(40);
+    scoreboard.clear_log();
+    scoreboard.log_enable = 1;
+    receiver[sink].hold = 8'h00;
+    wait_cycles(160);
+    stop_streams();
+    scoreboard.log_enable = 0;
+
+    // Compare the first 100 departures with the rotation
+    departures = 0;
+    mismatches = 0;
+    line = "";
+    for (int i = 0; i < scoreboard.log_sink.size() && departures < 100; i++) begin
+      if (scoreboard.log_sink[i] != sink) continue;
+      if (departures < 12) line = {line, $sformatf(" %0d", scoreboard.log_source[i])};
+      if (scoreboard.log_source[i] != contenders[departures % contenders.size()]) begin
+        if (mismatches == 0) begin
+          first_mismatch = $sformatf("departure %0d came from input %0d, expected %0d", departures,
+                                     scoreboard.log_source[i], contenders[departures % contenders.size()]);
+        end
+        mismatches++;
+      end
+      departures++;
+    end
+    rtr_log::info($sformatf("output %0d VC %0d served inputs%s ...", sink, vc, line));
+    if (departures < 100) begin
+      rtr_log::error($sformatf("output %0d VC %0d: %0d departures under contention, expected 100", sink, vc,
+                               departures));
+    end
+    if (mismatches > 0) begin
+      rtr_log::error($sformatf("output %0d VC %0d: %0d departures out of round-robin order, first %s", sink, vc,
+                               mismatches, first_mismatch));
+    end
+    wait_drain(2000, "input round robin");
+  endtask
+
   // DR-3: weights act between the VCs of one input
   task automatic test_dwrr();
     reset_router();
@@ -765,6 +841,10 @@ module fabric_router_tb;
     dwrr_case(0, 1, 0, 0, 2, 2, 3, "one input, VC 1 and VC 2, weights 0:2 (0 acts as 1)");
     dwrr_case(0, 1, 3, 1, 5, 1, 2, "two inputs, VC 1 and VC 5, weights 3:1");
     check_quiescent("dwrr");
+
+    rtr_log::info("ties between inputs go round robin, lowest index first after reset");
+    for (int o = 0; o < NUM_PORTS; o++) input_round_robin(o, (3 * o + 1) % NUM_VCS);
+    check_quiescent("input round robin");
   endtask
 
   // Wait until every sender has sent its queue
@@ -1182,7 +1262,8 @@ module fabric_router_tb;
   endtask
 
   // One VC of every input grows into the pool alone until its threshold stops it
-  // Input p sends on VC (pass + p) mod 8 to its own held output, so eight passes cover every VC of every input.
+  // Input p sends on VC (pass + p) mod 8 to output p + 1, which is held, so eight passes cover every VC of every
+  // input. The outputs are shifted by one because revision 1 discards the tw U-turn.
   task automatic admission_single_vc(int pass);
     int reserves [NUM_VCS];
     int class_reserves [NUM_CLASSES];
@@ -1214,7 +1295,7 @@ module fabric_router_tb;
       end
       sender[p].admission = admission[p];
       sender[p].track_admission = 1;
-      stream(p, 8'(1 << active[p]), p, 1, 1);
+      stream(p, 8'(1 << active[p]), (p + 1) % NUM_PORTS, 1, 1);
     end
     last_credit = cycle;
     last_slot = cycle;
@@ -1560,6 +1641,14 @@ module fabric_router_tb;
     end
     for (int c = 0; c < NUM_CLASSES; c++) reg_expect(ADDR_CLASS_RESERVE + 12'(4 * c), 0, "CLASS_RESERVE reset value");
     reg_expect(ADDR_THRESHOLD, THRESHOLD_RESET, "THRESHOLD reset value");
+
+    // REV1-2: the revision of the RTL under test and the specified depth
+    reg_read(ADDR_INFO, value);
+    rtr_log::info($sformatf("INFO reads 0x%04h: revision %0d, depth %0d", value, value[15:8], value[7:0]));
+    if (value !== {16'h0, 8'(REVISION), 8'(BUFFER_DEPTH)}) begin
+      rtr_log::error($sformatf("INFO reads 0x%08h, expected revision %0d in bits 15:8 and BUFFER_DEPTH %0d in 7:0",
+                               value, REVISION, BUFFER_DEPTH));
+    end
     for (int p = 0; p < NUM_PORTS; p++) begin
       reg_expect(ADDR_OCCUPANCY + 12'(4 * p), 0, "OCCUPANCY reset value");
       reg_expect(ADDR_STARVED + 12'(4 * p), 0, "STARVED reset value");
@@ -1613,7 +1702,7 @@ module fabric_router_tb;
     reg_expect(ADDR_WEIGHT, 32'(model.weight[0]), "WEIGHT[0] after rejected writes");
     for (int p = 0; p < NUM_PORTS; p++) reg_write(ADDR_OCCUPANCY + 12'(4 * p), 32'h1, 1);
     reg_write(ADDR_INFO, 32'h40, 1);
-    reg_expect(ADDR_INFO, 32'(model.depth), "INFO after a rejected write");
+    reg_expect(ADDR_INFO, model.info_value(), "INFO after a rejected write");
     reg_write(ADDR_THRESHOLD, 32'h4, 1);
     reg_write(ADDR_THRESHOLD, 32'hFFFF_FFFC, 1);
     reg_expect(ADDR_THRESHOLD, 32'(model.threshold_bits), "THRESHOLD after rejected writes");
@@ -1854,9 +1943,11 @@ module fabric_router_tb;
     reset_router();
     for (int d = 0; d < NUM_PORTS; d++) set_route(d, d);
 
-    rtr_log::info("each output VC holds 12 to 44 credits and gets five slots more than that");
+    rtr_log::info("each output VC holds 12 to 44 credits and gets five slots more than that from the input below it");
     for (int p = 0; p < NUM_PORTS; p++) begin
-      for (int v = 0; v < NUM_VCS; v++) repeat (receiver[p].initial_credits[v] + 5) void'(send(p, v, p, 1));
+      for (int v = 0; v < NUM_VCS; v++) begin
+        repeat (receiver[(p + 1) % NUM_PORTS].initial_credits[v] + 5) void'(send(p, v, (p + 1) % NUM_PORTS, 1));
+      end
     end
     wait_senders_idle(1000, "output credits");
     wait_cycles(40);
@@ -1909,6 +2000,182 @@ module fabric_router_tb;
     test_output_credits();
   endtask
 
+  // Slots of one packet seen at the pins of one output, whether the scoreboard expected them or not
+  function automatic int slots_at(int sink, rtr_packet packet);
+    int count = 0;
+    for (int i = 0; i < raw_sink.size(); i++) begin
+      if (raw_sink[i] != sink) continue;
+      for (int j = 0; j < packet.length; j++) if (raw_data[i] == packet.slot[j]) count++;
+    end
+    return count;
+  endfunction
+
+  // Expect every slot of a packet at one output, or none of it anywhere
+  task automatic expect_outcome(rtr_packet packet, int sink, string what);
+    for (int o = 0; o < NUM_PORTS; o++) begin
+      int want = (o == sink) ? packet.length : 0;
+      if (slots_at(o, packet) != want) begin
+        rtr_log::error($sformatf("%s: %0d slots of %s left output %0d, expected %0d", what, slots_at(o, packet),
+                                 packet.describe(), o, want));
+      end
+    end
+  endtask
+
+  // A route write whose address phase is in cycle a, with tw headers at the pins in cycles a and a + 1
+  // The header at the pins in cycle n is looked up in cycle n + 1 and the entry is new from cycle a + 2,
+  // so the header of cycle a takes the old entry and the header of cycle a + 1 the new one.
+  task automatic route_edge(int dest, int old_port, int new_port, string what);
+    rtr_ahb_op write;
+    rtr_packet early;
+    rtr_packet late;
+    int address_cycle;
+    int discarded;
+    logic [31:0] value;
+    rtr_log::info($sformatf("%s: ROUTE[%0d] from %0d to %0d between tw headers one cycle apart", what, dest,
+                            old_port, new_port));
+    set_route(dest, old_port);
+    reg_write(ADDR_DISCARDED + 12'h8, 32'h0);
+    address_cycle = cycle + 20;
+    ahb_master.hold_until = address_cycle;
+    write = new(ADDR_ROUTE + 12'(4 * dest), 1, 32'(new_port));
+    ahb_master.push(write);
+    early = send(2, 0, dest, 4, address_cycle);
+    late = send(2, 1, dest, 3, address_cycle + 1);
+    raw_sink.delete();
+    raw_data.delete();
+    raw_log = 1;
+    while (!write.done) @(posedge clk);
+    wait_drain(1000, what);
+    raw_log = 0;
+    if (write.address_cycle != address_cycle || write.error) begin
+      rtr_log::error($sformatf("%s: route write taken in cycle %0d (error %0d), planned for %0d", what,
+                               write.address_cycle, write.error, address_cycle));
+    end
+    if (early.sent_cycle[0] != address_cycle || late.sent_cycle[0] != address_cycle + 1) begin
+      rtr_log::error($sformatf("%s: headers sent in cycles %0d and %0d, planned for %0d and %0d", what,
+                               early.sent_cycle[0], late.sent_cycle[0], address_cycle, address_cycle + 1));
+    end
+
+    // Outcomes by the specified rule, the bench model aside
+    discarded = 0;
+    if (old_port == PORT_TW && REVISION >= 1) begin
+      expect_outcome(early, -1, $sformatf("%s, header in the address cycle", what));
+      discarded += early.length;
+    end else begin
+      expect_outcome(early, old_port, $sformatf("%s, header in the address cycle", what));
+    end
+    if (new_port == PORT_TW && REVISION >= 1) begin
+      expect_outcome(late, -1, $sformatf("%s, header one cycle later", what));
+      discarded += late.length;
+    end else begin
+      expect_outcome(late, new_port, $sformatf("%s, header one cycle later", what));
+    end
+    reg_read(ADDR_DISCARDED + 12'h8, value);
+    rtr_log::info($sformatf("%s: DISCARDED[2] reads %0d, expected %0d", what, value, discarded));
+    if (int'(value) != discarded) begin
+      rtr_log::error($sformatf("%s: DISCARDED[2] reads %0d, expected %0d", what, value, discarded));
+    end
+    model.discarded[2] = int'(value);
+  endtask
+
+  // REV1-1: a tw header routed back to tw, U-turns elsewhere, and route writes at the edge
+  task automatic test_twin_loop();
+    rtr_packet loops [$];
+    int lengths [8] = '{1, 3, 1, 8, 2, 1, 5, 1};
+    int loop_slots;
+    int expected_cycle;
+    int delay;
+    int received_before;
+    int sent_before;
+    int window_start;
+    logic [31:0] value;
+    reset_router();
+    for (int d = 0; d < NUM_PORTS; d++) set_route(d, d);
+    set_route(5, 3);
+    if (REVISION >= 1) rtr_log::info($sformatf("revision %0d: a tw header with entry 2 is discarded", REVISION));
+    else rtr_log::info($sformatf("revision %0d: a tw header with entry 2 is sent back out of tw", REVISION));
+
+    // Credit of a discard owed at the RC edge n + 2 is at the pins in cycle n + 3, that of a
+    // departure in cycle n + 5 as in the credit round trip
+    delay = (REVISION >= 1) ? 3 : 5;
+    rtr_log::info("tw packets to entry 2 on VC 4 while the other VCs of tw run to mc0 at full rate");
+    scoreboard.required_latency = ZERO_LOAD_LATENCY;
+    sender[2].log_credits = 1;
+    received_before = receiver[2].total_received;
+    stream(2, 8'hEF, 5, 1, 4);
+    wait_cycles(40);
+    window_start = cycle;
+    sent_before = sender[2].total_sent;
+    loop_slots = 0;
+    for (int i = 0; i < 8; i++) begin
+      loops.push_back(send(2, 4, 2, lengths[i], cycle + 10 + 30 * i));
+      loop_slots += lengths[i];
+    end
+    wait_until(window_start + 300);
+    if (sender[2].total_sent - sent_before != 300) begin
+      rtr_log::error($sformatf("tw sent %0d slots in 300 cycles beside the loop packets, expected 300",
+                               sender[2].total_sent - sent_before));
+    end
+    stop_streams();
+    wait_drain(2000, "tw loop packets");
+    scoreboard.required_latency = -1;
+    sender[2].log_credits = 0;
+    if (receiver[2].total_received - received_before != ((REVISION >= 1) ? 0 : loop_slots)) begin
+      rtr_log::error($sformatf("%0d slots left tw, expected %0d", receiver[2].total_received - received_before,
+                               (REVISION >= 1) ? 0 : loop_slots));
+    end
+
+    // One credit per loop slot on VC 4, each exactly in its cycle
+    if (sender[2].credit_cycles[4].size() != loop_slots) begin
+      rtr_log::error($sformatf("%0d credits returned on tw VC 4 for %0d loop slots", sender[2].credit_cycles[4].size(),
+                               loop_slots));
+    end else begin
+      int index = 0;
+      foreach (loops[i]) begin
+        for (int j = 0; j < loops[i].length; j++) begin
+          expected_cycle = loops[i].sent_cycle[j] + delay;
+          if (sender[2].credit_cycles[4][index] != expected_cycle) begin
+            rtr_log::error($sformatf("credit of slot %0d of %s in cycle %0d, expected %0d (%0d after the slot)", j,
+                                     loops[i].describe(), sender[2].credit_cycles[4][index], expected_cycle, delay));
+          end
+          index++;
+        end
+      end
+    end
+    if (sender[2].out_credits(4) != VC_RESERVE_RESET + 1) begin
+      rtr_log::error($sformatf("tw VC 4 holds %0d credits after the loop packets, expected %0d",
+                               sender[2].out_credits(4), VC_RESERVE_RESET + 1));
+    end
+    reg_read(ADDR_DISCARDED + 12'h8, value);
+    rtr_log::info($sformatf("DISCARDED[2] reads %0d after %0d loop slots", value, loop_slots));
+    if (int'(value) != ((REVISION >= 1) ? loop_slots : 0)) begin
+      rtr_log::error($sformatf("DISCARDED[2] reads %0d after %0d loop slots, expected %0d", value, loop_slots,
+                               (REVISION >= 1) ? loop_slots : 0));
+    end
+    model.discarded[2] = int'(value);
+    check_quiescent("tw loop packets");
+
+    rtr_log::info("U-turns on ll0, ll1, mc0 and mc1");
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      if (p == PORT_TW) continue;
+      received_before = receiver[p].total_received;
+      for (int v = 0; v < NUM_VCS; v += 3) begin
+        void'(send(p, v, p, 1));
+        void'(send(p, v, p, 6));
+      end
+      wait_drain(1000, "U-turns");
+      if (receiver[p].total_received - received_before != 21) begin
+        rtr_log::error($sformatf("port %0d: %0d slots of its own U-turns left it, expected 21", p,
+                                 receiver[p].total_received - received_before));
+      end
+      reg_expect(ADDR_DISCARDED + 12'(4 * p), 32'h0, $sformatf("DISCARDED[%0d] after U-turns", p));
+    end
+
+    route_edge(7, 3, PORT_TW, "entry made 2");
+    route_edge(7, PORT_TW, 3, "entry changed from 2");
+    check_quiescent("twin loop");
+  endtask
+
   initial begin
     for (int p = 0; p < NUM_PORTS; p++) begin
       rx_valid[p] = 1'b0;
@@ -1950,6 +2217,7 @@ module fabric_router_tb;
       "reset": test_reset();
       "random": test_random();
       "single": test_single();
+      "twin_loop": test_twin_loop();
       default: rtr_log::error($sformatf("unknown run %s", test_name));
     endcase
     rtr_log::info($sformatf("done after %0d cycles", cycle));
