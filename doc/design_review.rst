@@ -120,10 +120,10 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - high
      - Revision 1: a header that arrives on ``tw`` with route entry 2 is unrouted. Every slot of its packet is discarded at the input, counted in ``DISCARDED[2]``, and its credit is owed back at once. The other ports keep their U-turns.
      - Bench run ``twin_loop``: single- and multi-slot packets to entry 2 on ``tw``, the other VCs of port 2 alongside, U-turns on the other four ports, and a route write on both sides of its edge. Two-router bench run ``twin_loop``: both tables send one destination across, and the packet ends discarded at the second router with both routers' credits whole.
-     - See ``README.rst`` for the state on revision 1.
+     - Passes on revision 1. On release 1.1's RTL the same runs check the revision-0 outcome, a U-turn on ``tw`` that circulates between the twins, and pass.
    * - REV1-2
      - Software cannot tell release 1.1's netlist from revision 1, whose routing differs on ``tw``.
      - low
      - ``INFO`` bits 15:8 read the design revision, 0 for release 1.1 and 1 from revision 1. Bits 7:0 stay ``BUFFER_DEPTH``.
-     - Bench run ``ahb``: ``INFO`` reads the revision and the depth.
-     - See ``README.rst`` for the state on revision 1.
+     - Bench run ``ahb``: ``INFO`` reads exactly the revision and the depth.
+     - Passes on revision 1 (1 and 112) and on release 1.1's RTL (0 and 112).
