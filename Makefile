@@ -7,7 +7,7 @@ include formal/model.mk
 
 SIGNOFF_CONFIG = signoff/fabric_router.toml
 
-.PHONY: help bench bench-1.1 bench-faults ci signoff
+.PHONY: help bench bench-1.1 bench-faults ci signoff signoff-releases
 
 help:
 	@echo "make bench      testbench runs on revision 1's RTL"
@@ -24,7 +24,9 @@ help:
 	@echo "make rev1-eco-fault  the patch check on wrong patches, where it must fail"
 	@echo "make views      hand-off views of the routed block: GDS, DEF, netlist, SPEF, SDC, LEF, Liberty for setup and hold"
 	@echo "make views-check  each view read back in a fresh session, failing where a timing view is optimistic"
-	@echo "make signoff    every stage from a clean checkout to GDS, the views and own measurements, then sign-off"
+	@echo "make signoff    release 1.1: every stage from a clean checkout to GDS, the views and own measurements, then sign-off"
+	@echo "make signoff-rev1  revision 1: synthesis, patch, ECO layout, views, checks and sign-off on release 1.1's layout"
+	@echo "make signoff-releases  both of the above in one piece"
 
 # Testbench runs on revision 1's RTL, and on release 1.1's
 bench:
@@ -48,3 +50,12 @@ ci:
 
 # Every stage to GDS, the views and own measurements, then the sign-off command
 signoff: signoff-all
+
+# Both releases in one piece: release 1.1's layout and sign-off, then revision 1
+# on that layout. Each failure is reported, and the target fails at the end.
+signoff-releases:
+	@failed=""; \
+	$(MAKE) --no-print-directory signoff || failed="$$failed release-1.1"; \
+	$(MAKE) --no-print-directory signoff-rev1 || failed="$$failed revision-1"; \
+	if [ -n "$$failed" ]; then echo "Releases: failed:$$failed"; exit 1; fi; \
+	echo "Releases: both signed off"

@@ -3,6 +3,24 @@ Integration notes
 
 These notes are for the chip team that places the router and for the next block that takes over its flow. They give the views that the block hands over, how it connects, its power, and what a new block changes in the flow. Figures come from layout run 25, the one-piece ``make signoff`` of commit ``76c0ae8``, unless they name another run. The wire models, stage margins and correlation figures are in ``flow_note.rst``.
 
+Revision 1
+----------
+
+Revision 1 is a late functional change, made as an ECO on release 1.1's routed layout. Nothing changes at the pins. The abstract LEF, the port budgets, the clocks, the scan chains and the reset are release 1.1's, and ``make rev1-abstract-same`` fails unless revision 1's abstract LEF is identical to release 1.1's. Two things change in the function (interface specification, routing and discard, and the register map):
+
+=================================== =========================================== ===========================================
+Item                                Release 1.1 (revision 0)                    Revision 1
+=================================== =========================================== ===========================================
+``tw`` header whose ``ROUTE`` is 2  Sent back out of ``tw``                      Discarded at the input, counted in
+                                                                                ``DISCARDED[2]``, its credit owed at once
+``INFO`` bits 15:8                  0                                           1
+``INFO`` bits 7:0                   ``BUFFER_DEPTH`` (112)                      ``BUFFER_DEPTH`` (112)
+=================================== =========================================== ===========================================
+
+Software tells the two apart by ``INFO``. Where your twin routers' tables can both send a destination across (a table written in mid-traffic, or a destination that neither half owns), release 1.1 lets its packets circulate between the twins and hold twin-link credits and buffer slots in both, and revision 1 discards them at the second router.
+
+Revision 1's hand-off views are built the same way as release 1.1's, into ``build/rev1/handoff`` by ``make signoff-rev1``. The timing views differ from release 1.1's only where the patch and its repair touched paths inside the block. The port edges are read back as for release 1.1.
+
 Views
 -----
 
@@ -149,5 +167,7 @@ Variables                                       What a new block sets
 ``*_SETUP_MARGIN``, ``HOLD_SLACK_MARGIN``       Margins, measured again with ``make stage-margins`` on its layout
 ``flow/scripts/layer_rc.tcl``                   Layer values, measured again with ``make rc-correlation``
 =============================================== ===================================================================
+
+A late functional change goes in as revision 1 did. ``scripts/eco_patch.py`` compares the final netlist with the new RTL's synthesis, register by register, and writes the smallest patch at the points where the change enters (``eco/revision_1.patch``, 4 cells), which the equivalence checker proves. ``flow/revision_1.mk`` applies it to the final database in saved steps: patch, placement of the new cells beside their loads with every other cell locked, routing of the changed nets only, fill, and the flow's own ECO stage, followed by a check that nothing else moved or was rewired (``doc/revision_1_layout.rst``). A new revision copies the two revision make files and its own sign-off configuration with ``[frozen]``.
 
 The hooks that a new block takes unchanged are the scan swap, stitch and order, the scan-enable tree, the tap and grid scripts, the clock tree with its macro clock hook, the global-route set-up, the ECO stage, the views and the measurements. The values of this block that they read (scan port names, grid strap sizes, the macro strap count) are set in ``flow/config.mk``, and the macro clock hook takes the number of macro clock pins from the macro's Liberty view. The view scripts still name the design ``fabric_router``. Everything that names the synthesis, place-and-route and equivalence tools is in ``tools/``.
