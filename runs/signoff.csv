@@ -13,3 +13,17 @@ fabric_router,setup_slack_ns,0.04699
 fabric_router,synth_cells,65712
 fabric_router,timed_endpoints,63512
 fabric_router,wire_length_um,610119
+fabric_router-rev1,bench_latency_cycles,7
+fabric_router-rev1,bench_port_slots_per_cycle,1
+fabric_router-rev1,cell_area_um2,12033.1
+fabric_router-rev1,core_area_um2,33361.5
+fabric_router-rev1,die_area_um2,34226.3
+fabric_router-rev1,excepted_endpoints,0
+fabric_router-rev1,exceptions,6
+fabric_router-rev1,hold_slack_ns,0.014099
+fabric_router-rev1,period_ns,1.111
+fabric_router-rev1,power_mw,91.528
+fabric_router-rev1,setup_slack_ns,0.011714
+fabric_router-rev1,synth_cells,65846
+fabric_router-rev1,timed_endpoints,63512
+fabric_router-rev1,wire_length_um,610208
