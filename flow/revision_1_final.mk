@@ -75,7 +75,7 @@ rev1-checks: $(REV1_FINAL)
 .PHONY: signoff-rev1
 signoff-rev1: $(REV1_FINAL)
 	@failed=""; \
-	for check in rev1-abstract-same rev1-checks; do $(MAKE) --no-print-directory -f $(FLOW_REPO)/flow/flow.mk $$check || failed="$$failed $$check"; done; \
+	for check in rev1-patch rev1-patch-check rev1-patch-fault rev1-eco-fault rev1-abstract-same rev1-checks; do $(MAKE) --no-print-directory -f $(FLOW_REPO)/flow/flow.mk $$check || failed="$$failed $$check"; done; \
 	echo "Flow: revision 1's sign-off run started, log in $(REV1_LOGS)/signoff.log"; mkdir -p $(REV1_LOGS); \
 	( cd $(FLOW_REPO) && signoff run $(REV1_SIGNOFF_CONFIG) $(SIGNOFF_ARGS) ) > $(REV1_LOGS)/signoff.log 2>&1 || failed="$$failed signoff"; \
 	tail -3 $(REV1_LOGS)/signoff.log; \
