@@ -204,6 +204,33 @@ Each row is a run that decided something, failed ones too. The record named in t
      - 0 router
      - n/a
      - ``l_die_openroad.rst``
+   * - 25r
+     - ``make final`` of release 1.1 from ``designs/fabric_router_1_1.json``, twice, after revision 1's RTL landed
+     - +43.6 (flow)
+     - 0
+     - +13.2 (flow)
+     - 0
+     - n/a
+     - the DEF of run 25, byte for byte
+     - this page
+   * - 26
+     - Revision 1's patch on run 25's routed database: 4 cells placed, 11 nets routed, ECO repair; 0 router violations
+     - -74.1 after the patch, +11.7 after the repair (flow)
+     - -730.2 after the patch, 0 after the repair
+     - +13.2 (flow)
+     - n/a
+     - 0 router
+     - 4 cells added, 7 of release 1.1's and 1 new cell resized, 0 moved, 34 nets routed again
+     - ``revision_1_eco.rst``
+   * - 27
+     - ``make signoff-rev1 SIGNOFF_ARGS=--record`` on run 26: SIGNOFF PASS, 29 checks
+     - +11.7 (sign-off)
+     - 0
+     - +14.1 (sign-off)
+     - n/a
+     - 0 router, 0 deck
+     - the frozen check: 4 added, 0 removed, 7 resized, 0 moved, 34 nets rerouted
+     - ``worst_paths_rev1.rst``
 
 Run 12 was made from the files of commit ``69ae5f8`` (its flow scripts were committed there after the run). Run 21 is ``make signoff`` of commit ``df1ae92`` from a clean checkout, and its sign-off figures are in ``signoff.csv``, written by ``signoff run --record``. Runs 20 and 21 are the same layout, byte for byte. The flow's own extraction gave +25.7 and +12.8 ps on run 11 and +32.5 and +13.6 ps on run 12. Cell counts leave out taps and fill.
 
@@ -214,3 +241,7 @@ Runs 23 and 24 are ``make final rc-correlation`` of commit ``0d34a7e`` with 4 th
 Run L1 is commit ``0935023`` with the route step run by hand, and run L2 is ``make final FLOW_NUM_CORES=4 DIE_SHAPE=L DETAILED_ROUTER=openroad`` of commit ``6b9a3bf``. Neither is the die: ``l_die_openroad.rst`` says why.
 
 Run 25 is ``make signoff SIGNOFF_ARGS=--record`` of commit ``76c0ae8`` from a clean checkout, with 8 threads, in 1 hour 49 minutes. Its final DEF is run 22's, byte for byte, and its sign-off figures are in ``signoff.csv``. Release 1.1 stands on it. make exits 1 on it only because the own path-correlation check misses.
+
+Run 25r is ``make final`` in the same build after revision 1's RTL landed (commits ``df37fe4`` and ``7855264``, 8 threads). Release 1.1 is built from ``designs/fabric_router_1_1.json``, which takes ``rtl/release_1_1/rtr_revision.sv`` (revision 0). Its synthesized netlist, final netlist and final DEF are run 25's byte for byte; the SPEF differs only in its date line and the GDS in its time stamps. ``signoff run signoff/fabric_router.toml --only lock,design,bench,coverage,mutants,equiv,rtl`` on commit ``f627d9b`` passed all seven, the bench with revision 1's testbench (``release_1_1.rst``).
+
+Run 26 is ``make rev1-eco rev1-final`` of commit ``2057da3`` on run 25r's build, with 8 threads, in about 8 minutes. Run 27 is ``make signoff-rev1 SIGNOFF_ARGS=--record`` of commit ``763155f`` on run 26's build, in 1 hour 27 minutes, of which sign-off took 64. Its figures are the ``fabric_router-rev1`` rows of ``signoff.csv``, and release 1.2 stands on it (``release_1_2.rst``).

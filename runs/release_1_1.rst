@@ -42,3 +42,20 @@ Release 1.1 was given by ``signoff run signoff/fabric_router.toml --release`` on
    SIGNOFF PASS fabric_router: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
 The project's own path-correlation measurement still misses its bar on the same layout (``signoff/pending``), so the block is not signed off as a whole.
+
+Release 1.1 after revision 1
+----------------------------
+
+Revision 1's RTL change left release 1.1 buildable from the same checkout. Release 1.1 is now described by ``designs/fabric_router_1_1.json``, whose file list takes ``rtl/release_1_1/rtr_revision.sv`` (revision 0), and ``signoff/fabric_router.toml`` names that description. ``make final`` on it (run 25r) gave run 25's synthesized netlist, final netlist and final DEF byte for byte. The checks that read the RTL and the testbench were run again with ``signoff run signoff/fabric_router.toml -j 4 --only lock,design,bench,coverage,mutants,equiv,rtl`` on commit ``f627d9b``, with the revision-aware testbench:
+
+::
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  design       14 of 14 items passed, 45 s
+   PASS  equiv        6 of 6 items passed, 133 s
+   PASS  bench        14 of 14 items passed, 186 s
+   PASS  coverage     3 of 3 items passed, 198 s
+   PASS  mutants      2 of 2 items passed, 386 s
+   PASS  rtl          7 of 7 items passed, 609 s
+
+The layout checks were not run again on it, since the files that they read are run 25's. The new input-order check of the bench run ``dwrr`` catches the two allocator mutants on release 1.1's RTL too (93.3% of the general draw, 100% of the control draw).
