@@ -1,3 +1,59 @@
+Revision 1, release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The figures of revision 1 come from layout run 26, revision 1's patch applied to release 1.1's routed layout by ``make rev1-eco``, and its sign-off run 27 (``make signoff-rev1`` with ``--record``, the ``fabric_router-rev1`` rows of ``runs/signoff.csv``). Sign-off gave **SIGNOFF PASS** with 29 checks passed. Every limit and goal of release 1.1 holds, since the configuration includes the same locked limits. Where a figure is not listed here, it is release 1.1's within 0.1%.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Limit
+     - Measured
+     - Source
+   * - Setup at SS, mode ``func``
+     - slack at least 0
+     - +11.7 ps (release 1.1: +47.0 ps), TT +195.3, FF +270.0
+     - run 27, sign-off
+   * - Hold at SS, TT and FF, both modes
+     - at least 0
+     - +30.6 / +21.5 / +14.1 ps, as release 1.1
+     - run 27, sign-off
+   * - Start cells moved, clock tree, scan chains
+     - none moved, both unchanged
+     - 0 moved; the frozen check passes ports, pins, pin order, outline, placement and clock tree; 16 chains shifted through
+     - run 27, sign-off; ``make scan-shift``
+   * - Patch and repair
+     - the smallest patch
+     - 4 cells added, 0 removed, 2 pins of existing cells reconnected; the repair resized 7 cells of release 1.1 and 1 of the patch
+     - ``eco/revision_1.patch``, run 26
+   * - Nets routed again
+     - under 1% (about 800)
+     - 34 of 79,850
+     - run 27, sign-off frozen check
+   * - Equivalence
+     - final netlist equal to revision 1's synthesis and RTL
+     - equiv and rtl pass; the patch alone is proved equal by ``make rev1-patch-check``
+     - run 27, sign-off
+   * - Abstract LEF
+     - identical to release 1.1's
+     - identical
+     - run 27, ``make rev1-abstract-same``
+   * - Clock tree at SS, mode ``func``
+     - skew at most 50 ps
+     - skew 24.1 ps, insertion 322.8 to 346.8 ps
+     - run 27, ``scripts/clock_report.tcl``
+   * - Power, IR drop, DRC, LVS
+     - as release 1.1
+     - 91.5 mW; VDD 1.06%; 0 router and 0 deck markers; LVS pass
+     - run 27, sign-off
+   * - Bench, coverage and mutants
+     - every run passes; 90% lines and branches; 26 of 30 and 14 of 20 mutants
+     - 18 of 18 runs; 99.1% lines, 98.0% branches; 28 of 30 and 20 of 20
+     - run 27, sign-off; ``make bench``
+
+Release 1.1
+~~~~~~~~~~~
+
 The figures come from layout run 25, the one-piece ``make signoff`` of commit ``76c0ae8`` from a clean checkout, and its sign-off run (``runs/signoff.csv``, written by ``signoff run --record``), unless the source column names another run. That run gave **SIGNOFF PASS** with 28 checks passed.
 
 .. list-table::
