@@ -8,14 +8,13 @@ Revision 1
 
 Revision 1 is a late functional change, made as an ECO on release 1.1's routed layout. Nothing changes at the pins. The abstract LEF, the port budgets, the clocks, the scan chains and the reset are release 1.1's, and ``make rev1-abstract-same`` fails unless revision 1's abstract LEF is identical to release 1.1's. Two things change in the function (interface specification, routing and discard, and the register map):
 
-=================================== =========================================== ===========================================
-Item                                Release 1.1 (revision 0)                    Revision 1
-=================================== =========================================== ===========================================
-``tw`` header whose ``ROUTE`` is 2  Sent back out of ``tw``                      Discarded at the input, counted in
-                                                                                ``DISCARDED[2]``, its credit owed at once
-``INFO`` bits 15:8                  0                                           1
-``INFO`` bits 7:0                   ``BUFFER_DEPTH`` (112)                      ``BUFFER_DEPTH`` (112)
-=================================== =========================================== ===========================================
+================================== ======================== ===============================================================
+Item                               Release 1.1 (revision 0) Revision 1
+================================== ======================== ===============================================================
+``tw`` header whose ``ROUTE`` is 2 Sent back out of ``tw``  Discarded, counted in ``DISCARDED[2]``, its credit owed at once
+``INFO`` bits 15:8                 0                        1
+``INFO`` bits 7:0                  ``BUFFER_DEPTH`` (112)   ``BUFFER_DEPTH`` (112)
+================================== ======================== ===============================================================
 
 Software tells the two apart by ``INFO``. Where your twin routers' tables can both send a destination across (a table written in mid-traffic, or a destination that neither half owns), release 1.1 lets its packets circulate between the twins and hold twin-link credits and buffer slots in both, and revision 1 discards them at the second router.
 
