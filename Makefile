@@ -35,14 +35,18 @@ bench:
 bench-1.1:
 	bash tb/run_bench.sh $(if $(BENCH_JOBS),--jobs $(BENCH_JOBS)) --design designs/fabric_router_1_1.json
 
-# Edited copies of the RTL, each of which must be stopped by the check that it names
+# Edited copies of the RTL, each of which must be stopped by the check that it
+# names. BENCH_FAULT_JOBS cases run side by side, each in its own folder.
+BENCH_FAULT_CASES = $(sort $(wildcard tests/cases/bench_*.sed))
+BENCH_FAULT_JOBS ?= 1
+
 bench-faults:
-	@failed=""; \
-	for case in tests/cases/bench_*.sed; do \
-	  bash tb/run_bench.sh $(if $(BENCH_JOBS),--jobs $(BENCH_JOBS)) --fault $$case || failed="$$failed $$case"; \
-	done; \
-	if [ -n "$$failed" ]; then echo "bench faults not caught:$$failed"; exit 1; fi; \
-	echo "every bench fault was caught by its check"
+	@$(MAKE) --no-print-directory -k -O -j$(BENCH_FAULT_JOBS) $(addprefix bench-fault/,$(BENCH_FAULT_CASES)) \
+	  || { echo "bench faults not caught: see the FAIL lines above"; exit 1; }
+	@echo "every bench fault was caught by its check"
+
+bench-fault/%:
+	@bash tb/run_bench.sh $(if $(BENCH_JOBS),--jobs $(BENCH_JOBS)) --fault $* || { echo "FAIL bench fault $* was not caught"; exit 1; }
 
 # Checks of every landing
 ci:
