@@ -1,5 +1,9 @@
 include = "signoff/fabric_router.limits.toml"
 design = "designs/fabric_router_1_1.json"
+# The timing checks ended 56 minutes into a whole run on one machine, and
+# their one-thread audit passed the 60-minute time-out on a slower one:
+# allow 160 minutes
+patience = 8
 
 [files]
 synth = "build/flow/results/1_synth.v"

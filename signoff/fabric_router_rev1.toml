@@ -1,6 +1,10 @@
 include = "signoff/fabric_router.limits.toml"
 name = "fabric_router-rev1"
 design = "design.json"
+# The timing checks ended 56 minutes into a whole run on one machine, and
+# their one-thread audit passed the 60-minute time-out on a slower one:
+# allow 160 minutes
+patience = 8
 
 [files]
 synth = "build/rev1/results/1_synth.v"
