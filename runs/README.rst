@@ -231,6 +231,33 @@ Each row is a run that decided something, failed ones too. The record named in t
      - 0 router, 0 deck
      - the frozen check: 4 added, 0 removed, 7 resized, 0 moved, 34 nets rerouted
      - ``worst_paths_rev1.rst``
+   * - 28
+     - ``make signoff-releases SIGNOFF_ARGS=--record`` from a clean checkout on a replaced machine, release 1.1's part: 23 sign-off checks PASS, the four timing-audit checks stopped by their time-out, SIGNOFF FAIL
+     - +47.0 (sign-off), +43.6 (flow)
+     - 0
+     - +14.1 (sign-off), +13.2 (flow)
+     - 0
+     - 0 router, 0 deck
+     - 12,033 of cells (sign-off), as run 25
+     - this page
+   * - 28t
+     - release 1.1's four timing-audit checks on run 28's build, ``--only`` with ``patience = 8``
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - this page
+   * - 29
+     - revision 1's part of run 28 (``make signoff-rev1 SIGNOFF_ARGS=--record``) on run 28's build
+     - +11.7 (flow)
+     - 0
+     - +13.2 (flow)
+     - n/a
+     - 0 router
+     - 4 cells added, 8 resized, 0 moved, as run 26
+     - this page
 
 Run 12 was made from the files of commit ``69ae5f8`` (its flow scripts were committed there after the run). Run 21 is ``make signoff`` of commit ``df1ae92`` from a clean checkout, and its sign-off figures are in ``signoff.csv``, written by ``signoff run --record``. Runs 20 and 21 are the same layout, byte for byte. The flow's own extraction gave +25.7 and +12.8 ps on run 11 and +32.5 and +13.6 ps on run 12. Cell counts leave out taps and fill.
 
@@ -245,3 +272,9 @@ Run 25 is ``make signoff SIGNOFF_ARGS=--record`` of commit ``76c0ae8`` from a cl
 Run 25r is ``make final`` in the same build after revision 1's RTL landed (commits ``df37fe4`` and ``7855264``, 8 threads). Release 1.1 is built from ``designs/fabric_router_1_1.json``, which takes ``rtl/release_1_1/rtr_revision.sv`` (revision 0). Its synthesized netlist, final netlist and final DEF are run 25's byte for byte; the SPEF differs only in its date line and the GDS in its time stamps. ``signoff run signoff/fabric_router.toml --only lock,design,bench,coverage,mutants,equiv,rtl`` on commit ``f627d9b`` passed all seven, the bench with revision 1's testbench (``release_1_1.rst``).
 
 Run 26 is ``make rev1-eco rev1-final`` of commit ``2057da3`` on run 25r's build, with 8 threads, in about 8 minutes. Run 27 is ``make signoff-rev1 SIGNOFF_ARGS=--record`` of commit ``763155f`` on run 26's build, in 1 hour 27 minutes, of which sign-off took 64. Its figures are the ``fabric_router-rev1`` rows of ``signoff.csv``, and release 1.2 stands on it (``release_1_2.rst``).
+
+Run 28 is ``make signoff-releases SIGNOFF_ARGS=--record`` of commit ``e71831d`` from a clean checkout, with 8 threads, on a machine of the same kind that had replaced the one of runs 25 to 27, whose build was lost with it. Release 1.1's layout and own checks took 75 minutes beside a CI run. Its sign-off passed 23 checks, and the 11 figures that it wrote to ``signoff.csv`` equal run 25's to the last digit (setup +46.99 ps, hold +14.10 ps, 65,712 synthesized cells, 91.539 mW); its worst-path tables equal ``worst_paths.rst``. The checks clocks, sdc, constrained and exceptions failed because the one-thread timing audit that they share had not ended after its 60-minute time-out, so that the run's verdict is SIGNOFF FAIL and its record is not committed. On the earlier machine the same checks had ended 56 minutes into the whole run. The final DEF has SHA-256 ``1b69d1c91576...``, so that a later build can be compared with it byte for byte; run 25's DEF was not hashed and is gone, so only its figures can be compared.
+
+Commit ``11dba0d`` sets ``patience = 8`` (160 minutes) in both sign-off configurations. Run 28t is ``signoff run signoff/fabric_router.toml --only clocks,sdc,constrained,exceptions`` of that commit on run 28's build, beside run 29. The audit of mode ``shift`` took 106 minutes.
+
+Run 29 is the revision 1 part of run 28, ``make signoff-rev1 SIGNOFF_ARGS=--record``. The clone was moved to commit ``11dba0d``, which changes only the sign-off configurations' time-out, during its revision 1 steps and before its sign-off began. It regenerated ``eco/revision_1.patch`` identically, proved the patched netlist equal to revision 1's synthesis and the unpatched and wrongly patched ones different, saw each of its patch and layout faults fail as they must, and gave run 26's layout figures: 4 cells placed, 11 nets routed again, the repair resized 8 cells and moved none, setup +11.7 ps and hold +30.6 ps at SS, hold +13.2 ps at FF (flow). The abstract LEF is release 1.1's. Revision 1's final DEF has SHA-256 ``24822960a35f...``.
