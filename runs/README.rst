@@ -241,7 +241,7 @@ Each row is a run that decided something, failed ones too. The record named in t
      - 12,033 of cells (sign-off), as run 25
      - this page
    * - 28t
-     - release 1.1's four timing-audit checks on run 28's build, ``--only`` with ``patience = 8``
+     - release 1.1's four timing-audit checks on run 28's build, ``--only`` with ``patience = 8``: clocks, sdc, constrained and exceptions PASS
      - n/a
      - n/a
      - n/a
@@ -250,10 +250,10 @@ Each row is a run that decided something, failed ones too. The record named in t
      - n/a
      - this page
    * - 29
-     - revision 1's part of run 28 (``make signoff-rev1 SIGNOFF_ARGS=--record``) on run 28's build
-     - +11.7 (flow)
+     - revision 1's part of run 28 (``make signoff-rev1 SIGNOFF_ARGS=--record``) on run 28's build: SIGNOFF PASS, 28 checks
+     - +11.7 (sign-off), +11.7 (flow)
      - 0
-     - +13.2 (flow)
+     - +14.1 (sign-off), +13.2 (flow)
      - n/a
      - 0 router
      - 4 cells added, 8 resized, 0 moved, as run 26
@@ -275,6 +275,6 @@ Run 26 is ``make rev1-eco rev1-final`` of commit ``2057da3`` on run 25r's build,
 
 Run 28 is ``make signoff-releases SIGNOFF_ARGS=--record`` of commit ``e71831d`` from a clean checkout, with 8 threads, on a machine of the same kind that had replaced the one of runs 25 to 27, whose build was lost with it. Release 1.1's layout and own checks took 75 minutes beside a CI run. Its sign-off passed 23 checks, and the 11 figures that it wrote to ``signoff.csv`` equal run 25's to the last digit (setup +46.99 ps, hold +14.10 ps, 65,712 synthesized cells, 91.539 mW); its worst-path tables equal ``worst_paths.rst``. The checks clocks, sdc, constrained and exceptions failed because the one-thread timing audit that they share had not ended after its 60-minute time-out, so that the run's verdict is SIGNOFF FAIL and its record is not committed. On the earlier machine the same checks had ended 56 minutes into the whole run. The final DEF has SHA-256 ``1b69d1c91576...``, so that a later build can be compared with it byte for byte; run 25's DEF was not hashed and is gone, so only its figures can be compared.
 
-Commit ``11dba0d`` sets ``patience = 8`` (160 minutes) in both sign-off configurations. Run 28t is ``signoff run signoff/fabric_router.toml --only clocks,sdc,constrained,exceptions`` of that commit on run 28's build, beside run 29. The audit of mode ``shift`` took 106 minutes.
+Commit ``11dba0d`` sets ``patience = 8`` (160 minutes) in both sign-off configurations. Run 28t is ``signoff run signoff/fabric_router.toml --only clocks,sdc,constrained,exceptions`` of that commit on run 28's build, beside run 29. All four passed, after 126 minutes, and their three figures equal run 25's (63,512 timed endpoints, 6 exceptions, 0 excepted endpoints). The audit took 119 minutes in mode ``func`` and 106 in mode ``shift``, against the 160 now allowed.
 
-Run 29 is the revision 1 part of run 28, ``make signoff-rev1 SIGNOFF_ARGS=--record``. The clone was moved to commit ``11dba0d``, which changes only the sign-off configurations' time-out, during its revision 1 steps and before its sign-off began. It regenerated ``eco/revision_1.patch`` identically, proved the patched netlist equal to revision 1's synthesis and the unpatched and wrongly patched ones different, saw each of its patch and layout faults fail as they must, and gave run 26's layout figures: 4 cells placed, 11 nets routed again, the repair resized 8 cells and moved none, setup +11.7 ps and hold +30.6 ps at SS, hold +13.2 ps at FF (flow). The abstract LEF is release 1.1's. Revision 1's final DEF has SHA-256 ``24822960a35f...``.
+Run 29 is the revision 1 part of run 28, ``make signoff-rev1 SIGNOFF_ARGS=--record``. The clone was moved to commit ``11dba0d``, which changes only the sign-off configurations' time-out, during its revision 1 steps and before its sign-off began. It regenerated ``eco/revision_1.patch`` identically, proved the patched netlist equal to revision 1's synthesis and the unpatched and wrongly patched ones different, saw each of its patch and layout faults fail as they must, and gave run 26's layout figures: 4 cells placed, 11 nets routed again, the repair resized 8 cells and moved none, setup +11.7 ps and hold +30.6 ps at SS, hold +13.2 ps at FF (flow). The abstract LEF is release 1.1's. Revision 1's final DEF has SHA-256 ``24822960a35f...``. Its sign-off gave SIGNOFF PASS with 28 checks (lock was not applicable in the clone, which has no locked copy beside it), the timing audit taking just under 120 minutes, and the 14 figures that it wrote equal run 27's rows of ``signoff.csv`` to the last digit, so that file is unchanged.
