@@ -3,6 +3,7 @@
 .DEFAULT_GOAL := help
 
 include flow/flow.mk
+include flow/release_2_0.mk
 include formal/model.mk
 
 SIGNOFF_CONFIG = signoff/fabric_router.toml

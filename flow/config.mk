@@ -37,8 +37,7 @@ export CORE_AREA = $(CORE_MARGIN) $(CORE_MARGIN) \
   $(shell echo "$(FLOORPLAN_HEIGHT) $(CORE_MARGIN)" | awk '{print $$1 - $$2}')
 
 # Die: rectangle, the bounding box with the notch blocked, or L, drawn as a
-# six-point polygon. The L routes clean only with DETAILED_ROUTER = openroad,
-# as the flow's router flags every pin on the notch's edges.
+# six-point polygon
 export DIE_SHAPE ?= rectangle
 
 # Floorplan hooks
@@ -102,7 +101,7 @@ export PLACE_DENSITY ?= 0.62
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
-export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_enable_tree.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/post_global_place.tcl
 export PRE_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/corner_release.tcl
 export SCAN_CHAINS = 16
 export SCAN_ENABLE_PORT = scan_en
@@ -114,6 +113,13 @@ export SCAN_ENABLE_INVERTER = INVx2_ASAP7_75t_L
 export SCAN_ENABLE_FANOUT = 24
 export SCAN_ENABLE_TRUNK_BUFFER = BUFx12f_ASAP7_75t_L
 export SCAN_ENABLE_TRUNK_FANOUT = 6
+
+# Spare cells for metal-only changes, in clusters about SPARE_PITCH um apart,
+# added after global placement where SPARE_CELLS is 1, and listed in SPARE_LIST
+export SPARE_CELLS ?= 0
+export SPARE_PITCH = 28
+export SPARE_PREFIX = spare_
+export SPARE_LIST = $(FLOW_BUILD)/results/spares.csv
 
 # Wire parasitics of the estimates, measured on this block's extraction
 export LAYER_PARASITICS_FILE = $(FLOW_SCRIPTS)/layer_rc.tcl
@@ -149,8 +155,11 @@ export GRT_LAYER_ADJUSTMENT = 0.2
 export GRT_UPPER_LAYER_ADJUSTMENT = 0
 
 # Detailed route
-# The router is the flow's own, or openroad on the L die only
+# The router is the flow's own, or openroad on the L die only. On the L, the
+# flow's router marks each pin on the notch's edges against the notch, which
+# it takes for an obstruction: the check after it counts every other marker.
 export DETAILED_ROUTER ?= flow
+export POST_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/post_detail_route.tcl
 export DETAILED_ROUTE_END_ITERATION = 64
 export DETAILED_ROUTE_THREADS = 6
 

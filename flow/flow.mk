@@ -22,13 +22,14 @@ RTL_FILES ?= $(addprefix $(FLOW_REPO)/,$(shell python3 -c 'import json, sys; pri
 
 # Settings that may come from the command line count into the stage keys
 FLOW_SETTINGS = FLOORPLAN_WIDTH=$(FLOORPLAN_WIDTH) FLOORPLAN_HEIGHT=$(FLOORPLAN_HEIGHT) PLACE_DENSITY=$(PLACE_DENSITY) FLOW_MODE=$(FLOW_MODE) \
-  FLOW_NUM_CORES=$(FLOW_NUM_CORES) DIE_SHAPE=$(DIE_SHAPE)
+  FLOW_NUM_CORES=$(FLOW_NUM_CORES) DIE_SHAPE=$(DIE_SHAPE) SPARE_CELLS=$(SPARE_CELLS)
 
 FLOW_ORFS = cd $(FLOW_WORK) && $(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(FLOW_REPO)/flow/config.mk WORK_HOME=$(FLOW_WORK) FLOW_BUILD=$(FLOW_BUILD) \
   NUM_CORES=$(FLOW_NUM_CORES) OPENROAD_EXE=$(PNR_EXE) CTS_TOOL_ARGS="$(CTS_TOOL_ARGS)" \
   $(if $(FLOORPLAN_WIDTH),FLOORPLAN_WIDTH=$(FLOORPLAN_WIDTH)) $(if $(FLOORPLAN_HEIGHT),FLOORPLAN_HEIGHT=$(FLOORPLAN_HEIGHT)) \
-  $(if $(PLACE_DENSITY),PLACE_DENSITY=$(PLACE_DENSITY)) $(if $(DIE_SHAPE),DIE_SHAPE=$(DIE_SHAPE))
+  $(if $(PLACE_DENSITY),PLACE_DENSITY=$(PLACE_DENSITY)) $(if $(DIE_SHAPE),DIE_SHAPE=$(DIE_SHAPE)) \
+  $(if $(SPARE_CELLS),SPARE_CELLS=$(SPARE_CELLS))
 
 # Run a step with its log, and tell where it stands
 # $(1) log name, $(2) commands
@@ -96,7 +97,8 @@ $(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_STAMPS)/floorplan.key $(FLOW_NETLIST)
 floorplan: $(FLOW_RESULTS)/2_floorplan.odb
 
 # Placement: a first global placement, scan stitching, timing-driven global placement
-PLACE_SCRIPTS = $(addprefix $(FLOW_REPO)/flow/scripts/,scan_stitch.tcl scan_enable_tree.tcl corner_release.tcl)
+PLACE_SCRIPTS = $(addprefix $(FLOW_REPO)/flow/scripts/,scan_stitch.tcl post_global_place.tcl scan_enable_tree.tcl spare_cells.tcl \
+  corner_release.tcl)
 
 $(FLOW_STAMPS)/place.key: $(FLOW_STAMPS)/floorplan.key flow-force
 	$(call flow_key,$(PLACE_SCRIPTS),$(FLOW_SETTINGS),$(FLOW_STAMPS)/floorplan.key)
@@ -204,6 +206,16 @@ place-picture: $(FLOW_PLACED_DEF)
 	  $(or $(PYTHON_EXE),python3) $(FLOW_REPO)/flow/scripts/place_picture.py)
 	@grep -h "^Picture:" $(FLOW_LOGS)/place_picture.log
 
+# Picture of the routed design with its spare cells marked
+LAYOUT_PICTURE ?= $(FLOW_REPO)/runs/layout.png
+
+.PHONY: layout-picture
+layout-picture: $(FLOW_FINAL)
+	$(call flow_step,layout_picture,PLATFORM_DIR=$(FLOW_PLATFORM) PLACED_DEF=$(FLOW_VIEWS)/6_final.def PICTURE=$(LAYOUT_PICTURE) \
+	  PICTURE_WIDTH=640 SPARE_PREFIX=$(if $(filter 1,$(SPARE_CELLS)),$(call flow_setting,SPARE_PREFIX)) \
+	  $(or $(PYTHON_EXE),python3) $(FLOW_REPO)/flow/scripts/place_picture.py)
+	@grep -h "^Picture:" $(FLOW_LOGS)/layout_picture.log
+
 # Clock tree, with timing repair behind it
 CTS_SCRIPTS = $(addprefix $(FLOW_REPO)/flow/scripts/,cts.tcl post_cts.tcl scan_order.tcl)
 
@@ -233,9 +245,11 @@ global-route: $(FLOW_RESULTS)/5_1_grt.odb
 
 # Detailed route and filler cells. The routed database is kept under its own
 # name, so that the ECO can be redone alone.
-ROUTE_SCRIPTS = $(addprefix $(FLOW_REPO)/flow/scripts/,write_def.tcl detail_route_def.tcl read_routed_def.tcl)
+ROUTE_SCRIPTS = $(addprefix $(FLOW_REPO)/flow/scripts/,write_def.tcl detail_route_def.tcl read_routed_def.tcl post_detail_route.tcl route_markers.tcl)
 ROUTER_SETTING = $(or $(DETAILED_ROUTER),$(call flow_setting,DETAILED_ROUTER))
 DIE_SETTING = $(or $(DIE_SHAPE),$(call flow_setting,DIE_SHAPE))
+DIE_ENV = DIE_SHAPE=$(DIE_SETTING) NOTCH_WIDTH_SHARE=$(call flow_setting,NOTCH_WIDTH_SHARE) \
+  NOTCH_HEIGHT_SHARE=$(call flow_setting,NOTCH_HEIGHT_SHARE)
 
 $(FLOW_STAMPS)/route.key: $(FLOW_STAMPS)/grt.key flow-force
 	$(call flow_key,$(ROUTE_SCRIPTS),$(call flow_config_part,/^# Detailed route$$/,/^# Final report$$/) $(ROUTER_SETTING),$(FLOW_STAMPS)/grt.key)
@@ -302,14 +316,14 @@ FLOW_EXTRACT_ENV = PLATFORM_DIR=$(FLOW_PLATFORM) BUFFER_MACRO=$(call flow_settin
 # routed again. Its result is 5_route.odb, which the final stage reads; the
 # result of a failed ECO is moved aside.
 ECO_SCRIPTS = $(addprefix $(FLOW_REPO)/,flow/scripts/eco.tcl flow/scripts/layer_rc.tcl scripts/timing_setup.tcl \
-  flow/scripts/extraction_setup.tcl flow/scripts/extract.tcl)
+  flow/scripts/extraction_setup.tcl flow/scripts/extract.tcl flow/scripts/route_markers.tcl)
 FLOW_ECO = $(FLOW_BUILD)/eco
 
 $(FLOW_STAMPS)/eco.key: $(FLOW_STAMPS)/route.key flow-force
 	$(call flow_key,$(ECO_SCRIPTS) $(FLOW_SDC),$(call flow_setting,HOLD_DELAY_CELLS) $(call flow_setting,EXTRACTION_CUT_RESISTANCE),$(FLOW_STAMPS)/route.key)
 
 $(FLOW_RESULTS)/5_route.odb: $(FLOW_STAMPS)/eco.key $(FLOW_RESULTS)/5_route_pre_eco.odb
-	$(call flow_step,eco,$(FLOW_EXTRACT_ENV) EXTRACT_COMMAND="$(FLOW_OPENROAD) $(FLOW_REPO)/flow/scripts/extract.tcl" \
+	$(call flow_step,eco,$(FLOW_EXTRACT_ENV) $(DIE_ENV) EXTRACT_COMMAND="$(FLOW_OPENROAD) $(FLOW_REPO)/flow/scripts/extract.tcl" \
 	  HOLD_DELAY_CELLS="$(call flow_setting,HOLD_DELAY_CELLS)" ECO_DB_IN=$(FLOW_RESULTS)/5_route_pre_eco.odb \
 	  ECO_DB_OUT=$@ ECO_REPORT=$(FLOW_ECO)/eco_report.txt $(PNR_COMMAND) $(FLOW_REPO)/flow/scripts/eco.tcl \
 	  || { if [ -f $@ ]; then mv $@ $(@:.odb=_eco_failed.odb); fi; exit 1; })
@@ -486,15 +500,61 @@ stage-margins-fault: $(FLOW_FINAL)
 # Scan shift through every chain of the routed netlist, and through one whose chain is cut
 .PHONY: scan-shift scan-shift-fault
 scan-shift: $(FLOW_FINAL)
-	$(call flow_step,scan_shift,NETLIST=$(FLOW_VIEWS)/6_final.v WORK_DIR=$(FLOW_BUILD)/scan_sim $(FLOW_REPO)/scripts/scan_shift_sim.sh)
+	$(call flow_step,scan_shift,SPARE_PREFIX=$(call flow_setting,SPARE_PREFIX) NETLIST=$(FLOW_VIEWS)/6_final.v WORK_DIR=$(FLOW_BUILD)/scan_sim $(FLOW_REPO)/scripts/scan_shift_sim.sh)
 	@grep -h "^Scan shift: \(PASS\|FAIL\)" $(FLOW_LOGS)/scan_shift.log
 
 scan-shift-fault: $(FLOW_FINAL)
-	@if NETLIST=$(FLOW_VIEWS)/6_final.v WORK_DIR=$(FLOW_BUILD)/scan_sim_fault NETLIST_EDIT=$(FLOW_CASES)/scan_chain_break.pl \
+	@if SPARE_PREFIX=$(call flow_setting,SPARE_PREFIX) NETLIST=$(FLOW_VIEWS)/6_final.v WORK_DIR=$(FLOW_BUILD)/scan_sim_fault NETLIST_EDIT=$(FLOW_CASES)/scan_chain_break.pl \
 	    $(FLOW_REPO)/scripts/scan_shift_sim.sh > $(FLOW_LOGS)/scan_shift_fault.log 2>&1; then \
 	  echo "Flow: the scan shift passed a cut chain, which must fail"; exit 1; fi
 	@grep -h "FAIL" $(FLOW_LOGS)/scan_shift_fault.log
 	@echo "Flow: the scan shift failed on the cut chain, as it must"
+
+# The ECO stage on a copy of the routed layout spoiled on purpose: setup,
+# hold and slew broken and their nets routed again, where it must repair
+# every violation and leave the router none
+FLOW_ECO_SPOIL = $(FLOW_BUILD)/eco_spoil
+
+.PHONY: eco-spoil
+eco-spoil: $(FLOW_RESULTS)/5_route.odb
+	@mkdir -p $(FLOW_ECO_SPOIL)
+	$(call flow_step,eco_spoil,$(FLOW_EXTRACT_ENV) $(DIE_ENV) SPOIL_DB_IN=$(FLOW_RESULTS)/5_route.odb \
+	  SPOIL_DB_OUT=$(FLOW_ECO_SPOIL)/spoiled.odb $(PNR_COMMAND) $(FLOW_CASES)/eco_spoil.tcl)
+	@grep -h "^ECO spoil:" $(FLOW_LOGS)/eco_spoil.log
+	$(call flow_step,eco_spoil_repair,$(FLOW_EXTRACT_ENV) $(DIE_ENV) EXTRACT_COMMAND="$(FLOW_OPENROAD) $(FLOW_REPO)/flow/scripts/extract.tcl" \
+	  HOLD_DELAY_CELLS="$(call flow_setting,HOLD_DELAY_CELLS)" ECO_DB_IN=$(FLOW_ECO_SPOIL)/spoiled.odb \
+	  ECO_DB_OUT=$(FLOW_ECO_SPOIL)/repaired.odb ECO_REPORT=$(FLOW_ECO_SPOIL)/eco_report.txt $(PNR_COMMAND) $(FLOW_REPO)/flow/scripts/eco.tcl)
+	@grep -h "^ECO:" $(FLOW_LOGS)/eco_spoil_repair.log
+
+# The split of the router's markers on a report with markers off the notch's
+# edge and between nets, which must count as violations
+.PHONY: route-markers-fault
+route-markers-fault:
+	@tclsh $(FLOW_CASES)/route_markers_fault.tcl
+
+# Spare cells at each stage after their placement: none removed, resized or
+# moved, inputs still tied and outputs still open; and the check on a layout
+# that lost one and on one where one moved, where it must fail
+SPARE_STAGES = place=$(FLOW_RESULTS)/3_place.odb cts=$(FLOW_RESULTS)/4_cts.odb grt=$(FLOW_RESULTS)/5_1_grt.odb \
+  route=$(FLOW_RESULTS)/5_route.odb final=$(FLOW_RESULTS)/6_final.odb
+SPARE_CHECK_ENV = PLATFORM_DIR=$(FLOW_PLATFORM) SPARE_LIST=$(FLOW_VIEWS)/spares.csv SPARE_PREFIX=$(call flow_setting,SPARE_PREFIX)
+
+.PHONY: spares-check spares-check-fault
+spares-check: $(FLOW_FINAL)
+	@failed=0; for stage_db in $(SPARE_STAGES); do stage=$${stage_db%%=*}; db=$${stage_db#*=}; \
+	  $(SPARE_CHECK_ENV) STAGE=$$stage DESIGN_DB=$$db $(PNR_COMMAND) $(FLOW_REPO)/scripts/check_spares.tcl \
+	    > $(FLOW_LOGS)/spares_$$stage.log 2>&1 || failed=1; \
+	  grep -h "^Spares: \(PASS\|FAIL\)" $(FLOW_LOGS)/spares_$$stage.log || { echo "Spares: FAIL $$stage printed no verdict"; failed=1; }; done; \
+	  if [ $$failed -ne 0 ]; then echo "Flow: the spare cells changed"; exit 1; fi
+
+spares-check-fault: $(FLOW_FINAL)
+	@for case in spares_lost_one spares_moved_one; do \
+	  if $(SPARE_CHECK_ENV) STAGE=final DESIGN_DB=$(FLOW_RESULTS)/6_final.odb CHECK_EDIT=$(FLOW_CASES)/$$case.tcl \
+	      $(PNR_COMMAND) $(FLOW_REPO)/scripts/check_spares.tcl > $(FLOW_LOGS)/spares_fault_$$case.log 2>&1; then \
+	    echo "Flow: the spare check passed $$case, which must fail"; exit 1; fi; \
+	  grep -h "Spares: FAIL" $(FLOW_LOGS)/spares_fault_$$case.log | head -2 | grep . \
+	    || { echo "Flow: the spare check failed on $$case without 'Spares: FAIL'"; exit 1; }; \
+	  echo "Flow: the spare check failed on $$case, as it must"; done
 
 # Global route overflow check on a log that overflows
 .PHONY: route-overflow-fault
@@ -513,9 +573,10 @@ SIGNOFF_ARGS ?=
 # stages to GDS run one step at a time whatever -j is given, since each stage's
 # steps are separate goals of one make of the flow scripts.
 FLOW_CHECK_JOBS ?= 3
-FLOW_PRODUCTS = views congestion-map place-picture
+FLOW_PRODUCTS = views congestion-map place-picture $(if $(filter 1,$(SPARE_CELLS)),layout-picture)
 FLOW_CHECKS = clock-report rc-correlation stage-margins scan-shift views-check clock-report-fault rc-correlation-fault \
-  stage-margins-fault route-overflow-fault scan-shift-fault views-check-fault
+  stage-margins-fault route-overflow-fault scan-shift-fault views-check-fault \
+  $(if $(filter 1,$(SPARE_CELLS)),spares-check spares-check-fault) $(if $(filter L,$(DIE_SHAPE)),eco-spoil route-markers-fault)
 
 .PHONY: signoff-all
 signoff-all: $(FLOW_FINAL)

@@ -68,7 +68,7 @@ $(REV1_ECO)/4_fill.odb: $(REV1_STAMPS)/eco_fill.key $(REV1_ECO)/3_route.odb
 
 # The flow's own ECO on the patched layout, called as the eco target calls it
 $(REV1_ECO)/5_repair.odb: $(REV1_STAMPS)/repair.key $(REV1_ECO)/4_fill.odb
-	$(call rev1_step,5_repair,$(FLOW_EXTRACT_ENV) EXTRACT_COMMAND="$(FLOW_OPENROAD) $(FLOW_REPO)/flow/scripts/extract.tcl" \
+	$(call rev1_step,5_repair,$(FLOW_EXTRACT_ENV) $(DIE_ENV) EXTRACT_COMMAND="$(FLOW_OPENROAD) $(FLOW_REPO)/flow/scripts/extract.tcl" \
 	  HOLD_DELAY_CELLS="$(call flow_setting,HOLD_DELAY_CELLS)" ECO_DB_IN=$(REV1_ECO)/4_fill.odb \
 	  ECO_DB_OUT=$@ ECO_REPORT=$(REV1_REPAIR)/eco_report.txt $(PNR_COMMAND) $(FLOW_REPO)/flow/scripts/eco.tcl)
 	@touch $@

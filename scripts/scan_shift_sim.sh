@@ -31,10 +31,12 @@ for flavor in R L SL; do
   done
 done
 
-# Count the scan flops that the chains must hold
-flops=$(grep -cE '^ *SDFH' "$work/netlist.v" || true)
+# Count the scan flops that the chains must hold. Spare flops stay off them.
+[ -n "$SPARE_PREFIX" ] || fail "SPARE_PREFIX is not set"
+spares=$(grep -E '^ *SDFH' "$work/netlist.v" | grep -cE "^ *SDFH[^ ]* +\\\\?$SPARE_PREFIX" || true)
+flops=$(( $(grep -cE '^ *SDFH' "$work/netlist.v" || true) - spares ))
 [ "$flops" -gt 0 ] || fail "no scan flops in the netlist"
-echo "Scan shift: $flops scan flops in $netlist"
+echo "Scan shift: $flops scan flops in $netlist, and $spares spare flops off the chains"
 
 ls "$work"/asap7sc7p5t_*.v "$work"/empty_*.v > "$work/files.f"
 echo "$repo/macros/fakeregfile_128x64.sv" >> "$work/files.f"

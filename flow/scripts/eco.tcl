@@ -23,6 +23,7 @@ set ::env(DESIGN_DB) $db_in
 source [file join [file dirname [info script]] .. .. scripts timing_setup.tcl]
 read_mode func
 source [file join [file dirname [info script]] layer_rc.tcl]
+source [file join [file dirname [info script]] route_markers.tcl]
 set block [ord::get_db_block]
 
 # Bar the kit's don't-use cells, as the flow does from the first step on
@@ -320,7 +321,7 @@ foreach name [unwired_nets] {
 puts "ECO: [llength $rerouted] nets to route again"
 if {$failed eq "" && [catch {
   route_touched
-  set route_violations [detailed_route_num_drvs]
+  set route_violations [route_violations $::work_dir/eco_route_drc.rpt [detailed_route_num_drvs]]
   if {![design_is_routed]} { error "nets are left unrouted" }
   set antenna_violations [check_antennas -report_file $work_dir/eco_antennas.rpt]
 } message]} {
@@ -343,6 +344,7 @@ if {$failed eq "" && [catch {
   set channel [open $work_dir/eco_drc.rpt r]
   set drc_violations [regexp -all -line {^violation type} [read $channel]]
   close $channel
+  set drc_violations [route_violations $work_dir/eco_drc.rpt $drc_violations]
 } message]} {
   set failed "design rule check: $message"
 }

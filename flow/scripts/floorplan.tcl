@@ -50,13 +50,16 @@ if {$::env(DIE_SHAPE) eq "L"} {
 # Keep cells out of the notch and its margin
 odb::dbBlockage_create $block $core_notch_x $core_notch_y $notch_x2 $notch_y2
 
-# Keep wires out of the notch on every layer. The obstruction stands back
-# from the inner edges by a little more than the wire spacing, so that the
-# pins that touch those edges are not too near it.
-set gap [um $::env(NOTCH_OBSTRUCTION_GAP)]
-foreach layer [$tech getLayers] {
-  if {[$layer getType] ne "ROUTING"} continue
-  odb::dbObstruction_create $block $layer [expr {$notch_x1 + $gap}] [expr {$notch_y1 + $gap}] $notch_x2 $notch_y2
+# On the bounding box, keep wires out of the notch on every layer. The
+# obstruction stands back from the inner edges by a little more than the wire
+# spacing, so that the pins that touch those edges are not too near it. The L
+# needs none: the notch lies outside its die.
+if {$::env(DIE_SHAPE) eq "rectangle"} {
+  set gap [um $::env(NOTCH_OBSTRUCTION_GAP)]
+  foreach layer [$tech getLayers] {
+    if {[$layer getType] ne "ROUTING"} continue
+    odb::dbObstruction_create $block $layer [expr {$notch_x1 + $gap}] [expr {$notch_y1 + $gap}] $notch_x2 $notch_y2
+  }
 }
 
 # Thin out the cells at the notch's inside corner, where the read paths turn

@@ -72,6 +72,8 @@ dbu = 1000
 die_points = []
 macros = []
 cells = []
+spare_prefix = os.environ.get("SPARE_PREFIX", "")
+spares = {}
 pins = []
 blockages = []
 unknown = set()
@@ -98,6 +100,11 @@ for section, text in statements(placed_def, ("COMPONENTS", "PINS", "BLOCKAGES"))
             macros.append((words[1].replace("\\", ""), words[2], box))
         elif master["class"] not in ("CORE SPACER", "CORE WELLTAP"):
             cells.append(box)
+            name = words[1].replace("\\", "")
+            if spare_prefix and name.startswith(spare_prefix):
+                cluster = name[len(spare_prefix):].split("_")[0]
+                spares.setdefault(cluster, db.Box())
+                spares[cluster] += box
     elif section == "PINS":
         words = text.split()
         if re.search(r"\+\s*USE\s+(POWER|GROUND)", text):
@@ -119,6 +126,8 @@ if not pins:
 if len(die_points) < 2:
     fail(f"no DIEAREA in {placed_def}")
 print(f"Picture: {len(macros)} macros, {len(pins)} pins, {len(cells)} cells")
+if spare_prefix and not spares:
+    fail(f"no cells named {spare_prefix}* in {placed_def}")
 
 # Take the die polygon where the DEF gives one, else the rectangle less the
 # placement blockage in its top right corner, which the floorplan puts on the notch
@@ -166,6 +175,7 @@ notch_layer = layer(0x909090, 0x909090, 5)
 paper_layer = layer(0xffffff, 0xffffff)
 pin_layers = {prefix: layer(color, color) for prefix, color in list(colors.items()) + [("other", other)]}
 macro_layer = layer(0xa8c8f0, 0x1f4e8c, 0, 2)
+spare_layer = layer(0x000000, 0x000000)
 text_layer = layer(0x202020, 0x202020)
 
 
@@ -246,6 +256,12 @@ for group, box in groups.items():
     for index, line in enumerate(lines):
         label(line, text_height, x, y + block - (index + 0.5) * line_height)
 
+# Mark each cluster of spare cells with a frame around it
+frame = 2 * dbu
+for box in spares.values():
+    ring = db.Region(box.enlarged(frame, frame)) - db.Region(box.enlarged(frame - dbu // 2, frame - dbu // 2))
+    top.shapes(spare_layer).insert(ring)
+
 # Key of the pin colors, in the empty corner of the notch
 entries = [(prefix, counts[prefix]) for prefix in interfaces]
 rest = sum(count for prefix, count in counts.items() if prefix not in colors)
@@ -256,13 +272,18 @@ key_x = corner.left + 12 * dbu
 key_y = corner.top - 10 * dbu
 masters_used = sorted(set(master for name, master, box in macros))
 key_width = round(0.95 * text_height * dbu * max(len(", ".join(masters_used)) + 5, 16))
-top.shapes(paper_layer).insert(db.Box(key_x - 3 * dbu, key_y - round((len(entries) + 0.7) * 6 * dbu), key_x + 12 * dbu + key_width, key_y + 4 * dbu))
+top.shapes(paper_layer).insert(db.Box(key_x - 3 * dbu, key_y - round((len(entries) + (1.7 if spares else 0.7)) * 6 * dbu), key_x + 12 * dbu + key_width, key_y + 4 * dbu))
 top.shapes(macro_layer).insert(db.Box(key_x, key_y - 2 * dbu, key_x + 6 * dbu, key_y + 2 * dbu))
 label(f"{', '.join(masters_used)} ({len(macros)})", text_height, key_x + 9 * dbu, key_y, anchor="left")
 for index, (prefix, count) in enumerate(entries, 1):
     y = key_y - index * 6 * dbu
     top.shapes(pin_layers[prefix]).insert(db.Box(key_x, y - dbu, key_x + 6 * dbu, y + dbu))
     label(f"{prefix} ({count} pins)", text_height, key_x + 9 * dbu, y, anchor="left")
+if spares:
+    y = key_y - (len(entries) + 1) * 6 * dbu
+    top.shapes(spare_layer).insert(db.Region(db.Box(key_x, y - 2 * dbu, key_x + 6 * dbu, y + 2 * dbu))
+                                   - db.Region(db.Box(key_x + dbu // 2, y - 2 * dbu + dbu // 2, key_x + 6 * dbu - dbu // 2, y + 2 * dbu - dbu // 2)))
+    label(f"spare cells ({len(spares)} clusters)", text_height, key_x + 9 * dbu, y, anchor="left")
 
 # Render at the die's aspect, with a small margin
 view = lay.LayoutView()

@@ -11,6 +11,9 @@ set groups [dict create]
 set count 0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ni $scan_masters} continue
+
+  # Leave spare flops off the chains
+  if {[string match $::env(SPARE_PREFIX)* [$inst getName]]} continue
   set clock [[$inst findITerm CLK] getNet]
   if {$clock eq "NULL"} { error "scan_order.tcl: [$inst getName] has no clock" }
   set box [$inst getBBox]

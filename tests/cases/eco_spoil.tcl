@@ -163,7 +163,8 @@ foreach net $nets {
 puts "ECO spoil: [llength $nets] nets to route again"
 global_route -end_incremental
 detailed_route -output_drc $work_dir/spoil_route_drc.rpt -verbose 1
-set route_violations [detailed_route_num_drvs]
+source [file join [file dirname [info script]] .. .. flow scripts route_markers.tcl]
+set route_violations [route_violations $work_dir/spoil_route_drc.rpt [detailed_route_num_drvs]]
 set channel [open $::env(PLATFORM_DIR)/lists/filler.txt r]
 filler_placement [split [string trim [read $channel]] \n]
 close $channel

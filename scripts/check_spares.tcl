@@ -1,0 +1,152 @@
+# Spare cell check
+
+proc spare_fail {message} {
+  puts "Spares: FAIL $message"
+  exit 1
+}
+
+proc spare_env {name} {
+  if {![info exists ::env($name)] || $::env($name) eq ""} { return "" }
+  return $::env($name)
+}
+
+set stage [spare_env STAGE]
+if {$stage eq ""} { spare_fail "STAGE is not set" }
+
+# Read the list
+proc read_spare_list {path stage} {
+  if {$path eq ""} { spare_fail "$stage: SPARE_LIST is not set" }
+  if {![file readable $path]} { spare_fail "$stage: no spare list at $path" }
+  set channel [open $path r]
+  set lines [split [string trim [read $channel]] \n]
+  close $channel
+  if {[lindex $lines 0] ne "instance,master,cluster,x_um,y_um,orient"} {
+    spare_fail "$stage: $path does not start with the header instance,master,cluster,x_um,y_um,orient"
+  }
+  set spares {}
+  set number 1
+  foreach line [lrange $lines 1 end] {
+    incr number
+    set fields [split [string trim $line] ,]
+    lassign $fields name master cluster x y orient
+    if {[llength $fields] != 6 || $name eq "" || $master eq "" || $cluster eq ""
+        || ![string is double -strict $x] || ![string is double -strict $y]
+        || $orient ni {R0 R90 R180 R270 MX MY MXR90 MYR90}} {
+      spare_fail "$stage: $path line $number does not parse: $line"
+    }
+    lappend spares $fields
+  }
+  if {![llength $spares]} { spare_fail "$stage: $path lists no spares" }
+  return $spares
+}
+set spares [read_spare_list [spare_env SPARE_LIST] $stage]
+puts "Spares: $stage: [llength $spares] cells listed in [spare_env SPARE_LIST]"
+
+# Load the layout
+set design_db [spare_env DESIGN_DB]
+set layout_def [spare_env LAYOUT_DEF]
+if {$design_db ne ""} {
+  if {![file readable $design_db]} { spare_fail "$stage: no database at $design_db" }
+  if {[catch { read_db $design_db } message]} { spare_fail "$stage: $design_db does not load: $message" }
+} elseif {$layout_def ne ""} {
+  set platform [spare_env PLATFORM_DIR]
+  if {$platform eq ""} { spare_fail "$stage: PLATFORM_DIR is not set, needed for the LEFs of $layout_def" }
+  set lefs [list $platform/lef/asap7_tech_1x_201209.lef]
+  foreach flavor {L SL R} { lappend lefs $platform/lef/asap7sc7p5t_28_${flavor}_1x_220121a.lef }
+  lappend lefs $platform/lef/fakeregfile_128x64.lef
+  foreach lef $lefs {
+    if {![file readable $lef]} { spare_fail "$stage: no LEF at $lef" }
+  }
+  if {![file readable $layout_def]} { spare_fail "$stage: no DEF at $layout_def" }
+  if {[catch {
+    read_lef [lindex $lefs 0]
+    foreach lef [lrange $lefs 1 end] { read_lef $lef }
+    read_def $layout_def
+  } message]} {
+    spare_fail "$stage: $layout_def does not load: $message"
+  }
+} else {
+  spare_fail "$stage: neither DESIGN_DB nor LAYOUT_DEF is set"
+}
+set block [ord::get_db_block]
+if {$block eq "" || $block eq "NULL"} { spare_fail "$stage: the layout has no block" }
+set dbu [$block getDefUnits]
+
+# Spoil the layout for a fault case
+set edit [spare_env CHECK_EDIT]
+if {$edit ne ""} {
+  if {![file readable $edit]} { spare_fail "$stage: no edit script at $edit" }
+  puts "Spares: $stage: applying $edit"
+  if {[catch { source $edit } message]} { spare_fail "$stage: $edit did not apply: $message" }
+}
+
+# Tell a tie-low net: driven by a tie-low cell, or a ground net
+proc tied_low {net} {
+  if {$net eq "NULL"} { return 0 }
+  if {[$net getSigType] eq "GROUND"} { return 1 }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match TIELO* [[[$iterm getInst] getMaster] getName]]} { return 1 }
+  }
+  return 0
+}
+
+# Compare every listed cell with the layout
+set problems {}
+set kinds {}
+set clusters {}
+set gates 0
+foreach spare $spares {
+  lassign $spare name master cluster x y orient
+  dict incr kinds $master
+  dict set clusters $cluster 1
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    lappend problems "$name is missing"
+    continue
+  }
+  set actual [[$inst getMaster] getName]
+  if {$actual ne $master} {
+    lappend problems "$name is $actual, listed as $master"
+  }
+  lassign [$inst getLocation] inst_x inst_y
+  if {$inst_x != round($x * $dbu) || $inst_y != round($y * $dbu)} {
+    lappend problems [format "%s is at (%.3f, %.3f), listed at (%s, %s)" $name \
+      [expr {double($inst_x) / $dbu}] [expr {double($inst_y) / $dbu}] $x $y]
+  }
+  if {[$inst getOrient] ne $orient} {
+    lappend problems "$name is [$inst getOrient], listed as $orient"
+  }
+  if {[$inst getPlacementStatus] ni {FIRM FIXED LOCKED}} {
+    lappend problems "$name is [$inst getPlacementStatus], not FIRM or FIXED"
+  }
+  if {[string match TIELO* $master]} continue
+  incr gates
+
+  # Check the pins: inputs tied low, clock on a net, outputs without loads
+  foreach iterm [$inst getITerms] {
+    set mterm [$iterm getMTerm]
+    set net [$iterm getNet]
+    set pin "$name/[$mterm getName]"
+    if {[$mterm getSigType] in {POWER GROUND}} continue
+    if {[$mterm getIoType] eq "INPUT" && [$mterm getSigType] eq "CLOCK"} {
+      if {$net eq "NULL"} { lappend problems "$pin has no clock" }
+    } elseif {[$mterm getIoType] eq "INPUT"} {
+      if {![tied_low $net]} {
+        lappend problems "$pin is no longer tied low ([expr {$net eq "NULL" ? "open" : [$net getName]}])"
+      }
+    } elseif {$net ne "NULL"} {
+      set loads [expr {[llength [$net getITerms]] - 1 + [llength [$net getBTerms]]}]
+      if {$loads > 0} { lappend problems "$pin drives [expr {$loads == 1 ? "a load" : "$loads loads"}] on [$net getName]" }
+    }
+  }
+}
+
+# Report
+puts "Spares: $stage: cells per kind"
+foreach kind [lsort [dict keys $kinds]] { puts [format "Spares:   %5d %s" [dict get $kinds $kind] $kind] }
+if {[llength $problems]} {
+  foreach problem [lrange $problems 0 19] { puts "Spares: $stage: $problem" }
+  if {[llength $problems] > 20} { puts "Spares: $stage: and [expr {[llength $problems] - 20}] more" }
+  spare_fail "$stage: [llength $problems] problems in [llength $spares] listed cells"
+}
+puts "Spares: PASS $stage: $gates spares in [dict size $clusters] clusters, unchanged"
