@@ -127,7 +127,7 @@ export LAYER_PARASITICS_FILE = $(FLOW_SCRIPTS)/layer_rc.tcl
 # Setup margin at placement, in ps. The repairs of each stage from placement
 # to global route aim their own margin above zero, which must cover the slack
 # lost from that stage to extracted sign-off. The later hooks set theirs.
-export PLACE_SETUP_MARGIN = 50
+export PLACE_SETUP_MARGIN ?= 50
 export SETUP_SLACK_MARGIN = $(PLACE_SETUP_MARGIN)
 
 # Clock tree

@@ -22,14 +22,14 @@ RTL_FILES ?= $(addprefix $(FLOW_REPO)/,$(shell python3 -c 'import json, sys; pri
 
 # Settings that may come from the command line count into the stage keys
 FLOW_SETTINGS = FLOORPLAN_WIDTH=$(FLOORPLAN_WIDTH) FLOORPLAN_HEIGHT=$(FLOORPLAN_HEIGHT) PLACE_DENSITY=$(PLACE_DENSITY) FLOW_MODE=$(FLOW_MODE) \
-  FLOW_NUM_CORES=$(FLOW_NUM_CORES) DIE_SHAPE=$(DIE_SHAPE) SPARE_CELLS=$(SPARE_CELLS)
+  FLOW_NUM_CORES=$(FLOW_NUM_CORES) DIE_SHAPE=$(DIE_SHAPE) SPARE_CELLS=$(SPARE_CELLS) PLACE_SETUP_MARGIN=$(PLACE_SETUP_MARGIN)
 
 FLOW_ORFS = cd $(FLOW_WORK) && $(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(FLOW_REPO)/flow/config.mk WORK_HOME=$(FLOW_WORK) FLOW_BUILD=$(FLOW_BUILD) \
   NUM_CORES=$(FLOW_NUM_CORES) OPENROAD_EXE=$(PNR_EXE) CTS_TOOL_ARGS="$(CTS_TOOL_ARGS)" \
   $(if $(FLOORPLAN_WIDTH),FLOORPLAN_WIDTH=$(FLOORPLAN_WIDTH)) $(if $(FLOORPLAN_HEIGHT),FLOORPLAN_HEIGHT=$(FLOORPLAN_HEIGHT)) \
   $(if $(PLACE_DENSITY),PLACE_DENSITY=$(PLACE_DENSITY)) $(if $(DIE_SHAPE),DIE_SHAPE=$(DIE_SHAPE)) \
-  $(if $(SPARE_CELLS),SPARE_CELLS=$(SPARE_CELLS))
+  $(if $(SPARE_CELLS),SPARE_CELLS=$(SPARE_CELLS)) $(if $(PLACE_SETUP_MARGIN),PLACE_SETUP_MARGIN=$(PLACE_SETUP_MARGIN))
 
 # Run a step with its log, and tell where it stands
 # $(1) log name, $(2) commands
@@ -472,7 +472,7 @@ rc-correlation-fault: $(FLOW_FINAL)
 
 # Each stage's margin against the slack lost from it to the extracted layout
 STAGE_DATABASES = place=$(FLOW_RESULTS)/3_place.odb cts=$(FLOW_RESULTS)/4_cts.odb grt=$(FLOW_RESULTS)/5_1_grt.odb
-STAGE_MARGINS = place=$(call flow_setting,PLACE_SETUP_MARGIN) cts=$(call flow_setting,CTS_SETUP_MARGIN) grt=$(call flow_setting,GRT_SETUP_MARGIN)
+STAGE_MARGINS = place=$(or $(PLACE_SETUP_MARGIN),$(call flow_setting,PLACE_SETUP_MARGIN)) cts=$(call flow_setting,CTS_SETUP_MARGIN) grt=$(call flow_setting,GRT_SETUP_MARGIN)
 stage_word = $(patsubst $(1)=%,%,$(filter $(1)=%,$(2)))
 
 .PHONY: stage-margins stage-margins-fault

@@ -52,6 +52,9 @@ step floorplan_fault make check-floorplan-fault
 step cell_lists make check-cells
 step cell_lists_fault make check-cells-fault
 
+# The split of the router's markers on the L, on a report with markers that must count
+step route_markers_fault make route-markers-fault
+
 echo "CI: failed steps:${failures:- none}"
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
