@@ -3,6 +3,36 @@ Flow note
 
 This page gives the wire models, the stage margins and the correlation figures with which the router's flow was closed, for the next block that takes it over. Every figure comes from layout run 25, the one-piece ``make signoff`` of commit ``76c0ae8`` from a clean checkout, unless it names another run. The methods are in the specification (``plan.rst``, section Layout flow).
 
+Release 2.0
+-----------
+
+Release 2.0 is revision 1 laid out afresh on the L die with spare cells, with the same layer values, the same router and the same margins but the placement's (``flow/release_2_0.mk``). Its figures come from layout run 30 (``make r2-final``) and its measurements (``make r2-rc-correlation r2-stage-margins``). Run 31, the one-piece ``make signoff-2.0`` from a clean checkout, built the same final DEF byte for byte.
+
+===== =========== =========== ======== ============= ============= ======== ==========
+Layer C (fF/um)   C measured  C diff   R (ohm/um)    R measured    R diff   Wire (um)
+===== =========== =========== ======== ============= ============= ======== ==========
+M2    0.1777      0.1788      -0.6%    31.30         31.31         -0.0%    86,902
+M3    0.1499      0.1491      +0.5%    32.20         32.25         -0.1%    146,939
+M4    0.1726      0.1734      -0.5%    18.30         18.30         +0.0%    135,762
+M5    0.1549      0.1511      +2.5%    19.10         19.13         -0.2%    83,784
+M6    0.1625      0.1633      -0.5%    12.00         11.95         +0.4%    89,583
+M7    0.1408      0.1376      +2.3%    12.60         12.59         +0.1%    24,710
+===== =========== =========== ======== ============= ============= ======== ==========
+
+Every layer is within the 5% bar, so the values measured on run 21 stand.
+
+============== ============ ======================= ================ ======================================
+Stage          Margin (ps)  95th percentile (ps)    Largest (ps)     Loss on the 100 worst extracted (ps)
+============== ============ ======================= ================ ======================================
+Placement      70           57.4                    61.3             median 73.0, largest 147.2
+After the tree 20           13.9                    17.9             median 19.4, largest 40.6
+Global route   10           -8.1                    -6.8             median -10.4, largest -6.1
+============== ============ ======================= ================ ======================================
+
+At 50 ps the placement margin did not cover the largest loss, 61.3 ps at ``g_port[2].u_admission.free_slots[4]`` (96.2 ps at placement, 34.9 ps extracted). Revision 1 on the bounding box, without spares, lost at most 46.0 ps there (run R1), and on the L without spares 52.5 ps (run L3). Release 2.0 therefore takes 70 ps. Placement has no setup repair of its own, and the repair at the floorplan found nothing within 70 ps, so the layout is the same at either margin. The router is the one of release 1.1, and the global-route margin covers its loss with 16.8 ps to spare.
+
+The path correlation improves but still misses: 56 of the 100 worst setup paths at global route differ from extraction by more than 15 ps (worst 36.4 ps), against 97 of 100 (44.7 ps) on release 1.1. The mean register clock arrival is 386.5 ps at global route and 383.1 ps extracted. The cause is the one traced on release 1.1 below.
+
 Per-layer R and C
 -----------------
 

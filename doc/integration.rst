@@ -3,6 +3,32 @@ Integration notes
 
 These notes are for the chip team that places the router and for the next block that takes over its flow. They give the views that the block hands over, how it connects, its power, and what a new block changes in the flow. Figures come from layout run 25, the one-piece ``make signoff`` of commit ``76c0ae8``, unless they name another run. The wire models, stage margins and correlation figures are in ``flow_note.rst``.
 
+Release 2.0
+-----------
+
+Release 2.0 is revision 1 placed and routed afresh, as the base layout for later changes. Nothing changes at the pins or in the registers from release 1.2. The ports, their pin shapes and the order of the pins along each edge are release 1.1's, which sign-off's frozen check confirms against release 1.1's final DEF (``ports``, ``pins`` and ``pin_order``). The function is revision 1's, and ``INFO`` bits 15:8 read 1. Budgets, clocks and modes are unchanged. What you see change:
+
+================================ ====================================== ==========================================
+Item                             Release 1.2                            Release 2.0
+================================ ====================================== ==========================================
+Die in the DEF and GDS boundary  The bounding box, with a placement     The six-point L, nothing in the notch
+                                 blockage and routing obstructions
+                                 over the notch
+Spare cells                      None                                   714 in 42 clusters, tied off
+Scan chains                      16 chains of release 1.1's order       16 chains of 919 or 920 registers, ordered
+                                                                        anew; take the order from the netlist
+Timing views, SPEF, netlist      Release 1.2's layout                   Release 2.0's layout, built the same way
+================================ ====================================== ==========================================
+
+The abstract LEF carries the L in both, so your floorplan needs no change. A test program must take the new chain order from release 2.0's netlist, since each chain holds other registers in another order.
+
+Spare cells
+~~~~~~~~~~~
+
+For a metal-only change, release 2.0 holds 42 clusters of spare cells, about 28 um apart, so that no row location is more than 20 um from one. Each cluster has two each of ``INVx1``, ``NAND2x1`` and ``NOR2x1``, one each of ``AND2x2``, ``OR2x2``, ``NAND3x1``, ``NOR3x1``, ``AOI21x1``, ``OAI21x1``, ``AO21x1``, ``XOR2x2``, ``XNOR2x2`` and ``BUFx2``, and one scan flop ``SDFHx1``, all of the low-Vt flavour. ``runs/spares_2_0.csv`` lists every spare and tie cell with its kind, cluster and place. The names follow ``spare_CLUSTER_KIND_N``, for example ``spare_c07_nand2_1``, and each cluster's inputs are tied low through the nets ``spare_CLUSTER_tie_N`` of its ``TIELOx1`` cells.
+
+To use a spare, take its inputs off the tie net, connect them and its output, and route the changed nets. The gates, tie cells and tie nets are dont_touch and fixed in place, so you must clear dont_touch on the ones that you rewire. The spare flops are clocked by the main clock from a leaf of the tree, with D, SI and SE tied low, and are not on any scan chain. A flop that you use stays off the chains unless your change stitches it in.
+
 Revision 1
 ----------
 

@@ -151,7 +151,7 @@ Floorplan
 
 The outline is an L. The bounding box is *W* x *H* with *W* = 1.6 *H*, and its northeast corner, 0.4 *W* by 0.45 *H*, is cut out for the link-layer block. No cell, wire or pin of the router lies in the notch. The L's area is *W* *H* (1 - 0.4 x 0.45) = 0.82 *W* *H*.
 
-The outline is fixed at *W* = 234.01 um and *H* = 146.26 um, a bounding box of 34,226.3 um2 (the locked goal is 34,227 um2). It was derived from the frozen scan netlist, whose 10,815.6 um2 of cells and 2,809.0 um2 of macros fill 50.1% of the L's 27,196.3 um2 core at the floorplan. The die is the bounding box. A placement blockage and routing obstructions on every layer keep the notch free, and the abstract LEF carries the L as its outline. Drawn as the L itself, a six-point ``DIEAREA``, the layout routed with 1,128 violations left, because the detailed router counts the outside of the die as an obstruction that touches each of the 564 pins on the notch's edges (``runs/closure.rst``).
+The outline is fixed at *W* = 234.01 um and *H* = 146.26 um, a bounding box of 34,226.3 um2 (the locked goal is 34,227 um2). It was derived from the frozen scan netlist, whose 10,815.6 um2 of cells and 2,809.0 um2 of macros fill 50.1% of the L's 27,196.3 um2 core at the floorplan. From release 2.0 on, the die is the L itself, a six-point ``DIEAREA``, and so is the GDS boundary. Nothing keeps the notch free but the die, apart from a placement blockage over it that steers global placement, which spreads cells over the bounding box. Releases 1.1 and 1.2 draw the die as the bounding box, with routing obstructions on every layer over the notch, and the abstract LEF of every release carries the L. The detailed router marks each of the 564 pins on the notch's edges against the notch, which it takes for an obstruction, and the flow counts every marker but those (``runs/l_die_flow_router.rst``).
 
 Each port has a buffer tile of two macros that face each other across a 15 um channel, with the macros' pins facing the channel. The channel holds the write command and read data registers. Rows shorter than 14 um beside a macro get no tap cells, so the channel is never narrower than 15 um.
 
@@ -168,6 +168,36 @@ Tile      Place (origin at the southwest corner)
 The crossbar, the allocator and the output units sit at the elbow, near (0.4 *W*, 0.35 *H*), southwest of the notch's inside corner. The read paths of all ten macros converge there, and the paths to ``ll0``, ``ll1`` and ``mc1`` leave from there around the corner. A partial placement blockage keeps the density low within about 15 um of the corner to leave routing room. The AHB slave sits under the north pins of the western leg.
 
 Pins: one link port on each inner edge of the notch (``ll0`` on the horizontal edge, ``ll1`` on the vertical one), ``tw`` on the west edge, ``mc0`` and ``mc1`` on the south edge (western and eastern half), and the AHB port, clocks, reset and test pins on the north edge of the western leg.
+
+Spare cells
+-----------
+
+Release 2.0 carries spare cells, so that a late change can be made in metal alone. They stand in 42 clusters of 17 gates and one scan flop, about 28 um apart, so that every row location is within 20 um of a cluster. The 714 spares and their 210 tie cells are about 1% of the block's cells. Each cluster holds these kinds, all of the low-Vt flavour:
+
+=================== ===== ==================================================================
+Cell                Count Why
+=================== ===== ==================================================================
+``INVx1``           2     The netlist's most used logic cell (11,402 of 65,846)
+``NAND2x1``         2     Revision 1's patch used one; 923 in the netlist
+``NOR2x1``          2     The NAND2's dual; 1,265 in the netlist
+``AND2x2``          1     Revision 1's patch used two; 2,351 in the netlist
+``OR2x2``           1     The netlist's second most used logic gate (3,070)
+``NAND3x1``         1     Revision 1's patch used one
+``NOR3x1``          1     The NAND3's dual
+``AOI21x1``         1     A gated term in one inverting stage; 482 in the netlist
+``OAI21x1``         1     Its dual; 524 in the netlist
+``AO21x1``          1     The same term without inversion; 1,896 in the netlist
+``XOR2x2``          1     Compares and parity; 472 in the netlist
+``XNOR2x2``         1     Its complement; 288 in the netlist
+``BUFx2``           1     A repeater or a delay on a changed net
+``SDFHx1``          1     The scan register that 14,688 of the 14,706 registers become
+=================== ===== ==================================================================
+
+The wide AND-OR cells that the netlist uses most after the inverter (AO32, OA331, OA22, OA332) are left out, because a late change seldom fits one exactly, and two or three of the small gates make any of them.
+
+Every input is tied low through ``TIELOx1`` cells of at most eight loads each, and every output is open. The gates, tie cells and tie nets are set dont_touch, and the spares are placed legally as soon as they are made, right after global placement, and fixed there, so that no later repair removes, resizes or moves them. The spare flops are not dont_touch, because the tree builder would stop on them. They are clocked by the main clock net ahead of the clock gates, with D, SI and SE tied low, and the tree builder hangs them on its leaves. They stay off the scan chains: a change that uses one then rewires no chain, and the chains keep the order and length that their shift test was run with. A spare flop is therefore not scan-tested until a change stitches it in.
+
+The spares are named ``spare_CLUSTER_KIND_N``, such as ``spare_c07_nand2_1``, with tie cells ``spare_CLUSTER_tielo_N``. ``flow/scripts/spare_cells.tcl`` makes them and writes their list with kind and place, which is committed as ``runs/spares_2_0.csv``. ``scripts/check_spares.tcl`` compares every later stage with that list.
 
 Power grid
 ----------
@@ -200,7 +230,7 @@ Wire estimates before detailed routing use one resistance and capacitance per ro
 
 The global router is told to route the clock nets above the register leaves on M6 and M7, where the detailed router lays the trunks. On the kit's M4 and up, it put them on M4 and M5, and the estimate then clocked the registers 14 ps later than extraction.
 
-Each stage from placement through global route repairs setup against a margin of its own (``flow/config.mk``). The loss of an endpoint is its slack at the stage less its slack on the extracted layout. The margin must cover the largest loss over the stage's own 100 worst endpoints, which are the endpoints that the stage's repair works on. An endpoint that the stage sees with ample slack, such as a clock gate's enable under ideal clocks at placement, is no work for that stage, and the repair after the tree takes its loss back, so it is reported but not judged. ``scripts/stage_margins.tcl`` makes this check. The margins are 50 ps at placement, 20 ps after the tree and 10 ps at global route. Lower margins at the later stages left the extracted slack lower, which raised the measured losses of the earlier ones.
+Each stage from placement through global route repairs setup against a margin of its own (``flow/config.mk``). The loss of an endpoint is its slack at the stage less its slack on the extracted layout. The margin must cover the largest loss over the stage's own 100 worst endpoints, which are the endpoints that the stage's repair works on. An endpoint that the stage sees with ample slack, such as a clock gate's enable under ideal clocks at placement, is no work for that stage, and the repair after the tree takes its loss back, so it is reported but not judged. ``scripts/stage_margins.tcl`` makes this check. The margins are 50 ps at placement (70 ps for release 2.0), 20 ps after the tree and 10 ps at global route. Lower margins at the later stages left the extracted slack lower, which raised the measured losses of the earlier ones. Placement itself has no setup repair: its margin is the target of the repair at the floorplan, and on release 2.0 nothing there came within 70 ps, so the layout is the same at 50 and at 70 ps.
 
 Hold is repaired after the tree and again at global route with a margin of 10 ps on top of the 8 ps hold uncertainty. On run 12, the endpoints within 30 ps of the repair target lost at most 9.8 ps of hold slack between the last repair and sign-off's extraction at FF.
 
