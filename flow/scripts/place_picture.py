@@ -269,10 +269,10 @@ if rest:
     entries.append(("other", rest))
 corner = max((db.Region(outline) - die_region).each(), key=lambda polygon: polygon.area(), default=db.Polygon(outline)).bbox()
 key_x = corner.left + 12 * dbu
-key_y = corner.top - 10 * dbu
+key_y = corner.top - (7 if spares else 10) * dbu
 masters_used = sorted(set(master for name, master, box in macros))
 key_width = round(0.95 * text_height * dbu * max(len(", ".join(masters_used)) + 5, 16))
-top.shapes(paper_layer).insert(db.Box(key_x - 3 * dbu, key_y - round((len(entries) + (1.7 if spares else 0.7)) * 6 * dbu), key_x + 12 * dbu + key_width, key_y + 4 * dbu))
+top.shapes(paper_layer).insert(db.Box(key_x - 3 * dbu, key_y - round((len(entries) + (2.1 if spares else 0.7)) * 6 * dbu), key_x + 12 * dbu + key_width, key_y + 4 * dbu))
 top.shapes(macro_layer).insert(db.Box(key_x, key_y - 2 * dbu, key_x + 6 * dbu, key_y + 2 * dbu))
 label(f"{', '.join(masters_used)} ({len(macros)})", text_height, key_x + 9 * dbu, key_y, anchor="left")
 for index, (prefix, count) in enumerate(entries, 1):
@@ -283,7 +283,7 @@ if spares:
     y = key_y - (len(entries) + 1) * 6 * dbu
     top.shapes(spare_layer).insert(db.Region(db.Box(key_x, y - 2 * dbu, key_x + 6 * dbu, y + 2 * dbu))
                                    - db.Region(db.Box(key_x + dbu // 2, y - 2 * dbu + dbu // 2, key_x + 6 * dbu - dbu // 2, y + 2 * dbu - dbu // 2)))
-    label(f"spare cells ({len(spares)} clusters)", text_height, key_x + 9 * dbu, y, anchor="left")
+    label(f"spares ({len(spares)} clusters)", text_height, key_x + 9 * dbu, y, anchor="left")
 
 # Render at the die's aspect, with a small margin
 view = lay.LayoutView()
