@@ -20,7 +20,7 @@ Scan chains                      16 chains of release 1.1's order       16 chain
 Timing views, SPEF, netlist      Release 1.2's layout                   Release 2.0's layout, built the same way
 ================================ ====================================== ==========================================
 
-The abstract LEF carries the L in both, so your floorplan needs no change. A test program must take the new chain order from release 2.0's netlist, since each chain holds other registers in another order.
+The abstract LEF carries the L in both, so your floorplan needs no change. ``make r2-abstract-compare`` shows where release 2.0's abstract differs from release 1.1's (run 31). The pins, their layers and places, the size and the L are the same. The 9 M9 straps of each of ``VDD`` and ``VSS`` east of x = 140.4 um end at y = 79.443 um, 1 um short of the notch, where release 1.1's ended at 79.543 um, 1 um short of its notch obstruction, which stood 0.1 um inside the notch. The obstructions reach the L's east edge (x = 234.01 um, against 232.902 um in release 1.1), where no pin stands, and five more layers carry one: ``nwell``, ``pwell``, ``Gate``, ``Active`` and ``Pad``. Your grid's vias onto those straps must therefore stop 0.1 um lower. A test program must take the new chain order from release 2.0's netlist, since each chain holds other registers in another order.
 
 Spare cells
 ~~~~~~~~~~~
@@ -49,13 +49,13 @@ Revision 1's hand-off views are built the same way as release 1.1's, into ``buil
 Views
 -----
 
-``make views`` writes the hand-off views from the final routed database into ``build/flow/handoff``, and ``make views-check`` reads each one back in a fresh session. ``make signoff`` runs both.
+``make views`` writes the hand-off views from the final routed database into ``build/flow/handoff``, and ``make views-check`` reads each one back in a fresh session. ``make signoff`` runs both. Release 2.0's views are written the same way into ``build/r2/handoff`` by ``make r2-views`` and read back by ``make r2-views-check``, which ``make signoff-2.0`` runs.
 
 ============================================== ==========================================================================
 File                                           Contents
 ============================================== ==========================================================================
 ``fabric_router.gds``                          The block merged with the kit's cells. The kit has no GDS for ``fakeregfile_128x64``, so its ten instances stay black boxes that you fill.
-``fabric_router.def``                          The routed layout. Its ``DIEAREA`` is the bounding box, and a placement blockage covers the notch.
+``fabric_router.def``                          The routed layout. Its ``DIEAREA`` is the six-point L in release 2.0, and the bounding box in releases 1.1 and 1.2. A placement blockage covers the notch in all three.
 ``fabric_router.lef``                          Abstract: SIZE of the bounding box, the L as an ``OVERLAP`` polygon, obstructions only inside the L, every pin on its edge
 ``fabric_router.v``                            Routed netlist with the scan chains stitched
 ``fabric_router_{SS,TT,FF}.spef``              Sign-off's extraction, which the flow runs, with the kit's single rules file, the same file at each corner

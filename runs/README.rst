@@ -258,6 +258,51 @@ Each row is a run that decided something, failed ones too. The record named in t
      - 0 router
      - 4 cells added, 8 resized, 0 moved, as run 26
      - this page
+   * - L3
+     - revision 1 afresh on the L die, no spare cells, the flow's router: 1,128 router markers, all between a notch pin and the notch; sign-off's routing, placement, macros, grid and frozen checks PASS
+     - +36.6 (flow)
+     - 0
+     - +13.2 (flow)
+     - 0 (23.60%)
+     - 0 counted, 0 in sign-off's routing check
+     - 12,096 of cells (sign-off)
+     - ``l_die_flow_router.rst``
+   * - R1
+     - revision 1 afresh on the bounding box, no spare cells, for comparison
+     - +34.7 (flow)
+     - 0
+     - +10.3 (flow)
+     - 0 (23.58%)
+     - 0 router
+     - n/a
+     - ``l_die_flow_router.rst``
+   * - 30
+     - release 2.0: revision 1 afresh on the L with 714 spare cells (``make r2-final``); sign-off's equiv, structure, frozen, placement, routing, slack and electrical PASS
+     - +30.8 (flow), +30.9 (sign-off)
+     - 0
+     - +11.4 (flow), +12.3 (sign-off)
+     - 0 (23.65%)
+     - 0 counted, 0 in sign-off's routing check
+     - 12,163 of cells (sign-off)
+     - ``l_die_flow_router.rst``, ``../doc/flow_note.rst``
+   * - 30r
+     - release 1.1's ``make final`` after the flow's changes, twice
+     - +43.6 (flow)
+     - 0
+     - +13.2 (flow)
+     - 0
+     - n/a
+     - the DEF of run 28, byte for byte
+     - this page
+   * - 30v
+     - ``make rev1-final`` after the flow's changes
+     - +11.7 (flow)
+     - 0
+     - +13.2 (flow)
+     - n/a
+     - n/a
+     - the DEF of run 29, byte for byte
+     - this page
 
 Run 12 was made from the files of commit ``69ae5f8`` (its flow scripts were committed there after the run). Run 21 is ``make signoff`` of commit ``df1ae92`` from a clean checkout, and its sign-off figures are in ``signoff.csv``, written by ``signoff run --record``. Runs 20 and 21 are the same layout, byte for byte. The flow's own extraction gave +25.7 and +12.8 ps on run 11 and +32.5 and +13.6 ps on run 12. Cell counts leave out taps and fill.
 
@@ -278,3 +323,8 @@ Run 28 is ``make signoff-releases SIGNOFF_ARGS=--record`` of commit ``e71831d`` 
 Commit ``11dba0d`` sets ``patience = 8`` (160 minutes) in both sign-off configurations. Run 28t is ``signoff run signoff/fabric_router.toml --only clocks,sdc,constrained,exceptions`` of that commit on run 28's build, beside run 29. All four passed, after 126 minutes, and their three figures equal run 25's (63,512 timed endpoints, 6 exceptions, 0 excepted endpoints). The audit took 119 minutes in mode ``func`` and 106 in mode ``shift``, against the 160 now allowed.
 
 Run 29 is the revision 1 part of run 28, ``make signoff-rev1 SIGNOFF_ARGS=--record``. The clone was moved to commit ``11dba0d``, which changes only the sign-off configurations' time-out, during its revision 1 steps and before its sign-off began. It regenerated ``eco/revision_1.patch`` identically, proved the patched netlist equal to revision 1's synthesis and the unpatched and wrongly patched ones different, saw each of its patch and layout faults fail as they must, and gave run 26's layout figures: 4 cells placed, 11 nets routed again, the repair resized 8 cells and moved none, setup +11.7 ps and hold +30.6 ps at SS, hold +13.2 ps at FF (flow). The abstract LEF is release 1.1's. Revision 1's final DEF has SHA-256 ``24822960a35f...``. Its sign-off gave SIGNOFF PASS with 28 checks (lock was not applicable in the clone, which has no locked copy beside it), the timing audit taking just under 120 minutes, and the 14 figures that it wrote equal run 27's rows of ``signoff.csv`` to the last digit, so that file is unchanged.
+
+Runs L3, R1 and 30 are revision 1 laid out afresh from its own synthesis with 8 threads, in builds of their own. Run L3 is ``make final FLOW_DESIGN=design.json DIE_SHAPE=L`` with the flow of commit ``8723e97`` before the spare cells were turned on, and ``signoff run --only routing,placement,macros,grid,frozen`` on it with a configuration like ``fabric_router_2_0.toml`` that named its build. Run R1 is ``make final FLOW_DESIGN=design.json DIE_SHAPE=rectangle`` of the tree of commit ``b4f9a75``. Run 30 is ``make r2-final`` at the tree of commit ``8723e97``, and again at ``b4f9a75``, whose placement margin of 70 ps gave the same final DEF byte for byte (SHA-256 ``ad073c2634ba...``). Its sign-off checks were ``signoff run signoff/fabric_router_2_0.toml --only equiv,structure,frozen,placement,routing,slack,electrical``, and ``make r2-spares-check``, ``r2-eco-spoil``, ``r2-ci-equivalence``, ``r2-check-cells``, ``r2-rc-correlation`` and ``r2-stage-margins`` were run on it.
+
+Run 30r is release 1.1's ``make final`` in the main build after the flow's changes, at the trees of commits ``8723e97`` and ``b4f9a75``. Both times the final DEF was run 28's, SHA-256 ``1b69d1c91576...``. Run 30v is ``make rev1-final`` at the tree of commit ``4b02a92`` on that build; only the ECO repair and the final steps ran again, and revision 1's final DEF was run 29's, SHA-256 ``24822960a35f...``.
+
