@@ -129,12 +129,27 @@ set sta_gated_clock_checks_enabled 1
 read_spef $spef
 
 # Check that the extraction covers the layout. A few drivers, such as ports
-# and full adders' inner outputs joined by abutment, have no wire to annotate.
+# and full adders' inner outputs joined by abutment, have no wire to annotate,
+# and neither have the open outputs of spare cells, which are not counted.
 sta::redirect_string_begin
-report_parasitic_annotation
+report_parasitic_annotation -report_unannotated
 set annotation [sta::redirect_string_end]
 if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} { fail "cannot read the parasitic annotation" }
+set spare_prefix [expr {[info exists ::env(SPARE_PREFIX)] ? $::env(SPARE_PREFIX) : ""}]
+set spare_drivers 0
+set listed 0
+set in_list 0
+foreach line [split $annotation \n] {
+  if {[regexp {^Found \d+ unannotated drivers} $line]} { set in_list 1; continue }
+  if {[regexp {^Found } $line]} { set in_list 0; continue }
+  if {!$in_list || [string trim $line] eq ""} continue
+  incr listed
+  if {$spare_prefix ne "" && [string match $spare_prefix* [string map {\\ ""} [string trim $line]]]} { incr spare_drivers }
+}
+if {$listed != $unannotated} { fail "the parasitic annotation lists $listed of its $unannotated unannotated drivers" }
+set unannotated [expr {$unannotated - $spare_drivers}]
 set nets [llength [[ord::get_db_block] getNets]]
+puts "Worst paths: $unannotated drivers without parasitics, and $spare_drivers open spare outputs"
 if {$unannotated > 0.01 * $nets} { fail "$unannotated of $nets nets have no parasitics from $spef" }
 puts "Worst paths: $mode at $corner, $unannotated of $nets nets without parasitics"
 
