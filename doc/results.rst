@@ -1,3 +1,88 @@
+Release 2.0
+~~~~~~~~~~~
+
+Release 2.0 is revision 1 laid out afresh on the L die with spare cells. Its figures come from run 31, ``make signoff-2.0`` of commit ``ee1913c`` from a clean checkout with ``--record`` (the ``fabric_router-2.0`` rows of ``runs/signoff.csv``, and ``runs/signoff_2_0.rst``), and its flow figures from run 30, whose final DEF is run 31's byte for byte. Sign-off gave **SIGNOFF PASS** with 28 checks passed. Every limit and goal of release 1.1 holds, since the configuration includes the same locked limits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Limit
+     - Measured
+     - Source
+   * - Setup at SS, mode ``func``
+     - slack at least 0
+     - +30.9 ps (release 1.1 +47.0 ps, release 1.2 +11.7 ps), TT +179.4, FF +254.6
+     - run 31, sign-off
+   * - Hold at SS, TT and FF, both modes
+     - at least 0
+     - +16.4 / +13.8 / +12.3 ps (releases 1.1 and 1.2 +30.6 / +21.5 / +14.1 ps)
+     - run 31, sign-off
+   * - Scan shift clock, mode ``shift``
+     - 10 ns
+     - setup +6.48 ns at SS; 16 chains, 14,706 flops shifted through
+     - run 31, sign-off; ``make scan-shift``
+   * - Die
+     - the L, pins where release 1.1 has them
+     - six-point ``DIEAREA`` and GDS boundary, nothing over the notch; frozen ports, pins and pin order unchanged
+     - run 31, sign-off; ``runs/l_die_flow_router.rst``
+   * - Routing, DRC, LVS
+     - no marker
+     - pass (0 router markers in sign-off's check; 1,128 of the flow's router between notch pins and the notch, set aside)
+     - run 31, sign-off
+   * - ECO on a spoiled copy of the routed L
+     - repaired, 0 violations
+     - setup -139.5 to +4.7 ps, hold -29.7 to +11.5 ps, 107 slew violations to 0, 105 nets routed again, 0 markers counted
+     - run 31, ``make eco-spoil``
+   * - Spare cells
+     - about 1% of the cells, every row location within about 20 um of a cluster
+     - 714 spares and 210 tie cells in 42 clusters, farthest row location 19.9 um; unchanged after every stage
+     - run 31, ``make r2-spares-check``
+   * - Starting utilization of the L
+     - 50% without the spares
+     - 50.2% without, 50.5% with them
+     - run 31, outline report; ``runs/spares_2_0.csv``
+   * - Static IR drop
+     - 2% per rail
+     - VDD 0.97%, VSS 1.18%
+     - run 31, sign-off
+   * - SLVT share
+     - at most 28% of instances
+     - 1.8% of the final instances, fill included
+     - run 30, ``scripts/check_cells.tcl``
+   * - Clock tree at SS, mode ``func``
+     - skew at most 50 ps
+     - skew 29.6 ps, insertion 341.3 to 370.9 ps, 14,748 register clock pins (42 of them spare flops)
+     - run 31, ``scripts/clock_report.tcl``
+   * - Power at the workload, TT
+     - none
+     - 91.5 mW (macros 70.1 mW)
+     - run 31, sign-off
+   * - Size
+     - about 66,000 synthesized cells
+     - 65,846 synthesized, 78,690 placed in sign-off's count
+     - run 31, sign-off
+   * - Flow deliverable 2, per-layer R and C
+     - within 5% on M2 to M7
+     - C within 2.5%, R within 0.4%
+     - run 31, ``scripts/rc_layers.tcl``
+   * - Flow deliverable 2, 100 worst paths at global route
+     - within 15 ps of extracted
+     - 56 of 100 over, worst 36.4 ps: open
+     - run 31, ``scripts/rc_correlation.tcl``
+   * - Flow deliverable 3, stage margins
+     - each margin covers the largest loss on its stage's own worst endpoints
+     - 70 / 20 / 10 ps against largest losses of 61.3 / 17.9 / -6.8 ps
+     - run 30 at commit ``b4f9a75``, ``scripts/stage_margins.tcl``
+   * - Hand-off views
+     - read back, never over 1 ps optimistic
+     - 12 timing views, every port edge within 0.00 ps; abstract LEF differs from release 1.1's in the M9 straps east of the notch and the obstructions, not in pins or outline
+     - run 31, ``make r2-views-check``, ``make r2-abstract-compare``
+   * - Bench, coverage and mutants
+     - every run passes; 90% lines and branches
+     - every run; 99.1% lines, 98.0% branches; 28 of 30 and 20 of 20 mutants
+     - run 31, sign-off
+
 Revision 1, release 1.2
 ~~~~~~~~~~~~~~~~~~~~~~~
 

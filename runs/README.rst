@@ -303,6 +303,15 @@ Each row is a run that decided something, failed ones too. The record named in t
      - n/a
      - the DEF of run 29, byte for byte
      - this page
+   * - 31
+     - ``make signoff-2.0 SIGNOFF_ARGS=--record`` from a clean checkout: release 2.0 SIGNOFF PASS, 28 checks; the make call failed on the open path correlation, the 50 ps stage margin of its commit and the worst-path table
+     - +30.9 (sign-off), +30.8 (flow)
+     - 0
+     - +12.3 (sign-off), +11.4 (flow)
+     - 0 (23.65%)
+     - 0 router, 0 deck
+     - 12,163 of cells (sign-off); the DEF of run 30, byte for byte
+     - ``signoff_2_0.rst``, ``worst_paths_2_0.rst``
 
 Run 12 was made from the files of commit ``69ae5f8`` (its flow scripts were committed there after the run). Run 21 is ``make signoff`` of commit ``df1ae92`` from a clean checkout, and its sign-off figures are in ``signoff.csv``, written by ``signoff run --record``. Runs 20 and 21 are the same layout, byte for byte. The flow's own extraction gave +25.7 and +12.8 ps on run 11 and +32.5 and +13.6 ps on run 12. Cell counts leave out taps and fill.
 
@@ -327,4 +336,6 @@ Run 29 is the revision 1 part of run 28, ``make signoff-rev1 SIGNOFF_ARGS=--reco
 Runs L3, R1 and 30 are revision 1 laid out afresh from its own synthesis with 8 threads, in builds of their own. Run L3 is ``make final FLOW_DESIGN=design.json DIE_SHAPE=L`` with the flow of commit ``8723e97`` before the spare cells were turned on, and ``signoff run --only routing,placement,macros,grid,frozen`` on it with a configuration like ``fabric_router_2_0.toml`` that named its build. Run R1 is ``make final FLOW_DESIGN=design.json DIE_SHAPE=rectangle`` of the tree of commit ``b4f9a75``. Run 30 is ``make r2-final`` at the tree of commit ``8723e97``, and again at ``b4f9a75``, whose placement margin of 70 ps gave the same final DEF byte for byte (SHA-256 ``ad073c2634ba...``). Its sign-off checks were ``signoff run signoff/fabric_router_2_0.toml --only equiv,structure,frozen,placement,routing,slack,electrical``, and ``make r2-spares-check``, ``r2-eco-spoil``, ``r2-ci-equivalence``, ``r2-check-cells``, ``r2-rc-correlation`` and ``r2-stage-margins`` were run on it.
 
 Run 30r is release 1.1's ``make final`` in the main build after the flow's changes, at the trees of commits ``8723e97`` and ``b4f9a75``. Both times the final DEF was run 28's, SHA-256 ``1b69d1c91576...``. Run 30v is ``make rev1-final`` at the tree of commit ``4b02a92`` on that build; only the ECO repair and the final steps ran again, and revision 1's final DEF was run 29's, SHA-256 ``24822960a35f...``.
+
+Run 31 is ``make signoff-2.0 SIGNOFF_ARGS=--record`` of commit ``ee1913c`` from a clean checkout, with 8 threads, in 4 hours 4 minutes beside a CI run and runs 30r and 30v, of which sign-off took 133 minutes. Release 1.1's part gave run 28's DEF byte for byte, and release 2.0's final DEF is run 30's. Its sign-off figures are the ``fabric_router-2.0`` rows of ``signoff.csv`` (``signoff_2_0.rst``).
 

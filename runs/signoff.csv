@@ -13,6 +13,20 @@ fabric_router,setup_slack_ns,0.04699
 fabric_router,synth_cells,65712
 fabric_router,timed_endpoints,63512
 fabric_router,wire_length_um,610119
+fabric_router-2.0,bench_latency_cycles,7
+fabric_router-2.0,bench_port_slots_per_cycle,1
+fabric_router-2.0,cell_area_um2,12162.7
+fabric_router-2.0,core_area_um2,33361.5
+fabric_router-2.0,die_area_um2,34226.3
+fabric_router-2.0,excepted_endpoints,0
+fabric_router-2.0,exceptions,6
+fabric_router-2.0,hold_slack_ns,0.012271
+fabric_router-2.0,period_ns,1.111
+fabric_router-2.0,power_mw,91.5056
+fabric_router-2.0,setup_slack_ns,0.030899
+fabric_router-2.0,synth_cells,65846
+fabric_router-2.0,timed_endpoints,63512
+fabric_router-2.0,wire_length_um,597040
 fabric_router-rev1,bench_latency_cycles,7
 fabric_router-rev1,bench_port_slots_per_cycle,1
 fabric_router-rev1,cell_area_um2,12033.1
