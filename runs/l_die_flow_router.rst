@@ -70,4 +70,4 @@ L3, no spare cells                  L                     +36.6 ps        +13.2 
 
 Drawn by the flow's router, the L costs no setup slack, because the router, its layers and its global route are those of the bounding box. The 45 ps lost on runs L1 and L2 came with OpenROAD's router, which laid about twice the M6 and M7 wire on the worst paths. Sign-off's slack check on run 30 gave +30.9 ps setup and +12.3 ps hold. The 5.8 ps between runs L3 and 30 comes with the spares, which take sites that global placement had given to other cells, so that detailed placement moves those. It was not traced further.
 
-Not checked here: the route with more than one thread count, and the L with DRC deck and LVS before run 31, which runs them.
+Run 31, release 2.0's whole sign-off from a clean checkout, passed the routing, drc and lvs checks on the L, and rebuilt run 30's final DEF byte for byte (``signoff_2_0.rst``). Not checked: the route at another thread count than 8.
