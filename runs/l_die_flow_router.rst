@@ -29,6 +29,8 @@ Every marker lies on a notch edge, between a port's net and an obstruction witho
 
 The router's rule for wires at the die's edge was tried on the same globally routed database, with a detailed route each, in a script of its own. With no ``set_edge_spacing``, with ``-off`` (metal may reach the edge) and with ``-count``, the router left the same 1,128 markers. ``finish_route`` after the route found no marker to mend and returned 0, while the router's own count stayed at 1,128. The pins must touch the edge for the link-layer block to abut them, and nothing is drawn in the notch, so the markers are the router's model of a rectilinear die, not faults of the layout.
 
+``congestion_2_0.png`` is the share of tracks used per gcell on run 31 (release 2.0, with the spares), routed again by OpenROAD's global router with the flow's adjustments, as for ``congestion.png`` of release 1.1: 23.59% of the tracks in all, M2 44.1%, M3 42.2%, and no overflow on any layer. As on release 1.1, only the macros' pin edges come close to full, and the notch's inside corner is no more crowded than the rest.
+
 How the flow judges the route
 -----------------------------
 
