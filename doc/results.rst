@@ -1,7 +1,7 @@
 Release 2.0
 ~~~~~~~~~~~
 
-Release 2.0 is revision 1 laid out afresh on the L die with spare cells. Its figures come from run 31, ``make signoff-2.0`` of commit ``ee1913c`` from a clean checkout with ``--record`` (the ``fabric_router-2.0`` rows of ``runs/signoff.csv``, and ``runs/signoff_2_0.rst``), and its flow figures from run 30, whose final DEF is run 31's byte for byte. Sign-off gave **SIGNOFF PASS** with 28 checks passed. Every limit and goal of release 1.1 holds, since the configuration includes the same locked limits.
+Release 2.0 is revision 1 laid out afresh on the L die with spare cells. Its figures come from run 31, ``make signoff-2.0`` of commit ``ee1913c`` from a clean checkout with ``--record`` (the ``fabric_router-2.0`` rows of ``runs/signoff.csv``, and ``runs/signoff_2_0.rst``), and its flow figures from run 30, whose final DEF is run 31's byte for byte. Sign-off gave **SIGNOFF PASS** with 28 checks passed. Release 2.0 was given by ``signoff run signoff/fabric_router_2_0.toml --release`` on commit ``98af037`` with run 31's build (run 32, ``runs/release_2_0.rst``): **SIGNOFF PASS** with 30 checks, the frozen and record checks included, and the same 16 figures. Every limit and goal of release 1.1 holds, since the configuration includes the same locked limits.
 
 .. list-table::
    :header-rows: 1

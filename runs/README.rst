@@ -312,6 +312,15 @@ Each row is a run that decided something, failed ones too. The record named in t
      - 0 router, 0 deck
      - 12,163 of cells (sign-off); the DEF of run 30, byte for byte
      - ``signoff_2_0.rst``, ``worst_paths_2_0.rst``
+   * - 32
+     - ``signoff run signoff/fabric_router_2_0.toml --release`` on run 31's build: release 2.0 given, SIGNOFF PASS, 30 checks
+     - +30.9 (sign-off)
+     - 0
+     - +12.3 (sign-off)
+     - n/a
+     - 0 deck
+     - 12,163 of cells (sign-off)
+     - ``release_2_0.rst``
 
 Run 12 was made from the files of commit ``69ae5f8`` (its flow scripts were committed there after the run). Run 21 is ``make signoff`` of commit ``df1ae92`` from a clean checkout, and its sign-off figures are in ``signoff.csv``, written by ``signoff run --record``. Runs 20 and 21 are the same layout, byte for byte. The flow's own extraction gave +25.7 and +12.8 ps on run 11 and +32.5 and +13.6 ps on run 12. Cell counts leave out taps and fill.
 
@@ -339,3 +348,4 @@ Run 30r is release 1.1's ``make final`` in the main build after the flow's chang
 
 Run 31 is ``make signoff-2.0 SIGNOFF_ARGS=--record`` of commit ``ee1913c`` from a clean checkout, with 8 threads, in 4 hours 4 minutes beside a CI run and runs 30r and 30v, of which sign-off took 133 minutes. Release 1.1's part gave run 28's DEF byte for byte, and release 2.0's final DEF is run 30's. Its sign-off figures are the ``fabric_router-2.0`` rows of ``signoff.csv`` (``signoff_2_0.rst``).
 
+Run 32 is ``signoff run signoff/fabric_router_2_0.toml --release --out build/signoff/release-2.0`` of commit ``98af037`` on run 31's build, in 90 minutes alone on the machine, with the timing audit ending 89 minutes in. It gave SIGNOFF PASS with 30 checks, lock, frozen and record among them, and its 16 figures equal run 31's rows of ``signoff.csv``, so that file is unchanged. Release 2.0 stands on it (``release_2_0.rst``).
