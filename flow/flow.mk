@@ -16,7 +16,8 @@ FLOW_VIEWS = $(FLOW_BUILD)/results
 FLOW_PLACED_DEF = $(FLOW_VIEWS)/3_place.def
 
 # RTL: the design's own file list; the macro's model is not synthesized
-# Design description: release 1.1 by default, revision 1 with FLOW_DESIGN = design.json
+# Design description: release 1.1 by default, revision 1 with FLOW_DESIGN = designs/fabric_router_2_0.json,
+# revision 2 with design.json
 FLOW_DESIGN ?= designs/fabric_router_1_1.json
 RTL_FILES ?= $(addprefix $(FLOW_REPO)/,$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(FLOW_REPO)/$(FLOW_DESIGN)))
 
@@ -723,7 +724,7 @@ views-check-fault: $(FLOW_HANDOFF_WORK)/block_func-SS.txt
 	@echo "Flow: the read-back failed on the optimistic hold view, as it must"
 
 # Revision 1, made on release 1.1's routed layout. Its synthesis runs this
-# file again on design.json, in a build of its own, without these targets.
+# file again on designs/fabric_router_2_0.json, in a build of its own, without these targets.
 ifeq ($(FLOW_DESIGN),designs/fabric_router_1_1.json)
 include $(FLOW_REPO)/flow/revision_1_patch.mk
 include $(FLOW_REPO)/flow/revision_1.mk

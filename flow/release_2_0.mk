@@ -7,7 +7,7 @@ R2_SIGNOFF_CONFIG = signoff/fabric_router_2_0.toml
 # placement to sign-off on its placement's 100 worst endpoints at 50 ps.
 R2_PLACE_SETUP_MARGIN = 70
 R2_SIGNOFF_DIR = $(FLOW_REPO)/build/signoff/fabric_router-2.0
-R2_SETTINGS = FLOW_BUILD=$(R2_BUILD) FLOW_DESIGN=design.json DIE_SHAPE=L SPARE_CELLS=1 PLACE_SETUP_MARGIN=$(R2_PLACE_SETUP_MARGIN) \
+R2_SETTINGS = FLOW_BUILD=$(R2_BUILD) FLOW_DESIGN=designs/fabric_router_2_0.json DIE_SHAPE=L SPARE_CELLS=1 PLACE_SETUP_MARGIN=$(R2_PLACE_SETUP_MARGIN) \
   SIGNOFF_CONFIG=$(R2_SIGNOFF_CONFIG) SIGNOFF_RUN_DIR=$(R2_SIGNOFF_DIR) \
   CONGESTION_PICTURE=$(FLOW_REPO)/runs/congestion_2_0.png PLACE_PICTURE=$(FLOW_REPO)/doc/place_2_0.png \
   LAYOUT_PICTURE=$(FLOW_REPO)/runs/layout_2_0.png

@@ -15,7 +15,7 @@ REV1_SIGNOFF_DIR = $(FLOW_REPO)/build/signoff/fabric_router-rev1
 
 # Revision 1's netlist, synthesized in its own build; the synthesis is keyed by content
 $(REV1_SYNTH_NETLIST): flow-force
-	@$(MAKE) --no-print-directory -f $(FLOW_REPO)/flow/flow.mk FLOW_BUILD=$(REV1_BUILD) FLOW_DESIGN=design.json $@
+	@$(MAKE) --no-print-directory -f $(FLOW_REPO)/flow/flow.mk FLOW_BUILD=$(REV1_BUILD) FLOW_DESIGN=designs/fabric_router_2_0.json $@
 
 # Final database of the repaired layout, as the flow's final stage makes it,
 # in the flow variant of revision 1
