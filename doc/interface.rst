@@ -128,7 +128,7 @@ The port is timed to ``clk``. A transfer is taken when ``ahb_hsel``, ``ahb_hread
 * Every read and every write takes exactly one wait state. For an address phase in cycle *a*, ``ahb_hreadyout`` is 0 in cycle *a* + 1 and 1 in cycle *a* + 2, with the read data and OKAY. The next address phase may be in cycle *a* + 2.
 * A write's data is taken in cycle *a* + 1 and applied at the end of that cycle, so the register holds the new value from cycle *a* + 2.
 * An error takes the usual two cycles. ``ahb_hresp`` is 1 in cycles *a* + 2 and *a* + 3, with ``ahb_hreadyout`` 0 and then 1. A write that gets an error is not applied.
-* Errors are: an address that is not in the map, a size other than 32 bits, an address not aligned to 4 bytes, a write to a read-only register, a reserve write that would make the reserves add up to more than ``BUFFER_DEPTH`` - 8, and a ``THRESHOLD`` write of -4.
+* Errors are: an address that is not in the map, a size other than 32 bits, an address not aligned to 4 bytes, a write to a read-only register, a reserve write that would make the reserves add up to more than ``BUFFER_DEPTH`` - 8, a ``THRESHOLD`` write of -4, and from revision 2 a ``ROUTE`` write while ``ROUTE_LOCK`` is 1.
 
 Register map
 ~~~~~~~~~~~~
@@ -203,11 +203,26 @@ All registers are 32 bits wide. Bits that the table does not list read 0 and ign
      - 15:0
      - RO
      - see meaning
-     - Bits 15:8 the design revision (0 for release 1.1's netlist, 1 from revision 1), bits 7:0 ``BUFFER_DEPTH``
+     - Bits 15:8 the design revision (0 for release 1.1's netlist, 1 for releases 1.2 and 2.0, 2 from revision 2), bits 7:0 ``BUFFER_DEPTH``
+   * - ``CONTROL``
+     - 0x1E4
+     - 0
+     - RW1S
+     - 0
+     - ``ROUTE_LOCK``, from revision 2: a write with bit 0 set sets it, a write with bit 0 clear leaves it, and only reset clears it. While it is 1, ``ROUTE`` writes get ERROR and are not applied
 
 .. [#] 13 at depths of 112 and more, and (``BUFFER_DEPTH`` - 8) / 8 below, so that the reset values pass the reserve check.
 
 A read whose address phase is in cycle *a* returns the counters as they stand in cycle *a* + 1. RC registers are cleared by a write of any value, applied at edge *a* + 2. When a clear and an increment fall on the same edge, the clear wins and that increment is lost. A discarded slot that is valid at an ``rx`` pin in cycle *n* is counted at edge *n* + 3.
+
+Up to revision 1, 0x1E4 is not in the map, so an access to it gets ERROR.
+
+Route-table lock
+~~~~~~~~~~~~~~~~
+
+Firmware loads ``ROUTE`` after reset and then writes ``CONTROL`` with bit 0 set, so that a later stray write cannot send traffic between ports that the table keeps apart. ``CONTROL`` follows the rules of every register: an access of another size than 32 bits, or at an unaligned address, gets ERROR, and a write with an error is not applied. A read returns ``ROUTE_LOCK`` in bit 0 and 0 in bits 31:1.
+
+For a ``CONTROL`` write whose address phase is in cycle *a*, ``ROUTE_LOCK`` is 1 from cycle *a* + 2. A transfer is checked against the lock in the cycle after its address phase, so every ``ROUTE`` write whose address phase is in cycle *a* + 2 or later is refused. With back-to-back transfers this is the very next transfer after the ``CONTROL`` write. A refused write gets the two-cycle ERROR response in cycles *a'* + 2 and *a'* + 3 of its own address phase *a'*, and changes nothing: the entry keeps its old value, and headers looked up in mid-traffic go on using it. ``ROUTE`` reads, and every access to the other registers, behave as without the lock.
 
 The reset value of the reserves is chosen so that each VC's reserve covers the credit round trip of the twin link. The eight reserves then add up to 104, which needs ``BUFFER_DEPTH`` of at least 112 to pass the check. ``THRESHOLD`` reads back as written in bits 2:0, without sign extension.
 
