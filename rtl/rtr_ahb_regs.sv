@@ -59,6 +59,9 @@ module rtr_ahb_regs
   localparam logic [2:0] GROUP_DISCARDED = 3'd6;
   localparam logic [2:0] GROUP_INFO = 3'd7;
 
+  // From revision 2, CONTROL at 0x1E4 (group 7, index 1) holds ROUTE_LOCK in bit 0
+  localparam bit HAS_CONTROL = rtr_revision_pkg::REVISION >= 2;
+
   logic taken;
   logic pending;
   logic pending_write;
@@ -79,6 +82,9 @@ module rtr_ahb_regs
   logic starved_hit;
   logic discarded_hit;
   logic info_hit;
+  logic control_hit;
+  logic route_lock;
+  logic route_locked_write;
   logic mapped;
   logic static_error;
   logic finish;
@@ -127,8 +133,11 @@ module rtr_ahb_regs
   assign starved_hit = pending_address[6] & (group == GROUP_STARVED) & (index <= 3'd4);
   assign discarded_hit = pending_address[6] & (group == GROUP_DISCARDED) & (index <= 3'd4);
   assign info_hit = pending_address[6] & (group == GROUP_INFO) & (index == 3'd0);
-  assign mapped = route_hit | weight_hit | age_limit_hit | vc_reserve_hit | class_reserve_hit | threshold_hit | occupancy_hit | starved_hit | discarded_hit | info_hit;
-  assign static_error = pending_format_error | ~mapped | (pending_write & (occupancy_hit | info_hit));
+  assign control_hit = HAS_CONTROL & pending_address[6] & (group == GROUP_INFO) & (index == 3'd1);
+  assign mapped = route_hit | weight_hit | age_limit_hit | vc_reserve_hit | class_reserve_hit | threshold_hit | occupancy_hit | starved_hit | discarded_hit | info_hit | control_hit;
+  // A ROUTE write while the table is locked gets ERROR and is not applied
+  assign route_locked_write = pending_write & route_hit & route_lock;
+  assign static_error = pending_format_error | ~mapped | (pending_write & (occupancy_hit | info_hit)) | route_locked_write;
 
   // Decide the access once the registers are out of reset
   assign finish = pending & ~reset;
@@ -179,6 +188,21 @@ module rtr_ahb_regs
         route_table[d] <= ahb_hwdata[2:0];
       end
     end
+  end
+
+  // Route-table lock: set by a CONTROL write with bit 0 set, cleared only by reset. The
+  // decode above reads it while the next access waits, so the access after the CONTROL
+  // write already sees it.
+  if (HAS_CONTROL) begin : g_control
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        route_lock <= 1'b0;
+      end else if (write_allowed & control_hit & ahb_hwdata[0]) begin
+        route_lock <= 1'b1;
+      end
+    end
+  end else begin : g_no_control
+    assign route_lock = 1'b0;
   end
 
   // Per-VC weights and age limits
@@ -299,7 +323,7 @@ module rtr_ahb_regs
       GROUP_OCCUPANCY: group_value = index[2] ? 16'(occupancy[4]) : 16'(occupancy[index[1:0]]);
       GROUP_STARVED: group_value = index[2] ? starved[4] : starved[index[1:0]];
       GROUP_DISCARDED: group_value = index[2] ? discarded[4] : discarded[index[1:0]];
-      GROUP_INFO: group_value = {8'(rtr_revision_pkg::REVISION), 8'(BUFFER_DEPTH)};
+      GROUP_INFO: group_value = (HAS_CONTROL & index[0]) ? {15'd0, route_lock} : {8'(rtr_revision_pkg::REVISION), 8'(BUFFER_DEPTH)};
       default: group_value = 16'd0;
     endcase
   end
