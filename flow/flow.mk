@@ -723,6 +723,11 @@ views-check-fault: $(FLOW_HANDOFF_WORK)/block_func-SS.txt
 	@grep -h "FAIL" $(FLOW_LOGS)/views_check_fault.log
 	@echo "Flow: the read-back failed on the optimistic hold view, as it must"
 
+# Revision 2's patch in spare cells, on release 2.0's final netlist
+ifeq ($(FLOW_DESIGN),design.json)
+include $(FLOW_REPO)/flow/revision_2_patch.mk
+endif
+
 # Revision 1, made on release 1.1's routed layout. Its synthesis runs this
 # file again on designs/fabric_router_2_0.json, in a build of its own, without these targets.
 ifeq ($(FLOW_DESIGN),designs/fabric_router_1_1.json)

@@ -31,12 +31,18 @@ for flavor in R L SL; do
   done
 done
 
-# Count the scan flops that the chains must hold. Spare flops stay off them.
+# Count the scan flops that the chains must hold. Spare flops stay off them,
+# but for those that a change has stitched in.
 [ -n "$SPARE_PREFIX" ] || fail "SPARE_PREFIX is not set"
 spares=$(grep -E '^ *SDFH' "$work/netlist.v" | grep -cE "^ *SDFH[^ ]* +\\\\?$SPARE_PREFIX" || true)
-flops=$(( $(grep -cE '^ *SDFH' "$work/netlist.v" || true) - spares ))
+stitched=0
+for name in ${SPARES_STITCHED:-}; do
+  grep -qE "^ *SDFH[^ ]* +\\\\?$name " "$work/netlist.v" || fail "stitched spare flop $name is not in the netlist"
+  stitched=$((stitched + 1))
+done
+flops=$(( $(grep -cE '^ *SDFH' "$work/netlist.v" || true) - spares + stitched ))
 [ "$flops" -gt 0 ] || fail "no scan flops in the netlist"
-echo "Scan shift: $flops scan flops in $netlist, and $spares spare flops off the chains"
+echo "Scan shift: $flops scan flops in $netlist, $stitched of them spare flops stitched in, and $((spares - stitched)) spare flops off the chains"
 
 ls "$work"/asap7sc7p5t_*.v "$work"/empty_*.v > "$work/files.f"
 echo "$repo/macros/fakeregfile_128x64.sv" >> "$work/files.f"
