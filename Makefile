@@ -4,6 +4,7 @@
 
 include flow/flow.mk
 include flow/release_2_0.mk
+include flow/release_2_1.mk
 include formal/model.mk
 
 SIGNOFF_CONFIG = signoff/fabric_router.toml

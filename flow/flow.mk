@@ -213,7 +213,7 @@ LAYOUT_PICTURE ?= $(FLOW_REPO)/runs/layout.png
 .PHONY: layout-picture
 layout-picture: $(FLOW_FINAL)
 	$(call flow_step,layout_picture,PLATFORM_DIR=$(FLOW_PLATFORM) PLACED_DEF=$(FLOW_VIEWS)/6_final.def PICTURE=$(LAYOUT_PICTURE) \
-	  PICTURE_WIDTH=640 SPARE_PREFIX=$(if $(filter 1,$(SPARE_CELLS)),$(call flow_setting,SPARE_PREFIX)) \
+	  PICTURE_WIDTH=640 SPARE_PREFIX=$(if $(filter 1,$(SPARE_CELLS)),$(call flow_setting,SPARE_PREFIX)) SPARES_USED=$(SPARES_USED) \
 	  $(or $(PYTHON_EXE),python3) $(FLOW_REPO)/flow/scripts/place_picture.py)
 	@grep -h "^Picture:" $(FLOW_LOGS)/layout_picture.log
 
@@ -358,10 +358,18 @@ $(FLOW_RESULTS)/6_final.def: $(FLOW_STAMPS)/final.key $(FLOW_RESULTS)/5_route.od
 $(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/6_final.def
 	$(call flow_step,gds,$(FLOW_ORFS) do-gds)
 
+# A metal-only release takes its final files from its own stage on an earlier
+# release's layout (flow/release_2_1.mk), never from this flow's stages
+FINAL_STAGE ?= flow
+ifeq ($(FINAL_STAGE),metal-eco)
+$(FLOW_FINAL): $(FLOW_BUILD)/eco/6_final.txt
+	@[ -f $@ ] || { echo "Flow: $@ is missing after the metal-only stage"; exit 1; }
+else
 $(FLOW_FINAL): $(FLOW_RESULTS)/6_final.gds
 	@mkdir -p $(FLOW_VIEWS)
 	@for view in def gds v spef sdc; do cp $(FLOW_RESULTS)/6_final.$$view $(FLOW_VIEWS)/6_final.$$view; done
 	@echo "Flow: final views in $(FLOW_VIEWS)"
+endif
 
 .PHONY: final
 final: $(FLOW_FINAL)
@@ -501,11 +509,13 @@ stage-margins-fault: $(FLOW_FINAL)
 # Scan shift through every chain of the routed netlist, and through one whose chain is cut
 .PHONY: scan-shift scan-shift-fault
 scan-shift: $(FLOW_FINAL)
-	$(call flow_step,scan_shift,SPARE_PREFIX=$(call flow_setting,SPARE_PREFIX) NETLIST=$(FLOW_VIEWS)/6_final.v WORK_DIR=$(FLOW_BUILD)/scan_sim $(FLOW_REPO)/scripts/scan_shift_sim.sh)
+	$(call flow_step,scan_shift,SPARE_PREFIX=$(call flow_setting,SPARE_PREFIX) SPARES_STITCHED="$(SPARES_STITCHED)" \
+	  NETLIST=$(FLOW_VIEWS)/6_final.v WORK_DIR=$(FLOW_BUILD)/scan_sim $(FLOW_REPO)/scripts/scan_shift_sim.sh)
 	@grep -h "^Scan shift: \(PASS\|FAIL\)" $(FLOW_LOGS)/scan_shift.log
 
 scan-shift-fault: $(FLOW_FINAL)
-	@if SPARE_PREFIX=$(call flow_setting,SPARE_PREFIX) NETLIST=$(FLOW_VIEWS)/6_final.v WORK_DIR=$(FLOW_BUILD)/scan_sim_fault NETLIST_EDIT=$(FLOW_CASES)/scan_chain_break.pl \
+	@if SPARE_PREFIX=$(call flow_setting,SPARE_PREFIX) SPARES_STITCHED="$(SPARES_STITCHED)" NETLIST=$(FLOW_VIEWS)/6_final.v \
+	    WORK_DIR=$(FLOW_BUILD)/scan_sim_fault NETLIST_EDIT=$(FLOW_CASES)/scan_chain_break.pl \
 	    $(FLOW_REPO)/scripts/scan_shift_sim.sh > $(FLOW_LOGS)/scan_shift_fault.log 2>&1; then \
 	  echo "Flow: the scan shift passed a cut chain, which must fail"; exit 1; fi
 	@grep -h "FAIL" $(FLOW_LOGS)/scan_shift_fault.log

@@ -90,11 +90,41 @@ proc tied_low {net} {
   return 0
 }
 
+# A net with a driver: a cell output or an input port
+proc driven {net} {
+  if {$net eq "NULL"} { return 0 }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return 1 }
+  }
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "INPUT"} { return 1 }
+  }
+  return 0
+}
+
+# Tell a spare that a patch put to use: an input off its tie net, or an output with a load
+proc spare_used {inst} {
+  foreach iterm [$inst getITerms] {
+    set mterm [$iterm getMTerm]
+    set net [$iterm getNet]
+    if {[$mterm getSigType] in {POWER GROUND CLOCK}} continue
+    if {[$mterm getIoType] eq "INPUT" && $net ne "NULL" && ![tied_low $net]} { return 1 }
+    if {[$mterm getIoType] eq "OUTPUT" && $net ne "NULL"
+        && [llength [$net getITerms]] - 1 + [llength [$net getBTerms]] > 0} { return 1 }
+  }
+  return 0
+}
+
+# Spares may be in use after a metal-only patch, where SPARES_IN_USE is 1
+set in_use_allowed [expr {[spare_env SPARES_IN_USE] eq "1"}]
+
 # Compare every listed cell with the layout
 set problems {}
 set kinds {}
+set kinds_left {}
 set clusters {}
 set gates 0
+set used {}
 foreach spare $spares {
   lassign $spare name master cluster x y orient
   dict incr kinds $master
@@ -122,6 +152,18 @@ foreach spare $spares {
   if {[string match TIELO* $master]} continue
   incr gates
 
+  # Check a used spare's inputs: each on a driven net
+  if {$in_use_allowed && [spare_used $inst]} {
+    lappend used $name
+    foreach iterm [$inst getITerms] {
+      set mterm [$iterm getMTerm]
+      if {[$mterm getSigType] in {POWER GROUND} || [$mterm getIoType] ne "INPUT"} continue
+      if {![driven [$iterm getNet]]} { lappend problems "$name/[$mterm getName] is in use, and its net has no driver" }
+    }
+    continue
+  }
+  dict incr kinds_left $master
+
   # Check the pins: inputs tied low, clock on a net, outputs without loads
   foreach iterm [$inst getITerms] {
     set mterm [$iterm getMTerm]
@@ -142,11 +184,24 @@ foreach spare $spares {
 }
 
 # Report
-puts "Spares: $stage: cells per kind"
-foreach kind [lsort [dict keys $kinds]] { puts [format "Spares:   %5d %s" [dict get $kinds $kind] $kind] }
+puts "Spares: $stage: cells per kind[expr {$in_use_allowed ? ", and those left unused" : ""}]"
+foreach kind [lsort [dict keys $kinds]] {
+  set left ""
+  if {$in_use_allowed && ![string match TIELO* $kind]} {
+    set left [format "%5d left" [expr {[dict exists $kinds_left $kind] ? [dict get $kinds_left $kind] : 0}]]
+  }
+  puts [string trimright [format "Spares:   %5d %-22s %s" [dict get $kinds $kind] $kind $left]]
+}
+if {$in_use_allowed} {
+  puts "Spares: $stage: [llength $used] used[expr {[llength $used] ? " ([join $used {, }])" : ""}], [expr {$gates - [llength $used]}] left"
+}
 if {[llength $problems]} {
   foreach problem [lrange $problems 0 19] { puts "Spares: $stage: $problem" }
   if {[llength $problems] > 20} { puts "Spares: $stage: and [expr {[llength $problems] - 20}] more" }
   spare_fail "$stage: [llength $problems] problems in [llength $spares] listed cells"
 }
-puts "Spares: PASS $stage: $gates spares in [dict size $clusters] clusters, unchanged"
+if {$in_use_allowed} {
+  puts "Spares: PASS $stage: $gates spares in [dict size $clusters] clusters in place, [llength $used] in use"
+} else {
+  puts "Spares: PASS $stage: $gates spares in [dict size $clusters] clusters, unchanged"
+}

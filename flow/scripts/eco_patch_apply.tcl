@@ -18,6 +18,9 @@ if {![file exists $::env(PATCH_FILE)]} { fail "no patch $::env(PATCH_FILE)" }
 set channel [open $::env(PATCH_FILE) r]
 set text [read $channel]
 close $channel
+
+# PATCH_METAL_ONLY refuses cell and drop lines, for a change in metal alone
+set metal_only [expr {[info exists ::env(PATCH_METAL_ONLY)] && $::env(PATCH_METAL_ONLY) eq "1"}]
 set new_nets {}
 set new_cells {}
 set pin_lines {}
@@ -35,6 +38,9 @@ foreach line [split $text \n] {
     "pin 4" { lappend pin_lines [list $number {*}[lrange $words 1 3]] }
     "drop 2" { lappend drops [lindex $words 1] }
     default { fail "line $number of [file tail $::env(PATCH_FILE)] does not parse: [string trim $line]" }
+  }
+  if {$metal_only && [lindex $words 0] in {cell drop}} {
+    fail "line $number of [file tail $::env(PATCH_FILE)] adds or removes a cell, which a metal-only patch may not: [string trim $line]"
   }
 }
 puts "Patch: [file tail $::env(PATCH_FILE)] holds [llength $new_nets] nets, [llength $new_cells] cells,\
@@ -113,8 +119,19 @@ foreach entry $pin_lines {
   if {$net eq "NULL"} { fail "line $number: no net $net_name" }
   if {[$net isSpecial]} { fail "line $number: net $net_name is a supply net" }
   touch [$iterm getNet]
+
+  # Lift dont_touch from the cell and both nets for the move, and set it again
+  # after: the spares and their tie nets carry it, and refuse new connections
+  set marked {}
+  foreach object [list $inst [$iterm getNet] $net] {
+    if {$object ne "NULL" && [$object isDoNotTouch]} {
+      $object setDoNotTouch 0
+      lappend marked $object
+    }
+  }
   if {[$iterm getNet] ne "NULL"} { $iterm disconnect }
   $iterm connect $net
+  foreach object $marked { $object setDoNotTouch 1 }
   touch $net
 }
 

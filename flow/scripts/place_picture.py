@@ -74,6 +74,13 @@ macros = []
 cells = []
 spare_prefix = os.environ.get("SPARE_PREFIX", "")
 spares = {}
+used_names = set()
+if os.environ.get("SPARES_USED"):
+    with open(os.environ["SPARES_USED"]) as handle:
+        used_names = {line.split(",")[0] for line in handle if line.startswith(spare_prefix or "spare")}
+    if not used_names:
+        fail(f"no spare names in {os.environ['SPARES_USED']}")
+used = []
 pins = []
 blockages = []
 unknown = set()
@@ -105,6 +112,8 @@ for section, text in statements(placed_def, ("COMPONENTS", "PINS", "BLOCKAGES"))
                 cluster = name[len(spare_prefix):].split("_")[0]
                 spares.setdefault(cluster, db.Box())
                 spares[cluster] += box
+                if name in used_names:
+                    used.append(box)
     elif section == "PINS":
         words = text.split()
         if re.search(r"\+\s*USE\s+(POWER|GROUND)", text):
@@ -128,6 +137,8 @@ if len(die_points) < 2:
 print(f"Picture: {len(macros)} macros, {len(pins)} pins, {len(cells)} cells")
 if spare_prefix and not spares:
     fail(f"no cells named {spare_prefix}* in {placed_def}")
+if len(used) != len(used_names):
+    fail(f"{len(used_names)} spares listed as used, {len(used)} of them found in {placed_def}")
 
 # Take the die polygon where the DEF gives one, else the rectangle less the
 # placement blockage in its top right corner, which the floorplan puts on the notch
@@ -176,6 +187,7 @@ paper_layer = layer(0xffffff, 0xffffff)
 pin_layers = {prefix: layer(color, color) for prefix, color in list(colors.items()) + [("other", other)]}
 macro_layer = layer(0xa8c8f0, 0x1f4e8c, 0, 2)
 spare_layer = layer(0x000000, 0x000000)
+used_layer = layer(0xd02020, 0xd02020)
 text_layer = layer(0x202020, 0x202020)
 
 
@@ -262,6 +274,10 @@ for box in spares.values():
     ring = db.Region(box.enlarged(frame, frame)) - db.Region(box.enlarged(frame - dbu // 2, frame - dbu // 2))
     top.shapes(spare_layer).insert(ring)
 
+# Mark the spares that a change uses with a dot on each
+for box in used:
+    top.shapes(used_layer).insert(db.Box(box.center().x - dbu, box.center().y - dbu, box.center().x + dbu, box.center().y + dbu))
+
 # Key of the pin colors, in the empty corner of the notch
 entries = [(prefix, counts[prefix]) for prefix in interfaces]
 rest = sum(count for prefix, count in counts.items() if prefix not in colors)
@@ -272,7 +288,7 @@ key_x = corner.left + 12 * dbu
 key_y = corner.top - (7 if spares else 10) * dbu
 masters_used = sorted(set(master for name, master, box in macros))
 key_width = round(0.95 * text_height * dbu * max(len(", ".join(masters_used)) + 5, 16))
-top.shapes(paper_layer).insert(db.Box(key_x - 3 * dbu, key_y - round((len(entries) + (2.1 if spares else 0.7)) * 6 * dbu), key_x + 12 * dbu + key_width, key_y + 4 * dbu))
+top.shapes(paper_layer).insert(db.Box(key_x - 3 * dbu, key_y - round((len(entries) + (2.1 if spares else 0.7) + (1 if used else 0)) * 6 * dbu), key_x + 12 * dbu + key_width, key_y + 4 * dbu))
 top.shapes(macro_layer).insert(db.Box(key_x, key_y - 2 * dbu, key_x + 6 * dbu, key_y + 2 * dbu))
 label(f"{', '.join(masters_used)} ({len(macros)})", text_height, key_x + 9 * dbu, key_y, anchor="left")
 for index, (prefix, count) in enumerate(entries, 1):
@@ -284,6 +300,10 @@ if spares:
     top.shapes(spare_layer).insert(db.Region(db.Box(key_x, y - 2 * dbu, key_x + 6 * dbu, y + 2 * dbu))
                                    - db.Region(db.Box(key_x + dbu // 2, y - 2 * dbu + dbu // 2, key_x + 6 * dbu - dbu // 2, y + 2 * dbu - dbu // 2)))
     label(f"spares ({len(spares)} clusters)", text_height, key_x + 9 * dbu, y, anchor="left")
+if used:
+    y = key_y - (len(entries) + 2) * 6 * dbu
+    top.shapes(used_layer).insert(db.Box(key_x + 2 * dbu, y - dbu, key_x + 4 * dbu, y + dbu))
+    label(f"spares in use ({len(used)})", text_height, key_x + 9 * dbu, y, anchor="left")
 
 # Render at the die's aspect, with a small margin
 view = lay.LayoutView()
