@@ -51,7 +51,7 @@ def fail(text):
 # Inputs
 
 def read_recipe(path):
-    names, gates, cuts, register, scan = {}, [], [], None, None
+    names, gates, cuts, register, scan, pins, critical = {}, [], [], None, None, [], []
     with open(path) as handle:
         for number, text in enumerate(handle, 1):
             words = text.split("#", 1)[0].split()
@@ -72,9 +72,13 @@ def read_recipe(path):
                 register = {"name": words[1], "D": words[2], "QN": words[3]}
             elif words[0] == "scan" and len(words) == 1:
                 scan = True
+            elif words[0] == "critical" and len(words) >= 2:
+                critical.extend(words[1:])
+            elif words[0] == "pin" and len(words) == 4:
+                pins.append({"line": where, "instance": words[1], "pin": words[2], "signal": words[3]})
             else:
                 fail(f"{where}: line does not parse: {' '.join(words)}")
-    return names, gates, cuts, register, scan
+    return names, gates, cuts, register, scan, pins, critical
 
 
 def read_spares(path):
@@ -116,7 +120,7 @@ def read_places(path):
 class Generator:
     def __init__(self, args):
         self.args = args
-        self.names, self.gates, self.cuts, self.register, self.scan = read_recipe(args.recipe)
+        self.names, self.gates, self.cuts, self.register, self.scan, self.pins, self.critical = read_recipe(args.recipe)
         self.spares = read_spares(args.spares)
         say(f"reading {args.old}")
         self.netlist = base.read_verilog(args.old)
@@ -180,6 +184,13 @@ class Generator:
             self.signals[self.register["QN"]] = self.new_net()
         for gate in self.gates:
             gate["nets"] = [self.resolve(signal) for signal in gate["inputs"]]
+        for entry in self.pins:
+            cell = self.netlist.cells.get(entry["instance"])
+            if cell is None or entry["pin"] not in cell.pins:
+                fail(f"{entry['line']}: no pin {entry['pin']} on a cell {entry['instance']}")
+            if cell.master.startswith(base.PROTECTED_MASTERS):
+                fail(f"{entry['line']}: {entry['instance']} is a register, clock gate or macro")
+            entry["net"] = self.resolve(entry["signal"])
         self.place()
         self.assign()
         self.write_lines()
@@ -198,6 +209,9 @@ class Generator:
                 point = self.net_place(gate["net"], False)
                 if point:
                     points.append(point)
+            for entry in self.pins:
+                if entry["signal"] == gate["output"]:
+                    points.append(self.places[entry["instance"]])
             fixed[gate["output"]] = points
         if self.register:
             flop = self.pick_flop(fixed)
@@ -252,7 +266,12 @@ class Generator:
                         options.append((cost, index, name, kind, pins))
         options.sort()
         taken = set()
-        for cost, index, name, kind, pins in options:
+        outputs = [gate["output"] for gate in self.gates]
+        for name in self.critical:
+            if name not in outputs:
+                fail(f"critical gate {name} is not in the recipe")
+        order = [option for name in self.critical for option in options if self.gates[option[1]]["output"] == name]
+        for cost, index, name, kind, pins in order + options:
             gate = self.gates[index]
             if "spare" in gate or name in taken:
                 continue
@@ -271,6 +290,8 @@ class Generator:
         for net in self.cuts:
             driver, pin = self.driver[net]
             self.lines.append(("pin", driver, pin, self.signals[f"{net}.old"]))
+        for entry in self.pins:
+            self.lines.append(("pin", entry["instance"], entry["pin"], entry["net"]))
         for gate in self.gates:
             for pin, index in gate["pins"]:
                 self.lines.append(("pin", gate["spare"], pin, gate["nets"][index]))

@@ -1,2 +1,2 @@
 # deliberate test bug: the lock register's reset input taken from the format error
-/^pin spare_c29_aoi21_0 B /s/ [^ ]*$/ _013387_/
+/^pin spare_c29_nor2_0 B /s/ [^ ]*$/ _013387_/
