@@ -609,6 +609,7 @@ WORST_PATHS = $(FLOW_BUILD)/worst_paths
 worst-paths: $(FLOW_FINAL)
 	$(call flow_step,worst_paths,PLATFORM_DIR=$(FLOW_PLATFORM) BUFFER_MACRO=$(call flow_setting,BUFFER_MACRO) FLOW_SDC_FILE=$(FLOW_SDC) \
 	  $(if $(filter 1,$(SPARE_CELLS)),SPARE_PREFIX=$(call flow_setting,SPARE_PREFIX)) \
+	  $(if $(SPARES_USED),THROUGH_CELLS="$$(grep -v '^\#' $(SPARES_USED) | tail -n +2 | cut -d, -f1 | tr '\n' ' ')") \
 	  LAYOUT_DEF=$(FLOW_VIEWS)/6_final.def SPEF_SS=$(SIGNOFF_PARASITICS)/SS.spef SPEF_FF=$(SIGNOFF_PARASITICS)/FF.spef \
 	  WORK_DIR=$(WORST_PATHS) $(FLOW_OPENROAD) $(FLOW_REPO)/scripts/worst_paths.tcl)
 	@python3 $(FLOW_REPO)/scripts/worst_paths.py $(WORST_PATHS) --signoff-report $(SIGNOFF_RUN_DIR)/report.json \

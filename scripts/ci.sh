@@ -2,7 +2,7 @@
 # Checks of every landing
 
 config=signoff/fabric_router.toml
-revision_config=signoff/fabric_router_rev1.toml
+revision_config=signoff/fabric_router_2_1.toml
 passed=0
 failed=0
 failures=""
@@ -25,10 +25,10 @@ step() {
 # Tools of the flow
 step tools_present make tools-present
 
-# Sign-off of the specification's lock, revision 1's design files, benches, mutants and coverage
+# Sign-off of the specification's lock, revision 2's design files, benches, mutants and coverage
 step signoff_function signoff run $revision_config -j 8 --only lock,design,bench,mutants,coverage
 
-# Every run of both benches on revision 1, the two-router bench included, with the local cell models
+# Every run of both benches on revision 2, the two-router bench included, with the local cell models
 step bench_runs make bench
 
 # Edited copies of the RTL that the bench's own assertions must stop

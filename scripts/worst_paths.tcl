@@ -163,6 +163,25 @@ report_checks -path_delay $side -group_path_count 10 -endpoint_path_count 1 -sor
   -format full -fields {fanout} -digits 1 > $report
 if {![file exists $report] || [file size $report] == 0} { fail "no report written to $report" }
 
+# Worst paths through the cells of a change, where they are listed
+if {[info exists ::env(THROUGH_CELLS)] && [string trim $::env(THROUGH_CELLS)] ne ""} {
+  set outputs {}
+  foreach name $::env(THROUGH_CELLS) {
+    set pins [get_pins -quiet $name/Y]
+    if {$pins eq ""} { set pins [get_pins -quiet $name/QN] }
+    if {$pins eq ""} { fail "cell $name of the change has no output pin" }
+    lappend outputs {*}$pins
+  }
+  set through_report $work_dir/${mode}_${check}_${corner}_through.rpt
+  report_checks -path_delay $side -through $outputs -group_path_count 5 -endpoint_path_count 1 -sort_by_slack \
+    -format full -fields {fanout} -digits 1 > $through_report
+  set through_ends [find_timing_paths -path_delay $side -through $outputs -group_path_count 1 -sort_by_slack]
+  if {[llength $through_ends] == 0} { fail "no $check path through the changed cells in $mode at $corner" }
+  set through_slack [expr {[get_property [lindex $through_ends 0] slack] * 1e12}]
+  puts [format "Worst paths: %s at %s, worst %s through the %d changed cells %.2f ps, in %s" \
+    $mode $corner $check [llength $::env(THROUGH_CELLS)] $through_slack $through_report]
+}
+
 # Worst slacks of both checks, in ps
 set setup_slack [sta::worst_slack_cmd max]
 set hold_slack [sta::worst_slack_cmd min]
