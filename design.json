@@ -57,7 +57,8 @@
       "+test=reset",
       "+test=random",
       "+test=single",
-      "+test=twin_loop"
+      "+test=twin_loop",
+      "+test=route_lock"
     ]
   },
   "spec": "doc/plan.rst",

@@ -1623,8 +1623,8 @@ module fabric_router_tb;
   task automatic test_ahb();
     logic [31:0] value;
     logic [31:0] pattern;
-    logic [11:0] unmapped [12] = '{12'h174, 12'h178, 12'h17C, 12'h194, 12'h19C, 12'h1B4, 12'h1BC, 12'h1D4, 12'h1E4,
-                                   12'h200, 12'h800, 12'hFFC};
+    logic [11:0] unmapped [13] = '{12'h174, 12'h178, 12'h17C, 12'h194, 12'h19C, 12'h1B4, 12'h1BC, 12'h1D4, 12'h1E8,
+                                   12'h1FC, 12'h200, 12'h800, 12'hFFC};
     int sum;
     reset_router();
 
@@ -1641,6 +1641,7 @@ module fabric_router_tb;
     end
     for (int c = 0; c < NUM_CLASSES; c++) reg_expect(ADDR_CLASS_RESERVE + 12'(4 * c), 0, "CLASS_RESERVE reset value");
     reg_expect(ADDR_THRESHOLD, THRESHOLD_RESET, "THRESHOLD reset value");
+    if (REVISION >= 2) reg_expect(ADDR_CONTROL, 32'h0, "CONTROL reset value");
 
     // REV1-2: the revision of the RTL under test and the specified depth
     reg_read(ADDR_INFO, value);
@@ -1681,9 +1682,18 @@ module fabric_router_tb;
     end
 
     rtr_log::info("error responses, none of them applied");
-    for (int i = 0; i < 12; i++) begin
+    for (int i = 0; i < 13; i++) begin
       reg_read(unmapped[i], value, 1);
       reg_write(unmapped[i], 32'h5A5A_5A5A, 1);
+    end
+
+    // CONTROL is mapped from revision 2; bit 0 clear leaves the lock alone
+    if (REVISION >= 2) begin
+      reg_write(ADDR_CONTROL, 32'h5A5A_5A5A);
+      reg_expect(ADDR_CONTROL, 32'h0, "CONTROL after a write with bit 0 clear");
+    end else begin
+      reg_read(ADDR_CONTROL, value, 1);
+      reg_write(ADDR_CONTROL, 32'h5A5A_5A5B, 1);
     end
     for (int size = 0; size < 8; size++) begin
       rtr_ahb_op op;
@@ -1763,9 +1773,18 @@ module fabric_router_tb;
       if (address >= ADDR_STARVED && address < ADDR_INFO && op.write && op.size == 3'b010 && address[1:0] == 0) begin
         op.write = 0;
       end
+
+      // Lock the table for the last third, so that the ROUTE writes there get ERROR
+      if (i == 100) begin
+        op.address = ADDR_CONTROL;
+        op.write = 1;
+        op.size = 3'b010;
+        op.wdata = 32'h1;
+      end
       reg_access(op);
     end
     ahb_master.idle_permille = 0;
+    if (REVISION >= 2) reg_expect(ADDR_CONTROL, 32'h1, "CONTROL after the random accesses");
     rtr_log::info($sformatf("%0d transfers checked, %0d error responses", ahb_checker.transfers,
                             ahb_checker.error_responses));
   endtask
@@ -2176,6 +2195,312 @@ module fabric_router_tb;
     check_quiescent("twin loop");
   endtask
 
+  // Every register against its reset value, ROUTE against routes and CONTROL against locked
+  task automatic check_map(int routes [ROUTE_ENTRIES], bit locked, string what);
+    for (int d = 0; d < ROUTE_ENTRIES; d++) begin
+      reg_expect(ADDR_ROUTE + 12'(4 * d), 32'(routes[d]), $sformatf("%s: ROUTE[%0d]", what, d));
+    end
+    for (int v = 0; v < NUM_VCS; v++) begin
+      reg_expect(ADDR_WEIGHT + 12'(4 * v), WEIGHT_RESET, $sformatf("%s: WEIGHT[%0d]", what, v));
+      reg_expect(ADDR_AGE_LIMIT + 12'(4 * v), AGE_LIMIT_RESET, $sformatf("%s: AGE_LIMIT[%0d]", what, v));
+      reg_expect(ADDR_VC_RESERVE + 12'(4 * v), VC_RESERVE_RESET, $sformatf("%s: VC_RESERVE[%0d]", what, v));
+    end
+    for (int c = 0; c < NUM_CLASSES; c++) begin
+      reg_expect(ADDR_CLASS_RESERVE + 12'(4 * c), CLASS_RESERVE_RESET, $sformatf("%s: CLASS_RESERVE[%0d]", what, c));
+    end
+    reg_expect(ADDR_THRESHOLD, THRESHOLD_RESET, $sformatf("%s: THRESHOLD", what));
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      reg_expect(ADDR_OCCUPANCY + 12'(4 * p), 32'h0, $sformatf("%s: OCCUPANCY[%0d]", what, p));
+      reg_expect(ADDR_STARVED + 12'(4 * p), 32'h0, $sformatf("%s: STARVED[%0d]", what, p));
+      reg_expect(ADDR_DISCARDED + 12'(4 * p), 32'(model.discarded[p]), $sformatf("%s: DISCARDED[%0d]", what, p));
+    end
+    reg_expect(ADDR_INFO, {16'h0, 8'(REVISION), 8'(BUFFER_DEPTH)}, $sformatf("%s: INFO", what));
+    reg_expect(ADDR_CONTROL, 32'(locked), $sformatf("%s: CONTROL", what));
+  endtask
+
+  // One packet from every input to dest, each expected at sink alone
+  task automatic route_traffic(int dest, int sink, string what);
+    rtr_packet packets [$];
+    raw_sink.delete();
+    raw_data.delete();
+    raw_log = 1;
+    for (int p = 0; p < NUM_PORTS; p++) packets.push_back(send(p, (p + dest) % NUM_VCS, dest, 1 + p % 3));
+    wait_drain(1000, what);
+    raw_log = 0;
+    foreach (packets[i]) begin
+      expect_outcome(packets[i], (packets[i].source == PORT_TW && sink == PORT_TW && REVISION >= 1) ? -1 : sink,
+                     $sformatf("%s, destination %0d", what, dest));
+    end
+  endtask
+
+  // CONTROL accesses that get ERROR at every revision: sizes, unaligned and neighboring addresses
+  task automatic control_errors();
+    rtr_ahb_op op;
+    logic [31:0] value;
+    logic [11:0] neighbors [10] = '{12'h1E8, 12'h1EC, 12'h1F0, 12'h1F4, 12'h1F8, 12'h1FC, 12'h3E4, 12'h5E4, 12'h9E4,
+                                    12'hDE4};
+    for (int size = 0; size < 8; size++) begin
+      if (size == 2) continue;
+      op = new(ADDR_CONTROL, 1, 32'hFFFF_FFFF, 3'(size));
+      reg_access(op);
+      if (!op.error) rtr_log::error($sformatf("CONTROL write with hsize %0d got OKAY", size));
+      op = new(ADDR_CONTROL, 0, 32'h0, 3'(size));
+      reg_access(op);
+      if (!op.error) rtr_log::error($sformatf("CONTROL read with hsize %0d got OKAY", size));
+    end
+    for (int offset = 1; offset < 4; offset++) begin
+      reg_write(ADDR_CONTROL + 12'(offset), 32'hFFFF_FFFF, 1);
+      reg_read(ADDR_CONTROL + 12'(offset), value, 1);
+    end
+
+    // Byte at 0x1E5 and halfword at 0x1E6, both aligned to their own size
+    op = new(ADDR_CONTROL + 12'h1, 1, 32'hFFFF_FFFF, 3'b000);
+    reg_access(op);
+    if (!op.error) rtr_log::error("CONTROL byte write at 0x1E5 got OKAY");
+    op = new(ADDR_CONTROL + 12'h2, 1, 32'hFFFF_FFFF, 3'b001);
+    reg_access(op);
+    if (!op.error) rtr_log::error("CONTROL halfword write at 0x1E6 got OKAY");
+    foreach (neighbors[i]) begin
+      reg_write(neighbors[i], 32'hFFFF_FFFF, 1);
+      reg_read(neighbors[i], value, 1);
+    end
+  endtask
+
+  // CONTROL write of 1 and a ROUTE write in the very next address phase
+  task automatic lock_back_to_back(int dest, int old_port, int new_port);
+    rtr_ahb_op control = new(ADDR_CONTROL, 1, 32'h1);
+    rtr_ahb_op write = new(ADDR_ROUTE + 12'(4 * dest), 1, 32'(new_port));
+    bit locks = REVISION >= 2;
+    int start = cycle;
+    int gap;
+    ahb_master.push(control);
+    ahb_master.push(write);
+    while (!write.done && cycle - start < 100) @(posedge clk);
+
+    // An ERROR takes two cycles, so the next address phase comes one cycle later
+    gap = locks ? 2 : 3;
+    if (control.error != !locks) begin
+      rtr_log::error($sformatf("CONTROL write of 1: %s, expected %s", control.error ? "ERROR" : "OKAY",
+                               locks ? "OKAY" : "ERROR"));
+    end
+    if (write.address_cycle != control.address_cycle + gap) begin
+      rtr_log::error($sformatf("ROUTE[%0d] write taken %0d cycles after the CONTROL write, expected %0d", dest,
+                               write.address_cycle - control.address_cycle, gap));
+    end
+    if (!write.done || write.error != locks || write.end_cycle != write.address_cycle + (locks ? 3 : 2)) begin
+      rtr_log::error($sformatf("ROUTE[%0d] write right after the CONTROL write: %s ending %0d cycles after its address phase, expected %s after %0d",
+                               dest, write.error ? "ERROR" : "OKAY", write.end_cycle - write.address_cycle,
+                               locks ? "ERROR" : "OKAY", locks ? 3 : 2));
+    end
+    reg_expect(ADDR_ROUTE + 12'(4 * dest), 32'(locks ? old_port : new_port),
+               $sformatf("ROUTE[%0d] after a write right behind the CONTROL write", dest));
+  endtask
+
+  // A refused ROUTE write, with headers for its entry at the pins from three cycles before its address phase to six after
+  task automatic refused_route_write(int dest, int old_port, int new_port);
+    rtr_ahb_op write;
+    rtr_packet packets [$];
+    int planned [$];
+    int address_cycle;
+    string what = $sformatf("refused ROUTE[%0d] write of %0d", dest, new_port);
+    rtr_log::info($sformatf("%s while headers for entry %0d arrive", what, dest));
+    address_cycle = cycle + 20;
+    ahb_master.hold_until = address_cycle;
+    write = new(ADDR_ROUTE + 12'(4 * dest), 1, 32'(new_port));
+    ahb_master.push(write);
+    for (int offset = -2; offset <= 6; offset++) begin
+      packets.push_back(send(1, (offset + 2) % NUM_VCS, dest, 1, address_cycle + offset));
+      planned.push_back(address_cycle + offset);
+    end
+    packets.push_back(send(0, 3, dest, 8, address_cycle - 3));
+    planned.push_back(address_cycle - 3);
+    packets.push_back(send(4, 5, dest, 3, address_cycle + 2));
+    planned.push_back(address_cycle + 2);
+    raw_sink.delete();
+    raw_data.delete();
+    raw_log = 1;
+    while (!write.done) @(posedge clk);
+    wait_drain(1000, what);
+    raw_log = 0;
+
+    if (write.address_cycle != address_cycle || !write.error || write.end_cycle != address_cycle + 3) begin
+      rtr_log::error($sformatf("%s: taken in cycle %0d, %s in cycle %0d; planned for %0d, ERROR in %0d", what,
+                               write.address_cycle, write.error ? "ERROR" : "OKAY", write.end_cycle, address_cycle,
+                               address_cycle + 3));
+    end
+    foreach (packets[i]) begin
+      if (packets[i].sent_cycle[0] != planned[i]) begin
+        rtr_log::error($sformatf("%s: header of %s sent in cycle %0d, planned for %0d", what, packets[i].describe(),
+                                 packets[i].sent_cycle[0], planned[i]));
+      end
+      expect_outcome(packets[i], old_port, what);
+    end
+    reg_expect(ADDR_ROUTE + 12'(4 * dest), 32'(old_port), $sformatf("ROUTE[%0d] after the %s", dest, what));
+  endtask
+
+  // Writes to every other register while the table is locked, errors included
+  task automatic other_registers_locked();
+    logic [31:0] value;
+    rtr_log::info("WEIGHT, AGE_LIMIT, reserves and THRESHOLD written while locked");
+    for (int v = 0; v < NUM_VCS; v++) begin
+      reg_write(ADDR_WEIGHT + 12'(4 * v), 32'(v + 2));
+      reg_expect(ADDR_WEIGHT + 12'(4 * v), 32'(v + 2), "WEIGHT written while locked");
+      reg_write(ADDR_AGE_LIMIT + 12'(4 * v), 32'(100 + v));
+      reg_expect(ADDR_AGE_LIMIT + 12'(4 * v), 32'(100 + v), "AGE_LIMIT written while locked");
+      set_reserve(v, VC_RESERVE_RESET - 1);
+      reg_expect(ADDR_VC_RESERVE + 12'(4 * v), 32'(VC_RESERVE_RESET - 1), "VC_RESERVE written while locked");
+    end
+    for (int c = 0; c < NUM_CLASSES; c++) begin
+      reg_write(ADDR_CLASS_RESERVE + 12'(4 * c), 32'h1);
+      reg_expect(ADDR_CLASS_RESERVE + 12'(4 * c), 32'h1, "CLASS_RESERVE written while locked");
+    end
+    set_threshold(3);
+    reg_expect(ADDR_THRESHOLD, 32'd3, "THRESHOLD written while locked");
+
+    // Errors that have nothing to do with the lock stay errors
+    set_reserve(0, 127, 1);
+    reg_write(ADDR_CLASS_RESERVE, 32'd9, 1);
+    reg_write(ADDR_THRESHOLD, 32'h4, 1);
+    reg_write(ADDR_INFO, 32'h1, 1);
+    reg_write(ADDR_OCCUPANCY, 32'h1, 1);
+    reg_expect(ADDR_VC_RESERVE, 32'(VC_RESERVE_RESET - 1), "VC_RESERVE[0] after a refused write while locked");
+    reg_expect(ADDR_CLASS_RESERVE, 32'h1, "CLASS_RESERVE[0] after a refused write while locked");
+    reg_expect(ADDR_THRESHOLD, 32'd3, "THRESHOLD after a refused write while locked");
+
+    // Heads past the limit 0 at a held output, and two unrouted slots from every input
+    rtr_log::info("STARVED and DISCARDED cleared while locked");
+    reg_write(ADDR_AGE_LIMIT, 32'h0);
+    receiver[3].hold = 8'h01;
+    for (int i = 0; i < 24; i++) void'(send(0, 0, 0, 1));
+    for (int p = 0; p < NUM_PORTS; p++) void'(send(p, 6, 5, 2));
+    wait_cycles(60);
+    receiver[3].hold = 8'h00;
+    wait_drain(1000, "counters while locked");
+    reg_write(ADDR_AGE_LIMIT, 32'd255);
+    reg_read(ADDR_STARVED, value);
+    rtr_log::info($sformatf("STARVED[0] reads %0d", value));
+    if (value == 0) rtr_log::error("STARVED[0] reads 0 after heads waited past the limit 0");
+    reg_write(ADDR_STARVED, 32'h0);
+    reg_expect(ADDR_STARVED, 32'h0, "STARVED[0] cleared while locked");
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      reg_expect(ADDR_DISCARDED + 12'(4 * p), 32'd2, $sformatf("DISCARDED[%0d] before the clear", p));
+      reg_write(ADDR_DISCARDED + 12'(4 * p), 32'hFFFF_FFFF);
+      reg_expect(ADDR_DISCARDED + 12'(4 * p), 32'h0, $sformatf("DISCARDED[%0d] cleared while locked", p));
+    end
+  endtask
+
+  // Route-table lock from revision 2; before it 0x1E4 is unmapped
+  task automatic test_route_lock();
+    int routes [ROUTE_ENTRIES];
+    int release_cycle;
+    rtr_ahb_op control;
+    rtr_ahb_op write;
+    logic [31:0] value;
+    reset_router();
+    for (int d = 0; d < ROUTE_ENTRIES; d++) routes[d] = ROUTE_RESET;
+
+    if (REVISION < 2) begin
+      rtr_log::info($sformatf("revision %0d: 0x1E4 is unmapped and ROUTE writes behind it are applied", REVISION));
+      reg_read(ADDR_CONTROL, value, 1);
+      reg_write(ADDR_CONTROL, 32'h1, 1);
+      control_errors();
+      lock_back_to_back(0, ROUTE_RESET, 3);
+      set_route(63, 4);
+      reg_write(ADDR_CONTROL, 32'hFFFF_FFFF, 1);
+      set_route(0, 1);
+      reg_expect(ADDR_ROUTE, 32'h1, "ROUTE[0] after a write to 0x1E4");
+      route_traffic(0, 1, "revision below 2");
+      route_traffic(63, 4, "revision below 2");
+      check_quiescent("route lock");
+      return;
+    end
+
+    rtr_log::info("every register at its reset value after reset, CONTROL 0 and INFO at revision 2");
+    check_map(routes, 0, "after reset");
+
+    rtr_log::info("CONTROL reads and writes with bit 0 clear leave it 0");
+    repeat (8) reg_expect(ADDR_CONTROL, 32'h0, "CONTROL before any write");
+    reg_write(ADDR_CONTROL, 32'h0);
+    reg_write(ADDR_CONTROL, 32'hFFFF_FFFE);
+    reg_expect(ADDR_CONTROL, 32'h0, "CONTROL after writes with bit 0 clear");
+
+    rtr_log::info("CONTROL accesses of 8 and 16 bits, unaligned, or at neighboring addresses get ERROR");
+    control_errors();
+    reg_expect(ADDR_CONTROL, 32'h0, "CONTROL after accesses with ERROR");
+
+    rtr_log::info("ROUTE writes applied while unlocked, with ROUTE[57] at 0x0E4");
+    set_route(0, 3);
+    set_route(63, 4);
+    set_route(57, 1);
+    routes[0] = 3;
+    routes[63] = 4;
+    routes[57] = 1;
+    reg_expect(ADDR_CONTROL, 32'h0, "CONTROL after ROUTE writes");
+    route_traffic(0, 3, "unlocked");
+    route_traffic(63, 4, "unlocked");
+
+    rtr_log::info("CONTROL write of 1, then a ROUTE write back to back");
+    lock_back_to_back(0, 3, 1);
+    repeat (8) reg_expect(ADDR_CONTROL, 32'h1, "CONTROL with the lock set");
+    check_map(routes, 1, "locked");
+
+    rtr_log::info("ROUTE writes to both ends of the table refused in mid-traffic");
+    refused_route_write(0, 3, 1);
+    refused_route_write(63, 4, 7);
+    route_traffic(0, 3, "after the refused writes");
+    route_traffic(63, 4, "after the refused writes");
+    other_registers_locked();
+
+    rtr_log::info("CONTROL writes with bit 0 clear leave the lock set");
+    reg_write(ADDR_CONTROL, 32'h0);
+    reg_expect(ADDR_CONTROL, 32'h1, "CONTROL after a write of 0");
+    reg_write(ADDR_CONTROL, 32'hFFFF_FFFE);
+    reg_expect(ADDR_CONTROL, 32'h1, "CONTROL after a write of 0xFFFFFFFE");
+    reg_write(ADDR_ROUTE, 32'h2, 1);
+    reg_write(ADDR_ROUTE + 12'hFC, 32'h0, 1);
+    reg_expect(ADDR_ROUTE, 32'h3, "ROUTE[0] after a write refused behind CONTROL writes of 0");
+    reg_expect(ADDR_ROUTE + 12'hFC, 32'h4, "ROUTE[63] after a write refused behind CONTROL writes of 0");
+    reg_write(ADDR_CONTROL, 32'h1);
+    reg_expect(ADDR_CONTROL, 32'h1, "CONTROL after a second write of 1");
+    check_quiescent("route lock");
+
+    rtr_log::info("reset clears the lock, and ROUTE writes are applied again");
+    reset_router();
+    for (int d = 0; d < ROUTE_ENTRIES; d++) routes[d] = ROUTE_RESET;
+    check_map(routes, 0, "after reset with the lock set");
+    set_route(0, 1);
+    set_route(63, 0);
+    reg_expect(ADDR_ROUTE, 32'h1, "ROUTE[0] written after reset");
+    reg_expect(ADDR_ROUTE + 12'hFC, 32'h0, "ROUTE[63] written after reset");
+    route_traffic(0, 1, "after reset");
+    route_traffic(63, 0, "after reset");
+
+    // A write in the first cycle after release waits out the internal reset, so it must still set the lock
+    rtr_log::info("CONTROL write taken in the first cycle after release, then a ROUTE write");
+    reset_request = MIN_RESET_CYCLES;
+    @(posedge clk);
+    while (reset_request != 0) @(posedge clk);
+    release_cycle = reset_cycle0 + reset_length;
+    control = new(ADDR_CONTROL, 1, 32'h1);
+    write = new(ADDR_ROUTE + 12'hFC, 1, 32'h3);
+    ahb_master.push(control);
+    ahb_master.push(write);
+    wait_until(release_cycle + FIRST_CREDIT_AFTER_RELEASE + VC_RESERVE_RESET + 12);
+    if (control.address_cycle != release_cycle || control.end_cycle != release_cycle + 3 || control.error) begin
+      rtr_log::error($sformatf("CONTROL write after release taken in cycle %0d, ended in %0d (error %0d), expected 0 and 3",
+                               control.address_cycle - release_cycle, control.end_cycle - release_cycle,
+                               control.error));
+    end
+    if (!write.done || !write.error || write.address_cycle != control.end_cycle) begin
+      rtr_log::error($sformatf("ROUTE[63] write behind it taken in cycle %0d after release, %s, expected ERROR from cycle 3",
+                               write.address_cycle - release_cycle, write.error ? "ERROR" : "OKAY"));
+    end
+    read_info();
+    reg_expect(ADDR_CONTROL, 32'h1, "CONTROL written in the first cycle after release");
+    reg_expect(ADDR_ROUTE + 12'hFC, ROUTE_RESET, "ROUTE[63] after a refused write behind it");
+    check_quiescent("route lock after reset");
+  endtask
+
   initial begin
     for (int p = 0; p < NUM_PORTS; p++) begin
       rx_valid[p] = 1'b0;
@@ -2218,6 +2543,7 @@ module fabric_router_tb;
       "random": test_random();
       "single": test_single();
       "twin_loop": test_twin_loop();
+      "route_lock": test_route_lock();
       default: rtr_log::error($sformatf("unknown run %s", test_name));
     endcase
     rtr_log::info($sformatf("done after %0d cycles", cycle));

@@ -33,6 +33,7 @@ package rtr_ref_model_pkg;
   localparam logic [11:0] ADDR_STARVED = 12'h1A0;
   localparam logic [11:0] ADDR_DISCARDED = 12'h1C0;
   localparam logic [11:0] ADDR_INFO = 12'h1E0;
+  localparam logic [11:0] ADDR_CONTROL = 12'h1E4;
 
   // Reset values
   localparam int ROUTE_RESET = 7;
@@ -53,11 +54,13 @@ package rtr_ref_model_pkg;
     REG_OCCUPANCY,
     REG_STARVED,
     REG_DISCARDED,
-    REG_INFO
+    REG_INFO,
+    REG_CONTROL
   } reg_kind_t;
 
-  // Decode one byte address of the map
-  function automatic void decode_address(input logic [11:0] address, output reg_kind_t kind, output int index);
+  // Decode one byte address of the map; CONTROL exists from revision 2
+  function automatic void decode_address(input logic [11:0] address, output reg_kind_t kind, output int index,
+                                         input int revision = REVISION);
     int word;
     kind = REG_NONE;
     index = 0;
@@ -90,6 +93,8 @@ package rtr_ref_model_pkg;
       index = (int'(address) - int'(ADDR_DISCARDED)) / 4;
     end else if (address >= ADDR_INFO && address < ADDR_INFO + 4) begin
       kind = REG_INFO;
+    end else if (revision >= 2 && address >= ADDR_CONTROL && address < ADDR_CONTROL + 4) begin
+      kind = REG_CONTROL;
     end
   endfunction
 
@@ -105,6 +110,7 @@ package rtr_ref_model_pkg;
     int threshold_bits;
     int discarded [NUM_PORTS];
     int starved [NUM_PORTS];
+    bit route_lock;
     int writes_applied;
 
     function new(int depth_value = BUFFER_DEPTH);
@@ -126,6 +132,7 @@ package rtr_ref_model_pkg;
         discarded[p] = 0;
         starved[p] = 0;
       end
+      route_lock = 0;
       writes_applied = 0;
     endfunction
 
@@ -162,11 +169,12 @@ package rtr_ref_model_pkg;
     function bit address_error(logic [11:0] address, bit write, logic [2:0] size);
       reg_kind_t kind;
       int index;
-      decode_address(address, kind, index);
+      decode_address(address, kind, index, revision);
       if (size != 3'b010) return 1;
       if (address[1:0] != 2'b00) return 1;
       if (kind == REG_NONE) return 1;
       if (write && (kind == REG_OCCUPANCY || kind == REG_INFO)) return 1;
+      if (write && kind == REG_ROUTE && route_lock) return 1;
       return 0;
     endfunction
 
@@ -175,7 +183,7 @@ package rtr_ref_model_pkg;
       reg_kind_t kind;
       int index;
       int sum;
-      decode_address(address, kind, index);
+      decode_address(address, kind, index, revision);
       sum = reserve_sum();
       if (kind == REG_VC_RESERVE) begin
         sum = sum - vc_reserve[index] + int'(data[6:0]);
@@ -199,7 +207,7 @@ package rtr_ref_model_pkg;
     function void write(logic [11:0] address, logic [31:0] data);
       reg_kind_t kind;
       int index;
-      decode_address(address, kind, index);
+      decode_address(address, kind, index, revision);
       writes_applied++;
       case (kind)
         REG_ROUTE: route[index] = int'(data[2:0]);
@@ -210,6 +218,7 @@ package rtr_ref_model_pkg;
         REG_THRESHOLD: threshold_bits = int'(data[2:0]);
         REG_STARVED: starved[index] = 0;
         REG_DISCARDED: discarded[index] = 0;
+        REG_CONTROL: if (data[0]) route_lock = 1;
         default: ;
       endcase
     endfunction
@@ -218,7 +227,7 @@ package rtr_ref_model_pkg;
     function bit read_known(logic [11:0] address, output logic [31:0] value);
       reg_kind_t kind;
       int index;
-      decode_address(address, kind, index);
+      decode_address(address, kind, index, revision);
       value = 32'h0;
       case (kind)
         REG_ROUTE: value = 32'(route[index]);
@@ -228,6 +237,7 @@ package rtr_ref_model_pkg;
         REG_CLASS_RESERVE: value = 32'(class_reserve[index]);
         REG_THRESHOLD: value = 32'(threshold_bits);
         REG_INFO: value = info_value();
+        REG_CONTROL: value = 32'(route_lock);
         default: return 0;
       endcase
       return 1;

@@ -7,8 +7,8 @@ cd "$(dirname "$0")/.."
 build_dir=build/tb
 period_ns=1.111
 jobs=$(nproc)
-main_runs=(workload throughput dwrr age admission discard ahb reset random single twin_loop)
-twin_runs=(crossing release_skew_1 release_skew_2 release_skew_15 assert_skew single_vc twin_loop)
+main_runs=(workload throughput dwrr age admission discard ahb reset random single twin_loop route_lock)
+twin_runs=(crossing release_skew_1 release_skew_2 release_skew_15 assert_skew single_vc twin_loop twin_lock)
 
 # Read the options ahead of the run names
 fault=""

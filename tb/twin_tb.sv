@@ -859,6 +859,96 @@ module twin_tb;
     check_quiescent("twin loop");
   endtask
 
+  // Route-table lock on router A alone, with traffic crossing both ways
+  task automatic test_twin_lock();
+    int unused_dest = 10;
+    int discards;
+    int crossed_before [NUM_ROUTERS];
+    int expected_crossing [NUM_ROUTERS];
+    int held_before [NUM_ROUTERS][NUM_VCS];
+    bit locks = REVISION >= 2;
+    rtr_packet packet;
+    for (int e = 0; e < NUM_ENDPOINTS; e++) begin
+      hold_after_reset[e] = 8'h00;
+      respond_after_reset[e] = 0;
+    end
+    reset_episode(0, MIN_RESET_CYCLES, 0, MIN_RESET_CYCLES);
+    configure_both(-1);
+
+    if (locks) rtr_log::info($sformatf("revision %0d: CONTROL write of 1 locks the table of router A", REVISION));
+    else rtr_log::info($sformatf("revision %0d: CONTROL write of 1 to router A gets ERROR", REVISION));
+    reg_write(0, ADDR_CONTROL, 32'h1, !locks);
+    if (locks) begin
+      reg_expect(0, ADDR_CONTROL, 32'h1, "CONTROL of A");
+      reg_expect(1, ADDR_CONTROL, 32'h0, "CONTROL of B");
+    end
+
+    // A's refused write leaves its entry unrouted, while B's write is applied
+    reg_write(0, ADDR_ROUTE + 12'(4 * unused_dest), 32'(PORT_TWIN), locks);
+    reg_write(1, ADDR_ROUTE + 12'(4 * unused_dest), 32'd4);
+    reg_expect(0, ADDR_ROUTE + 12'(4 * unused_dest), locks ? 32'd7 : 32'(PORT_TWIN), "ROUTE[10] of A");
+    reg_expect(1, ADDR_ROUTE + 12'(4 * unused_dest), 32'd4, "ROUTE[10] of B");
+    source[0].endpoint_of_dest[unused_dest] = locks ? -1 : 7;
+
+    for (int d = 0; d < NUM_ROUTERS; d++) begin
+      crossed_before[d] = link_total(d);
+      expected_crossing[d] = 0;
+      for (int v = 0; v < NUM_VCS; v++) held_before[d][v] = link_credits[d][v] - link_slots[d][v];
+    end
+
+    // Traffic both ways, and refused writes to A's entries while it flows
+    rtr_log::info("crossing traffic while A refuses writes that would turn it around");
+    discards = 0;
+    for (int i = 0; i < 24; i++) begin
+      int length = 1 + i % 4;
+      packet = new(0, i % NUM_VCS, 4 + i % 4, length, rng);
+      source[0].push(packet);
+      expected_crossing[0] += length;
+      packet = new(1, (i + 3) % NUM_VCS, i % 2, length, rng);
+      source[1].push(packet);
+      packet = new(5, (i + 5) % NUM_VCS, i % 4, length, rng);
+      source[5].push(packet);
+      expected_crossing[1] += length;
+      if (i % 6 == 0) begin
+        packet = new(0, 7, unused_dest, 2, rng);
+        source[0].push(packet);
+        if (locks) discards += 2;
+        else expected_crossing[0] += 2;
+      end
+    end
+    wait_cycles(30);
+    if (locks) begin
+      reg_write(0, ADDR_ROUTE + 12'h10, 32'h0, 1);
+      reg_write(0, ADDR_ROUTE + 12'h1C, 32'h1, 1);
+      reg_write(0, ADDR_ROUTE, 32'(PORT_TWIN), 1);
+      reg_write(0, ADDR_ROUTE + 12'h4, 32'h7, 1);
+      if (source[0].idle() && source[5].idle()) rtr_log::error("traffic had ended before the refused writes did");
+    end
+    wait_drain(4000, "twin lock");
+    source[0].endpoint_of_dest[unused_dest] = unused_dest;
+
+    for (int e = 0; e < NUM_ENDPOINTS; e++) begin
+      reg_expect(0, ADDR_ROUTE + 12'(4 * e), (router_of(e) == 0) ? 32'(port_of(e)) : 32'(PORT_TWIN),
+                 $sformatf("ROUTE[%0d] of A after the refused writes", e));
+    end
+    for (int d = 0; d < NUM_ROUTERS; d++) begin
+      rtr_log::info($sformatf("router %0d sent %0d slots across, expected %0d", d, link_total(d) - crossed_before[d],
+                              expected_crossing[d]));
+      if (link_total(d) - crossed_before[d] != expected_crossing[d]) begin
+        rtr_log::error($sformatf("router %0d sent %0d slots across, expected %0d", d,
+                                 link_total(d) - crossed_before[d], expected_crossing[d]));
+      end
+      for (int v = 0; v < NUM_VCS; v++) begin
+        if (link_credits[d][v] - link_slots[d][v] != held_before[d][v]) begin
+          rtr_log::error($sformatf("router %0d holds %0d credits for VC %0d of the link, expected %0d", d,
+                                   link_credits[d][v] - link_slots[d][v], v, held_before[d][v]));
+        end
+      end
+    end
+    reg_expect(0, ADDR_DISCARDED, 32'(discards), "DISCARDED[0] of A");
+    check_quiescent("twin lock");
+  endtask
+
   initial begin
     for (int r = 0; r < NUM_ROUTERS; r++) begin
       rst_n[r] = 1'b0;
@@ -920,6 +1010,7 @@ module twin_tb;
       "assert_skew": test_assert_skew();
       "single_vc": test_single_vc();
       "twin_loop": test_twin_loop();
+      "twin_lock": test_twin_lock();
       default: rtr_log::error($sformatf("unknown run %s", test_name));
     endcase
     rtr_log::info($sformatf("done after %0d cycles", cycle));

@@ -1,4 +1,4 @@
 # file: rtl/rtr_ahb_regs.sv
 # run: main:ahb
-# expect: AHB: read of 0x1e0 returned 0x00000070, expected 0x00000170
-s/^      GROUP_INFO: group_value = {8'(rtr_revision_pkg::REVISION), 8'(BUFFER_DEPTH)};$/      GROUP_INFO: group_value = {8'(0), 8'(BUFFER_DEPTH)};/
+# expect: AHB: read of 0x1e0 returned 0x00000070, expected 0x00000270
+s/{8'(rtr_revision_pkg::REVISION), 8'(BUFFER_DEPTH)};$/{8'(0), 8'(BUFFER_DEPTH)};/
