@@ -33,6 +33,31 @@ Release 1.1's netlist is revision 0. Revision 1 changes two things in the functi
 
 Revision 1 is made as an ECO on release 1.1's routed layout. The patch adds the compare and the gating of the routed bit in port 2's input unit, and changes the constant read data of ``INFO``. Placement, the clock tree, the scan chains and every other wire stay as release 1.1 left them.
 
+Revision 2 adds the route-table lock. Firmware loads ``ROUTE`` after reset and then sets ``ROUTE_LOCK`` in the new ``CONTROL`` register at 0x1E4, after which a ``ROUTE`` write gets ERROR and is not applied, so that a stray write cannot join ports that the table keeps apart. Only reset clears the lock. ``INFO`` bits 15:8 read 2. The lock register is decoded with the waiting access, beside the other static errors, so a locked ``ROUTE`` write never raises its entry's write enable, and the transfer right after the ``CONTROL`` write already sees the lock. The logic is present only from revision 2 (``HAS_CONTROL`` in the register block), so revisions 0 and 1 synthesize as before, and release 2.0 is built with ``rtl/release_2_0/rtr_revision.sv`` (``designs/fabric_router_2_0.json``).
+
+Revision 2 is made in metal alone on release 2.0's routed layout, with its spare cells (release 2.1). ``eco/revision_2.recipe`` states the change on release 2.0's nets, and ``scripts/spare_patch.py`` maps each gate onto the nearest free spare of its function and writes ``eco/revision_2.patch``:
+
+======================================== ====================================================================
+Change                                   Gates of the patch
+======================================== ====================================================================
+``CONTROL`` hit with no format error     ``NAND2``, ``NAND3`` and ``NOR2`` on the waiting access's decode
+Lock register                            A spare ``SDFHx1``. Its next state sets on a pending write to
+                                         ``CONTROL`` with bit 0 set and clears on reset: ``NAND2``,
+                                         ``INV``, ``NOR2``, an ``INV`` of the register's output, then
+                                         ``AOI21`` and ``NOR2``, the last two taking the late write data
+``ROUTE`` write enable and access error  An ``AND2`` closes, with a ``NAND3`` of write, route hit and lock,
+                                         the address term that both the write enable and the access error
+                                         take, so a locked ``ROUTE`` write is not applied and errs
+``CONTROL`` response                     An ``OR2`` joins the ``CONTROL`` hit to the reset input of the
+                                         response registers' ``OR3``, so ``CONTROL`` gets OKAY
+Read data of group 7                     ``INFO`` bit 8 cleared and bit 9 set, bits 6:4 cleared and bit 0 the
+                                         lock when ``CONTROL`` is read: ``NAND2`` and ``NOR2`` for the group,
+                                         ``NAND2`` and ``NOR2`` for index 1, then ``OR2``, ``XOR2``, three
+                                         ``XNOR2`` and ``AO21`` on the read data registers' inputs
+======================================== ====================================================================
+
+Every change stays off the paths that limit the clock: the access error's own critical input comes from the write data's reserve check, so the lock enters at inputs with setup slack to spare. Each patched net keeps its loads: its old driver moves to a new net that feeds the spare gate, which then drives the old net. The lock register takes the spare flop nearest its logic (``spare_c29_sdfh_0``) and keeps that name in the layout, and the project's equivalence proof pairs it with revision 2's ``route_lock`` register by a name map. Because the requirements ask for full scan, the flop is stitched into the chain of the register beside it on the same clock leaf. No cell is added, removed, resized or moved, so the base layers stay as release 2.0 has them.
+
 Pipeline
 --------
 
@@ -172,7 +197,7 @@ Pins: one link port on each inner edge of the notch (``ll0`` on the horizontal e
 Spare cells
 -----------
 
-Release 2.0 carries spare cells, so that a late change can be made in metal alone. They stand in 42 clusters of 17 gates and one scan flop, about 28 um apart, so that every row location is within 20 um of a cluster. The 714 spares and their 210 tie cells are about 1% of the block's cells. Each cluster holds these kinds, all of the low-Vt flavour:
+Release 2.0 carries spare cells, so that a late change can be made in metal alone. They stand in 42 clusters of 16 gates and one scan flop, about 28 um apart, so that every row location is within 20 um of a cluster. The 714 spares and their 210 tie cells are about 1% of the block's cells. Each cluster holds these kinds, all of the low-Vt flavour:
 
 =================== ===== ==================================================================
 Cell                Count Why
