@@ -275,11 +275,11 @@ r21-abstract-compare:
 # Release 2.1 from a clean checkout to sign-off: release 2.0's final layout,
 # which is the patch's base and the frozen check's start, then revision 2's
 # synthesis, the patch and its proof, the metal-only stage with its checks and
-# faults, the views, the own checks, sign-off and the worst paths. Each failure
-# is reported, and the target fails at the end. The flow's placement and route
-# measurements have no stage to measure here.
-R21_PRODUCTS = views layout-picture
-R21_CHECKS = scan-shift scan-shift-fault views-check views-check-fault clock-report clock-report-fault
+# faults, and then sign-off beside the views and the own checks, which it does
+# not read, and the worst paths. Each failure is reported, and the target fails
+# at the end. The flow's placement and route measurements have no stage to
+# measure here.
+R21_MEASURES = views layout-picture scan-shift scan-shift-fault views-check views-check-fault clock-report clock-report-fault
 
 .PHONY: signoff-2.1
 signoff-2.1:
@@ -288,8 +288,12 @@ signoff-2.1:
 	for target in synth patch patch-check patch-fault; do $(R21_ECO_MAKE) $$target || failed="$$failed $$target"; done; \
 	$(R21_ECO_MAKE) spare-eco-drc spare-eco-final spare-eco-timing spare-eco-check || failed="$$failed metal-only-stage"; \
 	$(R21_ECO_MAKE) spare-eco-check-fault || failed="$$failed metal-only-faults"; \
+	mkdir -p $(R21_BUILD)/logs; echo "Release 2.1: sign-off run started, log in $(R21_BUILD)/logs/signoff.log"; \
+	( cd $(FLOW_REPO) && signoff run $(R21_SIGNOFF_CONFIG) $(SIGNOFF_ARGS) ) > $(R21_BUILD)/logs/signoff.log 2>&1 & signoff_pid=$$!; \
 	$(MAKE) --no-print-directory r21-abstract-compare || failed="$$failed abstract"; \
-	$(R21_ECO_MAKE) FLOW_PRODUCTS="$(R21_PRODUCTS)" FLOW_CHECKS="$(R21_CHECKS)" SIGNOFF_ARGS="$(SIGNOFF_ARGS)" signoff-all \
-	  || failed="$$failed release-2.1"; \
+	for check in $(R21_MEASURES); do $(R21_ECO_MAKE) -j3 $$check || failed="$$failed $$check"; done; \
+	wait $$signoff_pid || failed="$$failed signoff"; \
+	tail -3 $(R21_BUILD)/logs/signoff.log; \
+	$(R21_ECO_MAKE) worst-paths || failed="$$failed worst-paths"; \
 	if [ -n "$$failed" ]; then echo "Release 2.1: failed:$$failed"; exit 1; fi; \
 	echo "Release 2.1: signed off, and every measurement passed"
