@@ -321,6 +321,33 @@ Each row is a run that decided something, failed ones too. The record named in t
      - 0 deck
      - 12,163 of cells (sign-off)
      - ``release_2_0.rst``
+   * - 33
+     - Releases 1.1, 1.2 and 2.0 rebuilt after revision 2's RTL (``make final``, ``rev1-final``, ``r2-final``), every stage again from synthesis
+     - as runs 28, 29 and 30
+     - 0
+     - as runs 28, 29 and 30
+     - 0
+     - 0 router
+     - each final DEF byte for byte as recorded
+     - ``revision_2_eco.rst``
+   * - 34
+     - ``make r21-eco``: release 2.1's metal-only stage with the first patch (24 spares), routed clean
+     - -88.0 (flow)
+     - -165.0
+     - +11.1 (flow)
+     - n/a
+     - 0 router
+     - no cell added, moved or resized
+     - ``revision_2_eco.rst``
+   * - 35
+     - ``make r21-eco`` with the final patch (23 spares), views, scan shift, and sign-off's frozen, equiv, structure, placement, routing, slack and electrical checks
+     - +30.6 (flow), +30.7 (sign-off)
+     - 0
+     - +11.4 (flow), +12.3 (sign-off)
+     - n/a
+     - 0 router
+     - no cell added, moved or resized; 61 nets routed again on V1 to M5
+     - ``revision_2_eco.rst``
 
 Run 12 was made from the files of commit ``69ae5f8`` (its flow scripts were committed there after the run). Run 21 is ``make signoff`` of commit ``df1ae92`` from a clean checkout, and its sign-off figures are in ``signoff.csv``, written by ``signoff run --record``. Runs 20 and 21 are the same layout, byte for byte. The flow's own extraction gave +25.7 and +12.8 ps on run 11 and +32.5 and +13.6 ps on run 12. Cell counts leave out taps and fill.
 
@@ -349,3 +376,5 @@ Run 30r is release 1.1's ``make final`` in the main build after the flow's chang
 Run 31 is ``make signoff-2.0 SIGNOFF_ARGS=--record`` of commit ``ee1913c`` from a clean checkout, with 8 threads, in 4 hours 4 minutes beside a CI run and runs 30r and 30v, of which sign-off took 133 minutes. Release 1.1's part gave run 28's DEF byte for byte, and release 2.0's final DEF is run 30's. Its sign-off figures are the ``fabric_router-2.0`` rows of ``signoff.csv`` (``signoff_2_0.rst``).
 
 Run 32 is ``signoff run signoff/fabric_router_2_0.toml --release --out build/signoff/release-2.0`` of commit ``98af037`` on run 31's build, in 90 minutes alone on the machine, with the timing audit ending 89 minutes in. It gave SIGNOFF PASS with 30 checks, lock, frozen and record among them, and its 16 figures equal run 31's rows of ``signoff.csv``, so that file is unchanged. Release 2.0 stands on it (``release_2_0.rst``).
+
+Runs 33 to 35 made revision 2 in metal alone (``revision_2_eco.rst``), each with 8 threads. Run 33 rebuilt releases 1.1, 1.2 and 2.0 on copies of their builds at the tree of commit ``cfe6e45``, after revision 2's RTL and the move of revision 1 to ``designs/fabric_router_2_0.json``. Every final DEF equals its recorded SHA-256: ``1b69d1c91576...`` (release 1.1), ``24822960a35f...`` (release 1.2) and ``ad073c2634ba...`` (release 2.0). Run 34 is ``make r21-eco`` with the patch of commit ``cfe6e45``, which missed setup by 88 ps on the response registers. Run 35 is ``make r21-eco`` with the patch of commit ``3c03f25``, and ``signoff run signoff/fabric_router_2_1.toml --only frozen,equiv,structure,routing,placement,slack,electrical`` on its build, whose frozen check failed only on M1.
