@@ -32,7 +32,7 @@ step signoff_function signoff run $revision_config -j 8 --only lock,design,bench
 step bench_runs make bench
 
 # Edited copies of the RTL that the bench's own assertions must stop
-step bench_faults make bench-faults BENCH_FAULT_JOBS=3 BENCH_JOBS=4
+step bench_faults make bench-faults BENCH_FAULT_JOBS=7 BENCH_JOBS=2
 
 # No control output unknown after reset, from an unknown start in four states
 step four_state make four-state
