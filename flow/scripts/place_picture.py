@@ -285,7 +285,7 @@ if rest:
     entries.append(("other", rest))
 corner = max((db.Region(outline) - die_region).each(), key=lambda polygon: polygon.area(), default=db.Polygon(outline)).bbox()
 key_x = corner.left + 12 * dbu
-key_y = corner.top - (7 if spares else 10) * dbu
+key_y = corner.top - (3 if used else 7 if spares else 10) * dbu
 masters_used = sorted(set(master for name, master, box in macros))
 key_width = round(0.95 * text_height * dbu * max(len(", ".join(masters_used)) + 5, 16))
 top.shapes(paper_layer).insert(db.Box(key_x - 3 * dbu, key_y - round((len(entries) + (2.1 if spares else 0.7) + (1 if used else 0)) * 6 * dbu), key_x + 12 * dbu + key_width, key_y + 4 * dbu))
