@@ -27,6 +27,20 @@ fabric_router-2.0,setup_slack_ns,0.030899
 fabric_router-2.0,synth_cells,65846
 fabric_router-2.0,timed_endpoints,63512
 fabric_router-2.0,wire_length_um,597040
+fabric_router-2.1,bench_latency_cycles,7
+fabric_router-2.1,bench_port_slots_per_cycle,1
+fabric_router-2.1,cell_area_um2,12162.7
+fabric_router-2.1,core_area_um2,33361.5
+fabric_router-2.1,die_area_um2,34226.3
+fabric_router-2.1,excepted_endpoints,0
+fabric_router-2.1,exceptions,6
+fabric_router-2.1,hold_slack_ns,0.012271
+fabric_router-2.1,period_ns,1.111
+fabric_router-2.1,power_mw,91.5117
+fabric_router-2.1,setup_slack_ns,0.030683
+fabric_router-2.1,synth_cells,66195
+fabric_router-2.1,timed_endpoints,63516
+fabric_router-2.1,wire_length_um,597826
 fabric_router-rev1,bench_latency_cycles,7
 fabric_router-rev1,bench_port_slots_per_cycle,1
 fabric_router-rev1,cell_area_um2,12033.1
