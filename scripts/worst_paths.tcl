@@ -177,7 +177,8 @@ if {[info exists ::env(THROUGH_CELLS)] && [string trim $::env(THROUGH_CELLS)] ne
     -format full -fields {fanout} -digits 1 > $through_report
   set through_ends [find_timing_paths -path_delay $side -through $outputs -group_path_count 1 -sort_by_slack]
   if {[llength $through_ends] == 0} { fail "no $check path through the changed cells in $mode at $corner" }
-  set through_slack [expr {[get_property [lindex $through_ends 0] slack] * 1e12}]
+  # The path's slack property is in the library's time unit, ps here
+  set through_slack [get_property [lindex $through_ends 0] slack]
   puts [format "Worst paths: %s at %s, worst %s through the %d changed cells %.2f ps, in %s" \
     $mode $corner $check [llength $::env(THROUGH_CELLS)] $through_slack $through_report]
 }
