@@ -127,3 +127,39 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - ``INFO`` bits 15:8 read the design revision, 0 for release 1.1 and 1 from revision 1. Bits 7:0 stay ``BUFFER_DEPTH``.
      - Bench run ``ahb``: ``INFO`` reads exactly the revision and the depth.
      - Passes on revision 1 (1 and 112) and on release 1.1's RTL (0 and 112).
+   * - REV2-1
+     - Once firmware has loaded the route table, a stray ``ROUTE`` write can still send traffic between the link, twin and media ports that the table keeps apart.
+     - high
+     - Revision 2: ``CONTROL`` at 0x1E4 with ``ROUTE_LOCK`` in bit 0, set by a write with bit 0 set and cleared only by reset. While it is 1, a ``ROUTE`` write gets ERROR and is not applied, from the transfer right after the ``CONTROL`` write. ``INFO`` bits 15:8 read 2.
+     - Bench run ``route_lock``: the lock set, writes to ``ROUTE[0]`` and ``ROUTE[63]`` refused with the table unchanged and traffic still routed by the old entries, a write of 0 leaving the lock set, reset clearing it, the other registers written while it is set, and a ``ROUTE`` write right after the ``CONTROL`` write. Two-router run ``twin_lock``. ``make bench-faults``: the lock ignored, cleared by a write of 0, a refused write applied, and four more edits.
+     - Passes on revision 2, and on revisions 1 and 0, where 0x1E4 gets ERROR and the ``ROUTE`` writes are applied. The seven lock faults are caught.
+   * - REV2-2
+     - The project's equivalence proof pairs registers by name. Revision 2's lock register lives in a spare flop, ``spare_c29_sdfh_0``, which keeps its name in the layout, so the proof would find an unpaired register on each side and could not show the patch right.
+     - medium
+     - The patch states the register map in its header, and the proof's copy of the patched netlist takes the register's name from it. The layout keeps the spare's name, which the spare-cell check looks up.
+     - ``make r21-patch-check``: the patched netlist proved equal to revision 2's synthesis, register by register, with the map; the unpatched netlist proved different. ``make r21-patch-fault``: a wrong reset input to the lock register fails the proof. Sign-off's equiv check pairs the renamed register by itself.
+     - Passes (runs 35 and 36): equal with the map, different without the patch, and the wrong patch fails.
+   * - REV2-3
+     - A spare flop's D, SI and SE share a tie net with other spares' inputs. A check that fails on any changed scan net would stop the patch, and one that ignores tie nets would miss a scan pin moved onto one.
+     - medium
+     - The stage's check allows a tie net that only loses loads, and fails on a tie net that gains one, on any other scan net changed in pins or wires that neither the patch nor the repair names, and on a clock net changed.
+     - ``make r21-check``: 16 tie nets that lost loads pass, and the scan nets that the patch names (``_011816_``, ``scan_enable_tree_1_30_net`` and the flop's output) pass. ``make r21-check-fault``: a scan pin moved and a scan wire changed each fail.
+     - Passes (runs 35 and 36), and each fault fails the check with its own message.
+   * - REV2-4
+     - ``CONTROL`` is a new address, and its decode could drop the size and alignment errors that every register has, or disturb ``INFO`` and the registers beside it.
+     - medium
+     - ``CONTROL`` errs, like every register, on a size other than 32 bits or an unaligned address, and a write with an error is not applied. ``INFO`` reads the revision and the depth, and only ``INFO`` changes among the existing registers.
+     - Bench run ``route_lock``: byte and halfword accesses and unaligned addresses at ``CONTROL`` get ERROR and do not set the lock, ``INFO`` reads 2 and 112, and every other register reads its reset value. Bench run ``ahb`` on each revision. ``make bench-faults``: a byte write that sets the lock is caught.
+     - Passes on revision 2, and on revisions 1 and 0 with 0x1E4 unmapped. The bench catches the ``info_hit`` and write-allowed mutants of the register block.
+   * - REV2-5
+     - The lock register is a spare flop, which release 2.0 left off the scan chains, so the requirements' full scan would miss it, and a stitched flop could miss shift-mode hold on its new scan path.
+     - medium
+     - The patch stitches the flop into the chain of the register beside it on the same clock leaf: its scan enable on that register's enable net, its scan input from that register's old scan input, and its output to that register's scan input. Chain 3 grows from 919 to 920 registers and its output changes polarity.
+     - ``make r21-scan-shift``: 14,707 registers shift through the 16 chains, chain 3 with 920. Shift-mode hold at SS, TT and FF in the stage's timing and in sign-off's slack check.
+     - Passes (runs 35 and 36): chain 3 holds 920 registers, and hold in mode shift is +11.9 ps or more at every corner.
+   * - REV2-6
+     - A changed net that runs from a spare far from its loads can miss setup, and no cell may be placed or resized to mend it.
+     - medium
+     - Repair may only use further spares, such as a spare buffer as a repeater, as repair lines that pass the same apply step and check. The patch is first put on inputs with setup slack to spare, so that no spare gate stands on a critical path.
+     - Run 34: the first patch put two spare ``NAND2`` on the access error's critical input and missed setup by 88 ps. Repeaters could not win back two gate delays, so the patch was moved to inputs with slack, and run 35 met setup at +30.6 ps with no repair.
+     - Handled by the patch's placement, not by a repeater. The repair path (``R21_REPAIR_PATCH``) goes through the same apply step and check, but no run has used it, and this is listed as open.

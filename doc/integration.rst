@@ -3,6 +3,25 @@ Integration notes
 
 These notes are for the chip team that places the router and for the next block that takes over its flow. They give the views that the block hands over, how it connects, its power, and what a new block changes in the flow. Figures come from layout run 25, the one-piece ``make signoff`` of commit ``76c0ae8``, unless they name another run. The wire models, stage margins and correlation figures are in ``flow_note.rst``.
 
+Release 2.1
+-----------
+
+Release 2.1 is revision 2 made in metal alone on release 2.0's routed layout, with 23 of its spare cells. Revision 2 adds the route-table lock (interface specification, register map and route-table lock), which your firmware sets after it loads ``ROUTE``:
+
+============ ======= ==== ======= ============================================================================
+Register     Address Bits Reset   Meaning
+============ ======= ==== ======= ============================================================================
+``CONTROL``  0x1E4   0    0       ``ROUTE_LOCK``: a write with bit 0 set sets it, only reset clears it. While it
+                                  is 1, a ``ROUTE`` write gets ERROR and is not applied
+``INFO``     0x1E0   15:8 2       The design revision, 2 from release 2.1
+============ ======= ==== ======= ============================================================================
+
+A ``ROUTE`` write right after the ``CONTROL`` write, back to back, is already refused. Before revision 2, an access to 0x1E4 got ERROR, so software can tell the revisions apart by ``INFO`` or by reading ``CONTROL``.
+
+Nothing changes at the pins. The abstract LEF is release 2.0's, byte for byte (``make r21-abstract-compare``), and the ports, pin shapes, pin order, outline, cell placement and clock tree are release 2.0's, which sign-off's frozen check confirms against release 2.0's final DEF. Only the wiring of the changed nets differs, so the masks V1, M2, V2, M3, V3, M4, V4 and M5 change, and the base layers, M1, M6 to M9 and V5 to V9 stay as release 2.0 has them. The timing views, SPEF and netlist are release 2.1's own, built the same way.
+
+The lock register is the spare flop ``spare_c29_sdfh_0``, which keeps its spare name in the netlist and layout. It is stitched into scan chain 3 ahead of ``g_port[4].u_admission.class_applied[2][0]``, so chain 3 (``scan_in[3]`` to ``scan_out[3]``) holds 920 registers instead of 919, and its output is no longer inverted against its input. Your test program must take the chain order of chain 3 from release 2.1's netlist. The other 15 chains are unchanged.
+
 Release 2.0
 -----------
 
