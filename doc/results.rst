@@ -1,3 +1,60 @@
+Release 2.1
+~~~~~~~~~~~
+
+Release 2.1 is revision 2, the route-table lock, made in metal alone on release 2.0's routed layout with 23 of its spare cells. Its figures come from run 36, ``make signoff-2.1`` of commit ``77ea436`` from a clean checkout with ``--record`` (the ``fabric_router-2.1`` rows of ``runs/signoff.csv``, and ``runs/signoff_2_1.rst``). Sign-off gave **SIGNOFF PASS** with 28 checks passed, the frozen check against release 2.0's final DEF included. Release 2.1 was given by ``signoff run signoff/fabric_router_2_1.toml --release`` on commit ``1a1c28e`` with run 36's build: **SIGNOFF PASS** with 30 checks, the lock, frozen and record checks included (run 37, ``runs/release_2_1.rst``). Every limit and goal of release 1.1 holds, since the configuration includes the same locked limits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Limit
+     - Measured
+     - Source
+   * - Setup at SS, mode ``func``
+     - slack at least 0
+     - +30.7 ps (release 2.0 +30.9 ps), TT +180.4, FF +254.6; through the spares in use +135.6 ps
+     - run 36, sign-off; ``runs/worst_paths_2_1.rst``
+   * - Hold at SS, TT and FF, both modes
+     - at least 0
+     - +16.4 / +13.8 / +12.3 ps, as release 2.0; through the spares in use +21.3 ps at FF
+     - run 36, sign-off
+   * - Metal alone
+     - no cell added, removed, resized or moved; M8, M9 and their vias kept
+     - 0 cells added, removed, resized or moved; base layers, clock tree, pins and outline unchanged; V5 to V9 and M6 to M9 unchanged; 59 nets routed again
+     - run 36, sign-off's frozen check
+   * - Spares
+     - only spare cells for the change
+     - 22 gates and 1 flop in clusters c20, c28, c29 and c34, at most 23.8 um from their nets' middle; 691 left
+     - run 36, ``make r21-patch``; ``runs/spares_2_1.csv``
+   * - Patch equal to revision 2
+     - proved
+     - equal, register by register, with the lock register paired to its spare flop; the unpatched and a wrong patch differ
+     - run 36, ``make r21-patch-check``, ``make r21-patch-fault``
+   * - Scan
+     - full scan, shift hold met
+     - 16 chains, 14,707 flops shifted through, chain 3 with 920; hold in mode shift +12.3 ps or more
+     - run 36, ``make r21-scan-shift``; sign-off
+   * - Routing, DRC, LVS
+     - no marker
+     - pass; the stage counted 0 router markers besides the 1,128 at the notch
+     - run 36, sign-off
+   * - Static IR drop
+     - 2% per rail
+     - VDD 0.97%, VSS 1.18%
+     - run 36, sign-off
+   * - Throughput and latency
+     - 1.0 slot per port per cycle, 7 cycles
+     - 1 and 7
+     - run 36, sign-off's goals
+   * - Abstract LEF
+     - identical to release 2.0's, or each difference shown
+     - identical, byte for byte
+     - run 36, ``make r21-abstract-compare``
+   * - Power at the workload, TT
+     - none
+     - 91.5 mW (macros 70.1 mW)
+     - run 36, sign-off
+
 Release 2.0
 ~~~~~~~~~~~
 

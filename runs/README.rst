@@ -357,6 +357,15 @@ Each row is a run that decided something, failed ones too. The record named in t
      - 0 router, 0 deck
      - 12,163 of cells (sign-off); frozen against release 2.0: 0 cells added, removed, resized or moved, 59 nets routed again
      - ``signoff_2_1.rst``, ``worst_paths_2_1.rst``
+   * - 37
+     - ``signoff run signoff/fabric_router_2_1.toml --release`` on run 36's build: release 2.1 given, SIGNOFF PASS, 30 checks
+     - +30.7 (sign-off)
+     - 0
+     - +12.3 (sign-off)
+     - n/a
+     - 0 deck
+     - 12,163 of cells (sign-off)
+     - ``release_2_1.rst``
 
 Run 12 was made from the files of commit ``69ae5f8`` (its flow scripts were committed there after the run). Run 21 is ``make signoff`` of commit ``df1ae92`` from a clean checkout, and its sign-off figures are in ``signoff.csv``, written by ``signoff run --record``. Runs 20 and 21 are the same layout, byte for byte. The flow's own extraction gave +25.7 and +12.8 ps on run 11 and +32.5 and +13.6 ps on run 12. Cell counts leave out taps and fill.
 
@@ -389,3 +398,5 @@ Run 32 is ``signoff run signoff/fabric_router_2_0.toml --release --out build/sig
 Runs 33 to 35 made revision 2 in metal alone (``revision_2_eco.rst``), each with 8 threads. Run 33 rebuilt releases 1.1, 1.2 and 2.0 on copies of their builds at the tree of commit ``cfe6e45``, after revision 2's RTL and the move of revision 1 to ``designs/fabric_router_2_0.json``. Every final DEF equals its recorded SHA-256: ``1b69d1c91576...`` (release 1.1), ``24822960a35f...`` (release 1.2) and ``ad073c2634ba...`` (release 2.0). Run 34 is ``make r21-eco`` with the patch of commit ``cfe6e45``, which missed setup by 88 ps on the response registers. Run 35 is ``make r21-eco`` with the patch of commit ``3c03f25``, and ``signoff run signoff/fabric_router_2_1.toml --only frozen,equiv,structure,routing,placement,slack,electrical`` on its build, whose frozen check failed only on M1.
 
 Run 36 is ``make signoff-2.1 SIGNOFF_ARGS=--record`` of commit ``77ea436`` from a clean checkout, with 8 threads, in 2 hours 11 minutes, of which sign-off took 99 minutes beside a CI run. It rebuilt release 2.0 from synthesis to its recorded DEF (``ad073c2634ba...``), and release 2.1's final DEF (``36adc5a6361c...``) is run 35's byte for byte. The make call exited 0. Its sign-off figures are the ``fabric_router-2.1`` rows of ``signoff.csv`` (``signoff_2_1.rst``).
+
+Run 37 is ``signoff run signoff/fabric_router_2_1.toml --release --out build/signoff/release-2.1`` of commit ``1a1c28e`` on run 36's build, run from the project's own checkout so that the lock check compares the locked limits. It gave SIGNOFF PASS with 30 checks, lock, frozen and record among them, and the record check found its 16 figures within bounds of run 36's rows of ``signoff.csv``, so that file is unchanged. Release 2.1 stands on it (``release_2_1.rst``).

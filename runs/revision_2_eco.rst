@@ -51,7 +51,7 @@ func FF      +256.4           +11.4            +256.4 / +11.4
 shift SS     +6,479.4         +16.3            the same
 ============ ================ ================ =====================
 
-These are the flow's figures on sign-off's extraction. Among the nets that the patch changed, the least setup slack is +109.8 ps (``_011816_``, the chain net that now also feeds the lock register's scan input) and the least hold slack +21.3 ps (the lock register's output). 61 nets were routed again, 16 of them tie nets that only lost loads, with 0 router markers counted. The changed wires lie on V1 to M5, and M1, V5 to V9 and M6 to M9 are untouched. M5 carries one new branch, of the index decode ``_025883_``.
+These are the flow's figures on sign-off's extraction. Among the nets that the patch changed, the least setup slack is +109.8 ps (``_011816_``, the chain net that now also feeds the lock register's scan input) and the least hold slack +21.3 ps (the lock register's output). 59 nets were routed again, 14 of them tie nets that only lost loads, with 0 router markers counted. The changed wires lie on V1 to M5, and M1, V5 to V9 and M6 to M9 are untouched. M5 carries one new branch, of the index decode ``_025883_``.
 
 ``signoff run signoff/fabric_router_2_1.toml --only frozen,equiv,structure,routing,placement,slack,electrical`` on that build passed equiv (the lock register paired with its spare flop by sign-off itself), structure, placement, routing, slack (setup +30.7 ps, hold +12.3 ps) and electrical. Frozen failed only on ``layer/M1``, with 49 new ``VIA12`` cuts, which sign-off counts on M1, so M1 was taken off the configuration's ``layers``. On the same build the views read back within 0.00 ps at every port edge, the abstract LEF equals release 2.0's byte for byte, and the scan shift passed with 14,707 registers in 16 chains, chain 3 holding 920.
 
