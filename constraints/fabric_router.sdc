@@ -18,10 +18,21 @@ proc ports_of {direction patterns {except {}}} {
   return $found
 }
 
+# Fabric clock period in ps: 1111 for the 900 MHz block, or CLK_PERIOD_PS from
+# sign-off's variables or the flow's environment (1000 for the 1 GHz grade)
+set clk_period 1111
+foreach name {CLK_PERIOD_PS} {
+  if {[info exists ::env($name)]} { set clk_period $::env($name) }
+  if {[info exists ::$name]} { set clk_period [set ::$name] }
+}
+if {![string is double -strict $clk_period] || $clk_period <= 0} {
+  error "fabric_router.sdc: clock period $clk_period is not a time in ps"
+}
+
 # Clocks
 if {$mode eq "func"} {
   set clock clk
-  create_clock -name clk -period 1111 [get_ports clk]
+  create_clock -name clk -period $clk_period [get_ports clk]
 } else {
   set clock scan_clk
   create_clock -name scan_clk -period 10000 [get_ports scan_clk]

@@ -21,8 +21,12 @@ FLOW_PLACED_DEF = $(FLOW_VIEWS)/3_place.def
 FLOW_DESIGN ?= designs/fabric_router_1_1.json
 RTL_FILES ?= $(addprefix $(FLOW_REPO)/,$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(FLOW_REPO)/$(FLOW_DESIGN)))
 
+# Fabric clock period in ps, which the constraints read: the 900 MHz block's by default
+CLK_PERIOD_PS ?= 1111
+export CLK_PERIOD_PS
+
 # Settings that may come from the command line count into the stage keys
-FLOW_SETTINGS = FLOORPLAN_WIDTH=$(FLOORPLAN_WIDTH) FLOORPLAN_HEIGHT=$(FLOORPLAN_HEIGHT) PLACE_DENSITY=$(PLACE_DENSITY) FLOW_MODE=$(FLOW_MODE) \
+FLOW_SETTINGS = CLK_PERIOD_PS=$(CLK_PERIOD_PS) FLOORPLAN_WIDTH=$(FLOORPLAN_WIDTH) FLOORPLAN_HEIGHT=$(FLOORPLAN_HEIGHT) PLACE_DENSITY=$(PLACE_DENSITY) FLOW_MODE=$(FLOW_MODE) \
   FLOW_NUM_CORES=$(FLOW_NUM_CORES) DIE_SHAPE=$(DIE_SHAPE) SPARE_CELLS=$(SPARE_CELLS) PLACE_SETUP_MARGIN=$(PLACE_SETUP_MARGIN)
 
 FLOW_ORFS = cd $(FLOW_WORK) && $(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile \
@@ -69,7 +73,7 @@ platform: $(FLOW_PLATFORM)/config.mk
 
 # Synthesis
 $(FLOW_STAMPS)/synth.key: $(FLOW_STAMPS)/platform.key flow-force
-	$(call flow_key,$(RTL_FILES) $(FLOW_REPO)/constraints/fabric_router.sdc $(SYNTH_SCRIPT_FILE),$(FLOW_MODE) $(FLOW_NUM_CORES),$(FLOW_STAMPS)/platform.key)
+	$(call flow_key,$(RTL_FILES) $(FLOW_REPO)/constraints/fabric_router.sdc $(SYNTH_SCRIPT_FILE),$(FLOW_MODE) $(FLOW_NUM_CORES) $(CLK_PERIOD_PS),$(FLOW_STAMPS)/platform.key)
 
 $(FLOW_NETLIST): $(FLOW_STAMPS)/synth.key $(FLOW_PLATFORM)/config.mk
 	@mkdir -p $(FLOW_SYNTH) $(FLOW_VIEWS)
