@@ -5,6 +5,7 @@
 include flow/flow.mk
 include flow/release_2_0.mk
 include flow/release_2_1.mk
+include flow/release_3_0.mk
 include formal/model.mk
 
 SIGNOFF_CONFIG = signoff/fabric_router.toml
