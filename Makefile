@@ -10,10 +10,11 @@ include formal/model.mk
 
 SIGNOFF_CONFIG = signoff/fabric_router.toml
 
-.PHONY: help bench bench-2.0 bench-1.1 bench-faults ci signoff signoff-releases
+.PHONY: help bench bench-3.0 bench-2.0 bench-1.1 bench-faults ci signoff signoff-releases
 
 help:
 	@echo "make bench      testbench runs on revision 2's RTL"
+	@echo "make bench-3.0  testbench runs on the 1 GHz grade's design file (revision 2)"
 	@echo "make bench-2.0  testbench runs on revision 1's RTL, that of releases 1.2 and 2.0"
 	@echo "make bench-1.1  testbench runs on release 1.1's RTL"
 	@echo "make bench-faults  edited copies of the RTL that the bench's own checks must stop"
@@ -32,9 +33,12 @@ help:
 	@echo "make signoff-rev1  revision 1: synthesis, patch, ECO layout, views, checks and sign-off on release 1.1's layout"
 	@echo "make signoff-releases  both of the above in one piece"
 
-# Testbench runs on revision 2's RTL, on revision 1's and on release 1.1's
+# Testbench runs on revision 2's RTL, on the 1 GHz grade's, on revision 1's and on release 1.1's
 bench:
 	bash tb/run_bench.sh $(if $(BENCH_JOBS),--jobs $(BENCH_JOBS))
+
+bench-3.0:
+	bash tb/run_bench.sh $(if $(BENCH_JOBS),--jobs $(BENCH_JOBS)) --design designs/fabric_router_3_0.json
 
 bench-2.0:
 	bash tb/run_bench.sh $(if $(BENCH_JOBS),--jobs $(BENCH_JOBS)) --design designs/fabric_router_2_0.json
