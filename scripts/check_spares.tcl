@@ -183,6 +183,98 @@ foreach spare $spares {
   }
 }
 
+# Tell a tie net: driven by one of the listed tie cells
+proc spare_tie_net {net ties} {
+  if {$net eq "NULL"} { return 0 }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [dict exists $ties [[$iterm getInst] getName]]} { return 1 }
+  }
+  return 0
+}
+
+# Tell why a spare flop is not left as placed: off the chains, D, SI and SE
+# tied low, QN open
+proc flop_fault {inst} {
+  foreach pin {D SI SE QN} {
+    if {[$inst findITerm $pin] eq "NULL"} { return "no pin $pin" }
+  }
+  set si_net [[$inst findITerm SI] getNet]
+  if {$si_net ne "NULL"} {
+    foreach iterm [$si_net getITerms] {
+      if {[$iterm isOutputSignal] && [[[$iterm getInst] getMaster] isSequential]} {
+        return "on a scan chain, SI from [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+  }
+  set qn_net [[$inst findITerm QN] getNet]
+  set loads {}
+  if {$qn_net ne "NULL"} {
+    foreach iterm [$qn_net getITerms] {
+      if {[$iterm getInst] eq $inst} continue
+      set pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+      if {[[$iterm getMTerm] getName] eq "SI" && [[[$iterm getInst] getMaster] isSequential]} {
+        return "on a scan chain, QN into $pin"
+      }
+      lappend loads $pin
+    }
+    foreach bterm [$qn_net getBTerms] { lappend loads [$bterm getName] }
+  }
+  foreach pin {D SI SE} {
+    set net [[$inst findITerm $pin] getNet]
+    if {![tied_low $net]} { return "$pin not tied low ([expr {$net eq "NULL" ? "open" : [$net getName]}])" }
+  }
+  if {[llength $loads]} { return "QN drives [lindex $loads 0] on [$qn_net getName]" }
+  return ""
+}
+
+# Check the dont_touch marks. Gates, tie cells and tie nets carry them, used
+# or not, as the patch step sets them again after each connection. Flops never
+# do, since the clock tree builder stops at a dont_touch sink.
+set ties {}
+foreach spare $spares {
+  if {[string match TIELO* [lindex $spare 1]]} { dict set ties [lindex $spare 0] 1 }
+}
+set cells_marked 0
+set cells_unmarked {}
+set tie_nets {}
+set flops 0
+set flops_free 0
+set flops_marked {}
+set flops_chained {}
+set flops_used 0
+foreach spare $spares {
+  set name [lindex $spare 0]
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} continue
+
+  # Check a flop: no mark, and off the chains unless a patch put it to use
+  if {[[$inst getMaster] isSequential]} {
+    incr flops
+    if {[$inst isDoNotTouch]} { lappend flops_marked $name }
+    if {[lsearch -exact $used $name] >= 0} {
+      incr flops_used
+      continue
+    }
+    set fault [flop_fault $inst]
+    if {$fault ne ""} {
+      lappend flops_chained "$name ($fault)"
+    } elseif {![$inst isDoNotTouch]} {
+      incr flops_free
+    }
+    continue
+  }
+
+  # Check a gate or tie cell, and the tie nets on its pins
+  if {[$inst isDoNotTouch]} { incr cells_marked } else { lappend cells_unmarked $name }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[spare_tie_net $net $ties]} { dict set tie_nets [$net getName] [$net isDoNotTouch] }
+  }
+}
+set nets_unmarked [dict keys [dict filter $tie_nets value 0]]
+set nets_marked [expr {[dict size $tie_nets] - [llength $nets_unmarked]}]
+set cells [expr {$cells_marked + [llength $cells_unmarked]}]
+
 # Report
 puts "Spares: $stage: cells per kind[expr {$in_use_allowed ? ", and those left unused" : ""}]"
 foreach kind [lsort [dict keys $kinds]] {
@@ -195,11 +287,31 @@ foreach kind [lsort [dict keys $kinds]] {
 if {$in_use_allowed} {
   puts "Spares: $stage: [llength $used] used[expr {[llength $used] ? " ([join $used {, }])" : ""}], [expr {$gates - [llength $used]}] left"
 }
+puts "Spares: $stage: $cells_marked gates and tie cells dont_touch, $nets_marked tie nets dont_touch,\
+  $flops_free flops free of dont_touch and off the chains[expr {$flops_used ? ", $flops_used in use" : ""}]"
+set marks_failed 0
+if {[llength $cells_unmarked]} {
+  puts "Spares: FAIL $stage: [llength $cells_unmarked] of $cells gates and tie cells without dont_touch, the first [lindex $cells_unmarked 0]"
+  set marks_failed 1
+}
+if {[llength $nets_unmarked]} {
+  puts "Spares: FAIL $stage: [llength $nets_unmarked] of [dict size $tie_nets] tie nets without dont_touch, the first [lindex $nets_unmarked 0]"
+  set marks_failed 1
+}
+if {[llength $flops_marked]} {
+  puts "Spares: FAIL $stage: [llength $flops_marked] of $flops flops set dont_touch, the first [lindex $flops_marked 0]"
+  set marks_failed 1
+}
+if {[llength $flops_chained]} {
+  puts "Spares: FAIL $stage: [llength $flops_chained] of [expr {$flops - $flops_used}] unused flops on a scan chain or not tied off, the first [lindex $flops_chained 0]"
+  set marks_failed 1
+}
 if {[llength $problems]} {
   foreach problem [lrange $problems 0 19] { puts "Spares: $stage: $problem" }
   if {[llength $problems] > 20} { puts "Spares: $stage: and [expr {[llength $problems] - 20}] more" }
   spare_fail "$stage: [llength $problems] problems in [llength $spares] listed cells"
 }
+if {$marks_failed} { exit 1 }
 if {$in_use_allowed} {
   puts "Spares: PASS $stage: $gates spares in [dict size $clusters] clusters in place, [llength $used] in use"
 } else {
