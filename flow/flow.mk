@@ -250,7 +250,7 @@ global-route: $(FLOW_RESULTS)/5_1_grt.odb
 
 # Detailed route and filler cells. The routed database is kept under its own
 # name, so that the ECO can be redone alone.
-ROUTE_SCRIPTS = $(addprefix $(FLOW_REPO)/flow/scripts/,write_def.tcl detail_route_def.tcl read_routed_def.tcl post_detail_route.tcl route_markers.tcl)
+ROUTE_SCRIPTS = $(addprefix $(FLOW_REPO)/flow/scripts/,write_def.tcl detail_route_def.tcl read_routed_def.tcl spare_marks.tcl post_detail_route.tcl route_markers.tcl)
 ROUTER_SETTING = $(or $(DETAILED_ROUTER),$(call flow_setting,DETAILED_ROUTER))
 DIE_SETTING = $(or $(DIE_SHAPE),$(call flow_setting,DIE_SHAPE))
 DIE_ENV = DIE_SHAPE=$(DIE_SETTING) NOTCH_WIDTH_SHARE=$(call flow_setting,NOTCH_WIDTH_SHARE) \
@@ -283,7 +283,8 @@ define flow_openroad_route
 	$(call flow_step,openroad_route,$(OPENROAD_ROUTE_ENV) $(OPENROAD_ROUTE) $(FLOW_REPO)/flow/scripts/detail_route_def.tcl)
 	@grep -h "^Route:" $(FLOW_LOGS)/openroad_route.log | tail -2
 	@cp $(FLOW_OPENROAD_ROUTE)/5_route_drc.rpt $(FLOW_WORK)/reports/asap7/fabric_router/base/5_route_drc.rpt
-	$(call flow_step,route_read_back,ROUTE_DB_IN=$(FLOW_RESULTS)/5_1_grt.odb ROUTE_DEF_IN=$(FLOW_OPENROAD_ROUTE)/5_2_route.def \
+	$(call flow_step,route_read_back,$(if $(filter 1,$(SPARE_CELLS)),SPARE_PREFIX=$(call flow_setting,SPARE_PREFIX) SPARE_LIST=$(FLOW_VIEWS)/spares.csv) \
+	  ROUTE_DB_IN=$(FLOW_RESULTS)/5_1_grt.odb ROUTE_DEF_IN=$(FLOW_OPENROAD_ROUTE)/5_2_route.def \
 	  ROUTE_DB_OUT=$(FLOW_RESULTS)/5_2_route.odb $(PNR_COMMAND) $(FLOW_REPO)/flow/scripts/read_routed_def.tcl)
 	@grep -h "^Read back:" $(FLOW_LOGS)/route_read_back.log | tail -1
 	$(call flow_step,fill_cells,$(FLOW_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc)
@@ -563,7 +564,7 @@ spares-check: $(FLOW_FINAL)
 	  if [ $$failed -ne 0 ]; then echo "Flow: the spare cells changed"; exit 1; fi
 
 spares-check-fault: $(FLOW_FINAL)
-	@for case in spares_lost_one spares_moved_one; do \
+	@for case in spares_lost_one spares_moved_one spares_lost_dont_touch spares_flop_dont_touch; do \
 	  if $(SPARE_CHECK_ENV) STAGE=final DESIGN_DB=$(FLOW_RESULTS)/6_final.odb CHECK_EDIT=$(FLOW_CASES)/$$case.tcl \
 	      $(PNR_COMMAND) $(FLOW_REPO)/scripts/check_spares.tcl > $(FLOW_LOGS)/spares_fault_$$case.log 2>&1; then \
 	    echo "Flow: the spare check passed $$case, which must fail"; exit 1; fi; \

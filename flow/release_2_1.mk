@@ -98,7 +98,7 @@ $(FLOW_STAMPS)/spare_route.key: $(FLOW_STAMPS)/spare_trim.key flow-force
 	  $(call platform_setting,MAX_ROUTING_LAYER),$(FLOW_STAMPS)/spare_trim.key)
 
 $(FLOW_STAMPS)/spare_splice.key: $(FLOW_STAMPS)/spare_route.key flow-force
-	$(call flow_key,$(SPARE_ECO_SCRIPTS)/read_routed_def.tcl,,$(FLOW_STAMPS)/spare_route.key)
+	$(call flow_key,$(SPARE_ECO_SCRIPTS)/read_routed_def.tcl $(SPARE_ECO_SCRIPTS)/spare_marks.tcl,,$(FLOW_STAMPS)/spare_route.key)
 
 $(FLOW_STAMPS)/spare_final.key: $(FLOW_STAMPS)/spare_splice.key flow-force
 	$(call flow_key,$(FINAL_SCRIPTS) $(FLOW_SDC),$(call flow_config_part,/^# Final report$$/,/^# Targets of the measurements/),$(FLOW_STAMPS)/spare_splice.key)
@@ -142,6 +142,7 @@ $(SPARE_ECO)/3_route.def: $(FLOW_STAMPS)/spare_route.key $(SPARE_ECO)/2_trim.def
 $(SPARE_ECO)/4_splice.odb: $(FLOW_STAMPS)/spare_splice.key $(SPARE_ECO)/3_route.def
 	$(call spare_eco_step,4_splice,python3 $(SPARE_ECO_SCRIPTS)/spare_eco_wires.py splice --base $(SPARE_ECO)/2_trim.def \
 	  --routed $(SPARE_ECO)/3_route.def --nets $(SPARE_ECO)/2_route_nets.txt --out $(SPARE_ECO)/4_splice.def && \
+	  SPARE_PREFIX=$(call flow_setting,SPARE_PREFIX) SPARE_LIST=$(R21_ECO_SPARES) \
 	  ROUTE_DB_IN=$(SPARE_ECO)/1_patch.odb ROUTE_DEF_IN=$(SPARE_ECO)/4_splice.def ROUTE_DB_OUT=$@ \
 	  $(PNR_COMMAND) $(SPARE_ECO_SCRIPTS)/read_routed_def.tcl)
 	@grep -h "^Patch wires: [0-9]\|^Read back: PASS" $(FLOW_LOGS)/eco_4_splice.log

@@ -61,5 +61,21 @@ foreach property $properties {
 }
 global_connect
 
+# Mark the spares again, since DEF carries no dont_touch. The marks come after
+# global_connect, as a dont_touch cell refuses new connections.
+if {[info exists ::env(SPARE_PREFIX)] && $::env(SPARE_PREFIX) ne ""} {
+  set spare_list ""
+  if {[info exists ::env(SPARE_LIST)] && $::env(SPARE_LIST) ne ""} {
+    set spare_list $::env(SPARE_LIST)
+    if {![file readable $spare_list]} {
+      puts "Read back: FAIL no spare list at $spare_list"
+      exit 1
+    }
+  }
+  source [file join [file dirname [info script]] spare_marks.tcl]
+  lassign [spare_marks_apply $block $::env(SPARE_PREFIX) $spare_list] cells marked_nets flops
+  puts "Read back: $cells spare gates and tie cells and $marked_nets tie nets set dont_touch, $flops spare flops left without"
+}
+
 write_db $::env(ROUTE_DB_OUT)
 puts "Read back: PASS, $instances instances and $nets nets routed, written to $::env(ROUTE_DB_OUT)"
