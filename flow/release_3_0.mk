@@ -37,21 +37,34 @@ r30-spares-same: r30-place
 # Where the setup time lies at 1 GHz on release 2.1's routed layout, with
 # propagated clocks, in a timing session of its own. The stage's extraction
 # runs sign-off's rules and cut resistances, and its SPEF is sign-off's SS file
-# line for line but for the date.
+# line for line but for the date. The grade's own endpoints below 60 ps are
+# read the same way, for the table beside it.
 R30_DEFICIT = $(R30_BUILD)/deficit_2_1
 R30_DEFICIT_TABLE = $(FLOW_REPO)/runs/deficit_2_1.rst
+R30_NEAR = $(R30_BUILD)/deficit_3_0
+R30_NEAR_TABLE = $(FLOW_REPO)/runs/deficit_3_0.rst
+R30_NEAR_SLACK_PS = 60
 
-.PHONY: r30-deficit
+# Read one layout: $(1) build, $(2) work folder, $(3) slack in ps, $(4) run name, $(5) table
+define r30_deficit
+	@mkdir -p $(2)
+	@echo "Deficit: $(4), log in $(2)/run.log"
+	@PLATFORM_DIR=$(1)/platform/asap7 LAYOUT_DEF=$(1)/results/6_final.def SPEF=$(1)/results/6_final.spef \
+	  WORK_DIR=$(2) FLOW_SDC_FILE=$(FLOW_SDC) CLK_PERIOD_PS=$(R30_CLK_PERIOD_PS) SLACK_MAX_PS=$(3) \
+	  openroad -exit -no_init -threads $(FLOW_NUM_CORES) $(FLOW_REPO)/scripts/deficit.tcl > $(2)/run.log 2>&1 \
+	  || { tail -5 $(2)/run.log; exit 1; }
+	@grep -h "^Deficit:" $(2)/run.log
+	@python3 $(FLOW_REPO)/scripts/deficit.py $(2) --run "$(4)" --slack-max $(3) -o $(5)
+endef
+
+.PHONY: r30-deficit r30-near
 r30-deficit:
 	@$(R21_ECO_MAKE) spare-eco-final
-	@mkdir -p $(R30_DEFICIT)
-	@echo "Deficit: release 2.1 timed at $(R30_CLK_PERIOD_PS) ps, log in $(R30_DEFICIT)/run.log"
-	@PLATFORM_DIR=$(R21_BUILD)/platform/asap7 LAYOUT_DEF=$(R21_BUILD)/results/6_final.def SPEF=$(R21_BUILD)/results/6_final.spef \
-	  WORK_DIR=$(R30_DEFICIT) FLOW_SDC_FILE=$(FLOW_SDC) CLK_PERIOD_PS=$(R30_CLK_PERIOD_PS) \
-	  openroad -exit -no_init -threads $(FLOW_NUM_CORES) $(FLOW_REPO)/scripts/deficit.tcl > $(R30_DEFICIT)/run.log 2>&1 \
-	  || { tail -5 $(R30_DEFICIT)/run.log; exit 1; }
-	@grep -h "^Deficit:" $(R30_DEFICIT)/run.log
-	@python3 $(FLOW_REPO)/scripts/deficit.py $(R30_DEFICIT) --run "release 2.1 at $(R30_CLK_PERIOD_PS) ps" -o $(R30_DEFICIT_TABLE)
+	$(call r30_deficit,$(R21_BUILD),$(R30_DEFICIT),0,release 2.1 at $(R30_CLK_PERIOD_PS) ps,$(R30_DEFICIT_TABLE))
+
+r30-near:
+	@$(R30_MAKE) final
+	$(call r30_deficit,$(R30_BUILD),$(R30_NEAR),$(R30_NEAR_SLACK_PS),release 3.0 at $(R30_CLK_PERIOD_PS) ps,$(R30_NEAR_TABLE))
 
 # The deficit table on a report whose path lost a clock latency, where it must fail
 .PHONY: r30-deficit-fault
@@ -96,6 +109,28 @@ signoff-3.0:
 	wait $$signoff_pid || failed="$$failed signoff"; \
 	tail -3 $(R30_BUILD)/logs/signoff.log; \
 	$(R30_MAKE) worst-paths || failed="$$failed worst-paths"; \
-	$(MAKE) --no-print-directory r30-deficit r30-deficit-fault || failed="$$failed deficit"; \
+	$(MAKE) --no-print-directory r30-deficit r30-deficit-fault r30-near || failed="$$failed deficit"; \
+	$(MAKE) --no-print-directory r30-hold-buffers r30-hold-buffers-fault || failed="$$failed hold-buffers"; \
 	if [ -n "$$failed" ]; then echo "Release 3.0: failed:$$failed"; exit 1; fi; \
 	echo "Release 3.0: signed off, and every measurement passed"
+
+# Hold buffers of releases 2.0 and 3.0 by the pins that they end on, and the
+# table on a netlist whose hold buffers drive nothing, where it must fail
+R30_HOLD_TABLE = $(FLOW_REPO)/runs/hold_3_0.rst
+
+.PHONY: r30-hold-buffers r30-hold-buffers-fault
+r30-hold-buffers:
+	@$(R2_MAKE) final
+	@$(R30_MAKE) final
+	@python3 $(FLOW_REPO)/scripts/hold_buffers.py "release 2.0=$(R2_BUILD)/results/6_final.v" \
+	  "release 3.0=$(R30_BUILD)/results/6_final.v" -o $(R30_HOLD_TABLE)
+
+r30-hold-buffers-fault:
+	@$(R30_MAKE) final
+	@mkdir -p $(R30_BUILD)/hold_fault
+	@sed -f $(FLOW_CASES)/hold_buffers_unloaded.sed $(R30_BUILD)/results/6_final.v > $(R30_BUILD)/hold_fault/6_final.v
+	@if python3 $(FLOW_REPO)/scripts/hold_buffers.py "fault=$(R30_BUILD)/hold_fault/6_final.v" \
+	    -o $(R30_BUILD)/hold_fault/table.rst > $(R30_BUILD)/hold_fault/run.log 2>&1; then \
+	  echo "Hold buffers: the table passed hold buffers that drive nothing, which must fail"; exit 1; fi
+	@grep -h "FAIL" $(R30_BUILD)/hold_fault/run.log
+	@echo "Hold buffers: the table failed on hold buffers that drive nothing, as it must"

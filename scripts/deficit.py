@@ -112,6 +112,7 @@ def main():
     parser.add_argument("--run", required=True, help="the run named in the table")
     parser.add_argument("-o", "--output", required=True)
     parser.add_argument("--groups", type=int, default=30)
+    parser.add_argument("--slack-max", type=float, default=0.0, help="the slack below which endpoints were taken, in ps")
     args = parser.parse_args()
 
     table = os.path.join(args.work_dir, "endpoints.csv")
@@ -119,7 +120,7 @@ def main():
         fail(f"no table {table}")
     rows = list(csv.DictReader(open(table)))
     if not rows:
-        fail(f"{table} lists no failing endpoint")
+        fail(f"{table} lists no endpoint")
     paths = read_paths(os.path.join(args.work_dir, "group_paths.rpt"))
 
     groups = collections.defaultdict(list)
@@ -128,11 +129,12 @@ def main():
     ordered = sorted(groups.items(), key=lambda item: min(float(row["slack_ps"]) for row in item[1]))
 
     lines = [
-        f"Failing setup endpoints of {args.run}, {len(rows)} in {len(groups)} groups, worst "
+        f"Setup endpoints of {args.run} below {args.slack_max:g} ps, {len(rows)} in {len(groups)} groups, worst "
         f"{min(float(row['slack_ps']) for row in rows):.1f} ps. Cells and wire are the data path's delay "
         "from the launching clock pin or port, clock-to-output included; clock is the launch latency less the "
         "capture latency and the reconvergence credit; check is the setup time with the uncertainty; port is "
-        "the input or output delay of a port's budget. The five add up to the period less the slack. Times in ps.",
+        "the input or output delay of a port's budget. The five add up to the period less the slack. Levels "
+        "count the path's cells, with those in SLVT in parentheses. Times in ps.",
         "",
         ".. list-table::",
         "   :header-rows: 1",
@@ -176,7 +178,7 @@ def main():
             f"     - {clock:.1f}",
             f"     - {check:.1f}",
             f"     - {budget:.1f}",
-            f"     - {worst['levels']}",
+            f"     - {worst['levels']} ({worst['slvt_levels']})",
         ]
     with open(args.output, "w") as channel:
         channel.write("\n".join(lines) + "\n")

@@ -99,12 +99,14 @@ proc unit_of {pin_name is_port} {
   return [join $kept .]
 }
 
+# Endpoints below SLACK_MAX_PS, the failing ones by default
 set limit [expr {[info exists ::env(PATH_LIMIT)] ? $::env(PATH_LIMIT) : 100000}]
-set path_ends [find_timing_paths -path_delay max -group_path_count $limit -endpoint_path_count 1 -slack_max 0 -sort_by_slack]
-puts "Deficit: [llength $path_ends] failing endpoints at $period ps"
+set slack_max [expr {[info exists ::env(SLACK_MAX_PS)] ? $::env(SLACK_MAX_PS) : 0}]
+set path_ends [find_timing_paths -path_delay max -group_path_count $limit -endpoint_path_count 1 -slack_max $slack_max -sort_by_slack]
+puts "Deficit: [llength $path_ends] endpoints below $slack_max ps at $period ps"
 
 set table [open $work_dir/endpoints.csv w]
-puts $table "slack_ps,kind,start_unit,end_unit,start,end,cells_ps,wire_ps,launch_ps,levels"
+puts $table "slack_ps,kind,start_unit,end_unit,start,end,cells_ps,wire_ps,launch_ps,levels,slvt_levels"
 foreach path_end $path_ends {
   set slack [get_property $path_end slack]
   set start_pin [get_property $path_end startpoint]
@@ -119,6 +121,7 @@ foreach path_end $path_ends {
   set cells 0.0
   set wire 0.0
   set levels 0
+  set fast_levels 0
   set previous ""
   foreach point $points {
     set pin [get_property $point pin]
@@ -130,6 +133,7 @@ foreach path_end $path_ends {
       } elseif {[get_property $pin direction] eq "output"} {
         set cells [expr {$cells + $step}]
         incr levels
+        if {[string match *_SL [get_property [get_cells -of_objects $pin] ref_name]]} { incr fast_levels }
       } else {
         set wire [expr {$wire + $step}]
       }
@@ -146,8 +150,8 @@ foreach path_end $path_ends {
   if {!$start_port && [regexp {u_sram} $start_name]} { set kind "macro-[lindex [split $kind -] 1]" }
   set key "[unit_of $end_name $end_port] $kind"
   if {![info exists group_worst($key)]} { set group_worst($key) [list $start_pin $end_pin] }
-  puts $table [format "%.1f,%s,%s,%s,%s,%s,%.1f,%.1f,%.1f,%d" $slack $kind [unit_of $start_name $start_port] \
-    [unit_of $end_name $end_port] $start_name $end_name $cells $wire $launch $levels]
+  puts $table [format "%.1f,%s,%s,%s,%s,%s,%.1f,%.1f,%.1f,%d,%d" $slack $kind [unit_of $start_name $start_port] \
+    [unit_of $end_name $end_port] $start_name $end_name $cells $wire $launch $levels $fast_levels]
 }
 close $table
 
