@@ -3,6 +3,7 @@
 
 config=signoff/fabric_router.toml
 revision_config=signoff/fabric_router_2_1.toml
+grade_config=signoff/fabric_router_1g.toml
 passed=0
 failed=0
 failures=""
@@ -28,8 +29,14 @@ step tools_present make tools-present
 # Sign-off of the specification's lock, revision 2's design files, benches, mutants and coverage
 step signoff_function signoff run $revision_config -j 8 --only lock,design,bench,mutants,coverage
 
+# The 1 GHz grade's lock and design file
+step signoff_grade signoff run $grade_config -j 8 --only lock,design
+
 # Every run of both benches on revision 2, the two-router bench included, with the local cell models
 step bench_runs make bench
+
+# The same on the 1 GHz grade's design file
+step bench_grade make bench-3.0 BENCH_JOBS=4
 
 # Edited copies of the RTL that the bench's own assertions must stop
 step bench_faults make bench-faults BENCH_FAULT_JOBS=7 BENCH_JOBS=2
