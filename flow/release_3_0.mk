@@ -66,15 +66,19 @@ r30-near:
 	@$(R30_MAKE) final
 	$(call r30_deficit,$(R30_BUILD),$(R30_NEAR),$(R30_NEAR_SLACK_PS),release 3.0 at $(R30_CLK_PERIOD_PS) ps,$(R30_NEAR_TABLE))
 
-# The deficit table on a report whose path lost a clock latency, where it must fail
+# The deficit table on reports whose registers lost their clock pins, and on
+# reports whose slack was changed, where it must fail
 .PHONY: r30-deficit-fault
 r30-deficit-fault:
 	@test -f $(R30_DEFICIT)/group_paths.rpt || { echo "Deficit: FAIL no reports in $(R30_DEFICIT), run make r30-deficit first"; exit 1; }
 	@rm -rf $(R30_DEFICIT)_fault && mkdir -p $(R30_DEFICIT)_fault && cp $(R30_DEFICIT)/endpoints.csv $(R30_DEFICIT)_fault/
-	@sed '0,/clock network delay/{/clock network delay/d}' $(R30_DEFICIT)/group_paths.rpt > $(R30_DEFICIT)_fault/group_paths.rpt
-	@if python3 $(FLOW_REPO)/scripts/deficit.py $(R30_DEFICIT)_fault --run fault -o $(R30_DEFICIT)_fault/table.rst; then \
-	  echo "Deficit: the table passed a report without a clock latency, which must fail"; exit 1; fi
-	@echo "Deficit: the table failed on the report without a clock latency, as it must"
+	@for case in deficit_clock_pin_lost deficit_slack_changed; do \
+	  sed -f $(FLOW_CASES)/$$case.sed $(R30_DEFICIT)/group_paths.rpt > $(R30_DEFICIT)_fault/group_paths.rpt; \
+	  if python3 $(FLOW_REPO)/scripts/deficit.py $(R30_DEFICIT)_fault --run fault -o $(R30_DEFICIT)_fault/table.rst \
+	      > $(R30_DEFICIT)_fault/$$case.log 2>&1; then \
+	    echo "Deficit: the table passed $$case, which must fail"; exit 1; fi; \
+	  grep -h "FAIL" $(R30_DEFICIT)_fault/$$case.log; \
+	  echo "Deficit: the table failed on $$case, as it must"; done
 
 # The abstract against release 2.1's, with each difference shown
 .PHONY: r30-abstract-compare

@@ -1,0 +1,2 @@
+# Drop every register clock pin from the path reports
+/\/CLK (/d
