@@ -59,5 +59,5 @@ Still open
 
 * The stage's repair with spare repeaters (``R21_REPAIR_PATCH``) has not been used by any run. The first patch missed setup by 88 ps (run 34), which was mended by moving the patch to inputs with slack, not by repair.
 * The masks V1 to V4 and M2 to M5 change. The router's layer limit is only a preference, so a net that gains a load can be routed above M3, as four nets were on M4 and one on M5.
-* The dont_touch marks on the spares and tie nets are not kept through the DEF read-back of the stage.
+* The dont_touch marks on the spares and tie nets were lost through the DEF read-back of the stage in runs 35 and 36. From commit ``8e7b380`` the read-back marks them again and the spare check fails where one lost its mark, so a rebuild of the stage keeps them. The final DEF does not change, since a DEF carries no dont_touch.
 * As for the earlier releases: the path correlation at global route (``signoff/pending``), two surviving mutants, and typical-only macro views.
