@@ -92,7 +92,9 @@ $(FLOW_STAMPS)/spare_patch.key: $(FLOW_STAMPS)/spare_start.key flow-force
 $(FLOW_STAMPS)/spare_trim.key: $(FLOW_STAMPS)/spare_patch.key flow-force
 	$(call flow_key,$(SPARE_ECO_SCRIPTS)/spare_eco_wires.py $(SPARE_ECO_SCRIPTS)/def_routes.py,,$(FLOW_STAMPS)/spare_patch.key)
 
-$(FLOW_STAMPS)/spare_route.key: $(FLOW_STAMPS)/spare_trim.key flow-force
+# The key reads the layers from the technology set-up, which must exist first:
+# read before it, they come out empty and the next call routes again
+$(FLOW_STAMPS)/spare_route.key: $(FLOW_STAMPS)/spare_trim.key $(FLOW_PLATFORM)/config.mk flow-force
 	$(call flow_key,$(SPARE_ECO_SCRIPTS)/spare_eco_route.tcl $(SPARE_ECO_SCRIPTS)/route_markers.tcl,$(R21_ROUTE_LAYERS) \
 	  $(call flow_setting,DETAILED_ROUTE_END_ITERATION) $(DIE_ENV) $(call platform_setting,MIN_ROUTING_LAYER) \
 	  $(call platform_setting,MAX_ROUTING_LAYER),$(FLOW_STAMPS)/spare_trim.key)

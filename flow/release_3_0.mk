@@ -93,8 +93,9 @@ r30-abstract-compare:
 
 # Release 3.0 from a clean checkout to sign-off: releases 2.0 and 2.1, whose
 # final DEF the frozen check compares against, then the grade's layout with
-# sign-off beside its views and measurements. Each failure is reported, and
-# the target fails at the end.
+# sign-off beside its views and measurements. Release 2.1's build is complete
+# before sign-off starts, so that nothing rewrites it during the frozen check.
+# Each failure is reported, and the target fails at the end.
 R30_PRODUCTS = views congestion-map place-picture layout-picture
 R30_CHECKS = clock-report rc-correlation stage-margins scan-shift views-check clock-report-fault rc-correlation-fault \
   stage-margins-fault route-overflow-fault scan-shift-fault views-check-fault spares-check spares-check-fault eco-spoil route-markers-fault
@@ -106,9 +107,9 @@ signoff-3.0:
 	$(R21_ECO_MAKE) spare-eco-drc spare-eco-final || failed="$$failed release-2.1-final"; \
 	$(R30_MAKE) final || failed="$$failed release-3.0-final"; \
 	$(MAKE) --no-print-directory r30-spares-same || failed="$$failed spares-list"; \
+	$(MAKE) --no-print-directory r30-abstract-compare || failed="$$failed abstract"; \
 	mkdir -p $(R30_BUILD)/logs; echo "Release 3.0: sign-off run started, log in $(R30_BUILD)/logs/signoff.log"; \
 	( cd $(FLOW_REPO) && signoff run $(R30_SIGNOFF_CONFIG) $(SIGNOFF_ARGS) ) > $(R30_BUILD)/logs/signoff.log 2>&1 & signoff_pid=$$!; \
-	$(MAKE) --no-print-directory r30-abstract-compare || failed="$$failed abstract"; \
 	for check in $(R30_PRODUCTS) $(R30_CHECKS); do $(R30_MAKE) -j3 $$check || failed="$$failed $$check"; done; \
 	wait $$signoff_pid || failed="$$failed signoff"; \
 	tail -3 $(R30_BUILD)/logs/signoff.log; \
