@@ -125,5 +125,21 @@ while {[llength $level_loads] > $trunk_fanout} {
 foreach entry $level_loads { [lindex $entry 0] connect $top }
 puts "Scan: $::env(SCAN_ENABLE_PORT) reaches [llength $sinks] pins through a port buffer and $level levels"
 
+# Keep the tree's cells as built where asked. The enable is constant in both
+# modes, so the routed layout's slew checks skip it, and a repair at global
+# route once sized the port buffer down on an estimate, after which the
+# extracted slew passed the 320 ps limit by 37 ps. Nets stay free, so repair
+# can still buffer a long one.
+if {[info exists ::env(SCAN_ENABLE_DONT_TOUCH)] && $::env(SCAN_ENABLE_DONT_TOUCH) == 1} {
+  set kept 0
+  foreach inst [$block getInsts] {
+    if {[string match scan_enable_* [$inst getName]]} {
+      $inst setDoNotTouch 1
+      incr kept
+    }
+  }
+  puts "Scan: $kept cells of the scan enable tree set dont_touch"
+}
+
 # Join the new cells to the supplies
 global_connect
