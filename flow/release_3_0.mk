@@ -139,3 +139,24 @@ r30-hold-buffers-fault:
 	  echo "Hold buffers: the table passed hold buffers that drive nothing, which must fail"; exit 1; fi
 	@grep -h "FAIL" $(R30_BUILD)/hold_fault/run.log
 	@echo "Hold buffers: the table failed on hold buffers that drive nothing, as it must"
+
+# SLVT share of releases 2.1 and 3.0 by the kind of cell, and the table on a
+# DEF whose component count is wrong, where it must fail
+R30_VT_TABLE = $(FLOW_REPO)/runs/vt_3_0.rst
+
+.PHONY: r30-vt-share r30-vt-share-fault
+r30-vt-share:
+	@$(R21_ECO_MAKE) spare-eco-final
+	@$(R30_MAKE) final
+	@python3 $(FLOW_REPO)/scripts/vt_share.py "release 2.1=$(R21_BUILD)/results/6_final.def" \
+	  "release 3.0=$(R30_BUILD)/results/6_final.def" -o $(R30_VT_TABLE)
+
+r30-vt-share-fault:
+	@$(R30_MAKE) final
+	@mkdir -p $(R30_BUILD)/vt_fault
+	@sed -f $(FLOW_CASES)/vt_share_count.sed $(R30_BUILD)/results/6_final.def > $(R30_BUILD)/vt_fault/6_final.def
+	@if python3 $(FLOW_REPO)/scripts/vt_share.py "fault=$(R30_BUILD)/vt_fault/6_final.def" \
+	    -o $(R30_BUILD)/vt_fault/table.rst > $(R30_BUILD)/vt_fault/run.log 2>&1; then \
+	  echo "Vt share: the table passed a DEF with a wrong component count, which must fail"; exit 1; fi
+	@grep -h "FAIL" $(R30_BUILD)/vt_fault/run.log
+	@echo "Vt share: the table failed on the DEF with a wrong component count, as it must"
