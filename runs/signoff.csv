@@ -41,6 +41,20 @@ fabric_router-2.1,setup_slack_ns,0.030683
 fabric_router-2.1,synth_cells,66195
 fabric_router-2.1,timed_endpoints,63516
 fabric_router-2.1,wire_length_um,597826
+fabric_router-3.0,bench_latency_cycles,7
+fabric_router-3.0,bench_port_slots_per_cycle,1
+fabric_router-3.0,cell_area_um2,12289.6
+fabric_router-3.0,core_area_um2,33361.5
+fabric_router-3.0,die_area_um2,34226.3
+fabric_router-3.0,excepted_endpoints,0
+fabric_router-3.0,exceptions,6
+fabric_router-3.0,hold_slack_ns,0.013187
+fabric_router-3.0,period_ns,1
+fabric_router-3.0,power_mw,99.5935
+fabric_router-3.0,setup_slack_ns,0.042666
+fabric_router-3.0,synth_cells,66152
+fabric_router-3.0,timed_endpoints,63516
+fabric_router-3.0,wire_length_um,607265
 fabric_router-rev1,bench_latency_cycles,7
 fabric_router-rev1,bench_port_slots_per_cycle,1
 fabric_router-rev1,cell_area_um2,12033.1
