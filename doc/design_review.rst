@@ -163,3 +163,33 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - Repair may only use further spares, such as a spare buffer as a repeater, as repair lines that pass the same apply step and check. The patch is first put on inputs with setup slack to spare, so that no spare gate stands on a critical path.
      - Run 34: the first patch put two spare ``NAND2`` on the access error's critical input and missed setup by 88 ps. Repeaters could not win back two gate delays, so the patch was moved to inputs with slack, and run 35 met setup at +30.6 ps with no repair.
      - Handled by the patch's placement, not by a repeater. The repair path (``R21_REPAIR_PATCH``) goes through the same apply step and check, but no run has used it, and this is listed as open.
+   * - REL3-1
+     - The spares lose dont_touch through a DEF read-back, so a later repair could resize or remove one. Marking the spare flops as well would stop the tree builder, which refuses a dont_touch sink, and leave them unclocked.
+     - high
+     - The spare gates, tie cells and tie nets are marked when they are made, and every DEF read-back marks them again. The spare flops stay unmarked, and the check holds their master, place, tied D, SI and SE, and that they are on no scan chain.
+     - ``make r30-spares-check`` after placement, the tree, global route, routing and the final step. ``make r30-spares-check-fault``: a spare gate without its mark, a marked spare flop, a lost spare and a moved spare each fail.
+     - Passes (runs 38 and 41): 882 gates and tie cells and 210 tie nets marked and 42 flops free at every stage; each of the four faults fails. Release 2.1's stage, built again, keeps the marks too.
+   * - REL3-2
+     - At 1.0 ns, release 2.1's admission loop misses by 80 ps on its surplus-to-surplus paths. These run from a VC's registers back to registers of the same unit through the pool margin, on gated clocks of the same depth, so skew that helps one register hurts the next.
+     - high
+     - The loop is closed in its cells: every stage repairs setup at 1.0 ns with SLVT among the cells it may take, and sizes the loop's cells together. No skew is used on it, and no register changes.
+     - ``runs/deficit_2_1.rst`` against ``runs/deficit_3_0.rst`` (``make r30-deficit``, ``make r30-near``), and sign-off's slack check.
+     - Passes (run 41): release 2.1's -80.3 ps on ``surplus_vc`` is +44.0 ps, ``free_slots`` +48.0 ps and ``owed_vc`` +47.9 ps, with the clock part 22 to 31 ps and no skew used.
+   * - REL3-3
+     - Placement times ideal clocks and lost up to 147 ps to sign-off on release 2.0, more than the deficit, and the clock gate's library condition leaves gated registers untimed. A reading at placement, or with the stock library, would put the deficit in the wrong place and miss the gate enables.
+     - medium
+     - The deficit is read on release 2.1's routed layout with sign-off's extraction and propagated clocks, one corner in a session of its own, with the gate's condition dropped. Each group's worst path is split into cells, wire, clock, check and port budget, and the parts must add up to its slack.
+     - ``make r30-deficit`` (``runs/deficit_2_1.rst``). ``make r30-deficit-fault``: a report that lost a clock latency fails the table.
+     - Passes (runs 38 and 41): 1,751 endpoints in 25 groups, three of them clock-gate enables (-59.1, -54.5 and -34.8 ps), and both faults fail the table.
+   * - REL3-4
+     - The AHB write path from ``ahb_hwdata`` to the reserve registers keeps its 555 ps input budget, so it has 111 ps less inside the block, and missed by 75 ps at 1.0 ns. No register may be added to it.
+     - high
+     - Vt and sizing of the write data's buffer and the reserve compare, with the reserve registers moved nearer the north pins only if that is not enough.
+     - Sign-off's slack check, and the group in ``runs/deficit_3_0.rst``.
+     - Passes (run 41): +42.7 ps to ``vc_reserve`` and +44.0 ps to ``ready``, the grade's worst paths, with the registers where release 2.0 placed them. Two hold buffers (57.7 ps) on the path are listed as open.
+   * - REL3-5
+     - If 1.0 ns were missed, a release given with ``--release`` or at a relaxed period would read as a signed-off 1 GHz part.
+     - high
+     - The grade's configuration includes the 1 GHz limits unchanged. ``--release`` is used only after SIGNOFF PASS. A miss would stay listed in ``signoff/pending`` with its best slack and cause, the release would be given from an ordinary run reading SIGNOFF OPEN, and the README would say that the grade is not signed off.
+     - Run 41 (``make signoff-3.0 SIGNOFF_ARGS=--record``), then run 42 (``signoff run signoff/fabric_router_1g.toml --release``).
+     - Did not arise: run 41 gave SIGNOFF PASS at 1.0 ns. The release run with ``--release`` has not been made yet, so release 3.0 is listed as signed off and not given.

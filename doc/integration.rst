@@ -3,6 +3,28 @@ Integration notes
 
 These notes are for the chip team that places the router and for the next block that takes over its flow. They give the views that the block hands over, how it connects, its power, and what a new block changes in the flow. Figures come from layout run 25, the one-piece ``make signoff`` of commit ``76c0ae8``, unless they name another run. The wire models, stage margins and correlation figures are in ``flow_note.rst``.
 
+Release 3.0
+-----------
+
+Release 3.0 is the 1 GHz speed grade of revision 2. Its function, registers, pins and outline are release 2.1's, so your firmware and floorplan take it unchanged, and ``INFO`` reads revision 2. The port budgets are the 900 MHz block's in picoseconds, so the neighbours, the wires and the twin router keep their share of each path, and the block's own share is 111 ps shorter. What you see change:
+
+================================ ====================================== ======================================
+Item                             Release 2.1                            Release 3.0
+================================ ====================================== ======================================
+``clk`` at SS                    1.111 ns                               1.0 ns
+Ports, pin shapes, pin order     Release 2.0's                          Release 2.1's, unchanged
+Abstract LEF                     Release 2.0's                          Release 2.1's, byte for byte
+Cells and wiring                 Release 2.0's with 23 spares in use    Laid out afresh, 11.5% SLVT
+Spare cells                      691 left                               714 in 42 clusters, none in use
+Scan chains                      16, chain 3 with 920 registers         16 of 919 or 920 registers, in a new
+                                                                        order
+Power at the TT workload         91.5 mW (clock 7.7, leakage 1.4)       99.6 mW at 1.0 ns (clock 8.6, leakage
+                                                                        1.5)
+Static IR drop, VDD and VSS      0.97% and 1.18%                        0.98% and 1.16%
+================================ ====================================== ======================================
+
+The timing views are built as for release 2.1, into ``build/r30/handoff``, and their ``func`` views time ``clk`` at 1.0 ns. Time your top with the grade's views when you use the 1 GHz part, since each part's views describe its own paths. The netlist, SPEF and chain order are release 3.0's own: your test program must take every chain's order from release 3.0's netlist. The spares are release 2.0's mix in the same 42-cluster grid, placed again for this layout (``runs/spares_3_0.csv``), and no spare is in use. Release 2.1's lock register, which used a spare flop there, is an ordinary register here.
+
 Release 2.1
 -----------
 

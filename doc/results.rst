@@ -1,3 +1,80 @@
+Release 3.0
+~~~~~~~~~~~
+
+Release 3.0 is the 1 GHz speed grade of revision 2, laid out afresh on the L die with spare cells and signed off against ``signoff/fabric_router_1g.limits.toml``, whose only change from the 900 MHz limits is ``clk`` at 1.0 ns. Its figures come from run 41, ``make signoff-3.0`` of commit ``4a70c78`` from a clean checkout with ``--record`` (the ``fabric_router-3.0`` rows of ``runs/signoff.csv``, and ``runs/signoff_3_0.rst``). Sign-off gave **SIGNOFF PASS** with 28 checks passed, the frozen check against release 2.1's final DEF included. The release run with ``--release`` has not been run yet, so release 3.0 is signed off but not given.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Limit
+     - Measured
+     - Source
+   * - Setup at SS, mode ``func``, at 1.0 ns
+     - slack at least 0
+     - +42.7 ps (release 2.1 at 1.0 ns: -80.3 ps), TT +146.4, FF +201.9
+     - run 41, sign-off; ``runs/worst_paths_3_0.rst``, ``runs/deficit_2_1.rst``
+   * - Hold at SS, TT and FF, both modes
+     - at least 0
+     - +29.9 / +19.3 / +13.2 ps
+     - run 41, sign-off
+   * - Shift clock, 100 MHz
+     - setup and hold at least 0
+     - setup +6.60 ns at SS, hold as above
+     - run 41, sign-off
+   * - Pins, pin order, outline
+     - unchanged against release 2.1
+     - 0 changes in each
+     - run 41, sign-off's frozen check
+   * - Abstract LEF
+     - identical to release 2.1's, or each difference shown
+     - identical, byte for byte
+     - run 41, ``make r30-abstract-compare``
+   * - SLVT share
+     - at most 28% of instances
+     - 11.6% (9,264 of 79,715), 15.7% of the logic
+     - run 41, ``make r30-vt-share``; ``runs/vt_3_0.rst``
+   * - Clock skew
+     - within 50 ps
+     - 25.9 ps at SS, 21.9 ps at FF
+     - run 41, ``make r30-clock-report``
+   * - Spares
+     - release 2.0's mix, about 1%, every row location within about 20 um; gates, ties and tie nets dont_touch
+     - 714 in 42 clusters, 0.94%, farthest 19.9 um; marks checked at five stages
+     - run 41, ``make r30-spares-check``; ``runs/spares_3_0.csv``
+   * - Routing, DRC, LVS
+     - no marker
+     - pass
+     - run 41, sign-off
+   * - Static IR drop
+     - 2% per rail
+     - VDD 0.98%, VSS 1.16%
+     - run 41, sign-off
+   * - Throughput and latency
+     - 1.0 slot per port per cycle, 7 cycles
+     - 1 and 7
+     - run 41, sign-off's goals
+   * - Power at the workload, TT, 1.0 ns
+     - none
+     - 99.6 mW (release 2.1 91.5 mW); clock tree 8.6 mW (7.7), leakage 1.51 mW (1.43), macros 75.6 mW (70.1)
+     - run 41, sign-off
+   * - Per-layer R and C, M2 to M7
+     - within 5%
+     - within 1.4%
+     - run 41, ``make r30-rc-correlation``
+   * - 100 worst setup paths at global route against extraction
+     - within 15 ps
+     - 66 over, worst 27.6 ps (listed in ``signoff/pending``)
+     - run 41, ``make r30-rc-correlation``
+   * - Stage margins
+     - each covers the slack lost from its stage
+     - placement 70 ps (largest loss -2.7 ps), tree 20 ps (5.1 ps), global route 10 ps (-4.3 ps)
+     - run 41, ``make r30-stage-margins``
+   * - Hold buffers
+     - at their cause
+     - 5,344 (release 2.0: 5,175): 2,172 on scan inputs, 1,763 on register data, 1,377 on macro inputs
+     - run 41, ``make r30-hold-buffers``; ``runs/hold_3_0.rst``
+
 Release 2.1
 ~~~~~~~~~~~
 

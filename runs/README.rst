@@ -367,6 +367,43 @@ Each row is a run that decided something, failed ones too. The record named in t
      - 12,163 of cells (sign-off)
      - ``release_2_1.rst``
 
+   * - 38
+     - Release 3.0's first layout: revision 2 afresh at 1.0 ns on the L with spare cells (``make r30-final``); sign-off's slack, frozen, power and IR checks PASS
+     - +37.3 (flow), +40.4 (sign-off)
+     - 0
+     - +13.3 (flow), +13.4 (sign-off)
+     - 0
+     - 0 router
+     - 9,163 of 79,551 instances SLVT (11.5%)
+     - ``layout_3_0.rst``, ``deficit_2_1.rst``
+   * - 39
+     - Releases 1.1, 1.2, 2.0 and 2.1 rebuilt after the clock's period became a setting, every stage again from synthesis
+     - as runs 28, 29, 30 and 36
+     - n/a
+     - as runs 28, 29, 30 and 36
+     - n/a
+     - n/a
+     - each final DEF byte for byte as recorded
+     - this page
+   * - 40
+     - ``make signoff-3.0 SIGNOFF_ARGS=--record`` from a clean checkout: SIGNOFF FAIL on the electrical check, two pins of the scan enable's port net over the 320 ps slew limit (356.8 ps); every other check that ended passed, and the run was stopped in its timing audit
+     - +40.4 (sign-off)
+     - 0
+     - +13.4 (sign-off)
+     - 0
+     - 0 router, 0 deck
+     - the DEF of run 38, byte for byte
+     - this page
+   * - 41
+     - ``make signoff-3.0 SIGNOFF_ARGS=--record`` from a clean checkout, with the scan enable tree kept as built: SIGNOFF PASS, 28 checks; the make call failed only on the listed path correlation
+     - +36.8 (flow), +42.7 (sign-off)
+     - 0
+     - +13.1 (flow), +13.2 (sign-off)
+     - 0
+     - 0 router, 0 deck
+     - 12,289.6 of cells (sign-off); 9,264 of 79,715 instances SLVT (11.6%)
+     - ``signoff_3_0.rst``, ``worst_paths_3_0.rst``
+
 Run 12 was made from the files of commit ``69ae5f8`` (its flow scripts were committed there after the run). Run 21 is ``make signoff`` of commit ``df1ae92`` from a clean checkout, and its sign-off figures are in ``signoff.csv``, written by ``signoff run --record``. Runs 20 and 21 are the same layout, byte for byte. The flow's own extraction gave +25.7 and +12.8 ps on run 11 and +32.5 and +13.6 ps on run 12. Cell counts leave out taps and fill.
 
 Run 22 is ``make final`` of commit ``bca7b99`` (the layout of ``452dc9a``, rebuilt byte for byte after the hook settings moved) with 8 threads. Only the slack and electrical groups of sign-off were run on it.
@@ -400,3 +437,12 @@ Runs 33 to 35 made revision 2 in metal alone (``revision_2_eco.rst``), each with
 Run 36 is ``make signoff-2.1 SIGNOFF_ARGS=--record`` of commit ``77ea436`` from a clean checkout, with 8 threads, in 2 hours 11 minutes, of which sign-off took 99 minutes beside a CI run. It rebuilt release 2.0 from synthesis to its recorded DEF (``ad073c2634ba...``), and release 2.1's final DEF (``36adc5a6361c...``) is run 35's byte for byte. The make call exited 0. Its sign-off figures are the ``fabric_router-2.1`` rows of ``signoff.csv`` (``signoff_2_1.rst``).
 
 Run 37 is ``signoff run signoff/fabric_router_2_1.toml --release --out build/signoff/release-2.1`` of commit ``1a1c28e`` on run 36's build, run from the project's own checkout so that the lock check compares the locked limits. It gave SIGNOFF PASS with 30 checks, lock, frozen and record among them, and the record check found its 16 figures within bounds of run 36's rows of ``signoff.csv``, so that file is unchanged. Release 2.1 stands on it (``release_2_1.rst``).
+
+Run 38 is ``make r30-final`` with 8 threads on the tree of commit ``d40aead``, which adds release 3.0's settings: revision 2 synthesized and laid out at 1.0 ns, with the flow otherwise release 2.0's. Sign-off's slack and frozen checks (``signoff run signoff/fabric_router_1g.toml --only slack,frozen --out build/signoff/g1_a_slack``) and its power and IR checks (``--only power,ir``, with an output folder of their own) ran on its build. Release 2.1 at 1.0 ns was read on run 36's build with ``scripts/deficit.tcl`` of commit ``79fb6b7``. The same make call after commit ``8e7b380`` changed the routing stage's key gave the same final DEF byte for byte.
+
+Run 39 is ``make final``, ``make rev1-final``, ``make r2-final`` and ``make r21-eco`` of commit ``d5e9f9d`` in a clean checkout, with 8 threads, in 17 minutes. Every final DEF equals its recorded SHA-256: ``1b69d1c91576...`` (release 1.1), ``24822960a35f...`` (release 1.2), ``ad073c2634ba...`` (release 2.0) and ``36adc5a6361c...`` (release 2.1). Release 2.1's stage was run again in the main build after commit ``8e7b380``, which marks the spares again after the stage's DEF read-back: same DEF, and its spare check found 882 gates and tie cells and 210 tie nets marked. After commit ``b54d38a``, a second ``make r21-eco`` on a clean build of the stage ran its check alone, where before it routed the patch again.
+
+Run 40 is ``make signoff-3.0 SIGNOFF_ARGS=--record`` of commit ``4a70c78`` from a clean checkout, with 8 threads. It rebuilt releases 2.0 and 2.1 to their recorded DEFs and gave run 38's final DEF byte for byte. Its sign-off failed the electrical check on the scan enable's port net (``layout_3_0.rst``, ``doc/release_3_0.rst``), and the 22 other checks that ended passed. It was stopped during the timing audit of the clocks, sdc, constrained and exceptions checks, once run 41 was under way, so its verdict is not complete and its record is not committed. Release 2.1's stage ran a second time inside the call, after sign-off had started, because its route key had read the layers before the technology set-up existed. The frozen check had read release 2.1's DEF before then, and the second pass wrote the same files. Commit ``b54d38a`` mends both.
+
+Run 41 is ``make signoff-3.0 SIGNOFF_ARGS=--record`` of commit ``6b41ff8`` from a clean checkout, with 8 threads, started at 02:25 and beside a CI run for its first hour. It rebuilt release 2.0 (``ad073c2634ba...``) and release 2.1's stage (``36adc5a6361c...``), the latter once only, and gave release 3.0's final DEF with MD5 ``09723b47...``, the same as ``make r30-final`` in the main build. Its sign-off took 168 minutes. The one-thread timing audit of the last four checks took 153 of them, close to the 160 minutes that ``patience = 8`` allows, because the machine was loaded while it began. It gave SIGNOFF PASS with 28 checks, lock not applicable in the clone. Its figures are the ``fabric_router-3.0`` rows of ``signoff.csv`` (``signoff_3_0.rst``). The own checks passed but the path correlation (66 of 100 paths over 15 ps, worst 27.6 ps), which is listed. No release run has been made on it yet.
+
