@@ -444,5 +444,5 @@ Run 39 is ``make final``, ``make rev1-final``, ``make r2-final`` and ``make r21-
 
 Run 40 is ``make signoff-3.0 SIGNOFF_ARGS=--record`` of commit ``4a70c78`` from a clean checkout, with 8 threads. It rebuilt releases 2.0 and 2.1 to their recorded DEFs and gave run 38's final DEF byte for byte. Its sign-off failed the electrical check on the scan enable's port net (``layout_3_0.rst``, ``doc/release_3_0.rst``), and the 22 other checks that ended passed. It was stopped during the timing audit of the clocks, sdc, constrained and exceptions checks, once run 41 was under way, so its verdict is not complete and its record is not committed. Release 2.1's stage ran a second time inside the call, after sign-off had started, because its route key had read the layers before the technology set-up existed. The frozen check had read release 2.1's DEF before then, and the second pass wrote the same files. Commit ``b54d38a`` mends both.
 
-Run 41 is ``make signoff-3.0 SIGNOFF_ARGS=--record`` of commit ``6b41ff8`` from a clean checkout, with 8 threads, started at 02:25 and beside a CI run for its first hour. It rebuilt release 2.0 (``ad073c2634ba...``) and release 2.1's stage (``36adc5a6361c...``), the latter once only, and gave release 3.0's final DEF with MD5 ``09723b47...``, the same as ``make r30-final`` in the main build. Its sign-off took 168 minutes. The one-thread timing audit of the last four checks took 153 of them, close to the 160 minutes that ``patience = 8`` allows, because the machine was loaded while it began. It gave SIGNOFF PASS with 28 checks, lock not applicable in the clone. Its figures are the ``fabric_router-3.0`` rows of ``signoff.csv`` (``signoff_3_0.rst``). The own checks passed but the path correlation (66 of 100 paths over 15 ps, worst 27.6 ps), which is listed. No release run has been made on it yet.
+Run 41 is ``make signoff-3.0 SIGNOFF_ARGS=--record`` of commit ``6b41ff8`` from a clean checkout, with 8 threads, in 3 hours 32 minutes, beside a CI run for its first hour. It rebuilt release 2.0 (``ad073c2634ba...``) and release 2.1's stage (``36adc5a6361c...``), the latter once only, and gave release 3.0's final DEF with MD5 ``09723b47...``, the same as ``make r30-final`` in the main build. Its sign-off took 168 minutes. The one-thread timing audit of the last four checks took 153 of them, close to the 160 minutes that ``patience = 8`` allows, because the machine was loaded while it began. It gave SIGNOFF PASS with 28 checks, lock not applicable in the clone. Its figures are the ``fabric_router-3.0`` rows of ``signoff.csv`` (``signoff_3_0.rst``). Every own check and fault passed except the path correlation (66 of 100 paths over 15 ps, worst 27.6 ps), which is listed, so the make call ended with "failed: rc-correlation" and exit 1. The tables that it wrote equal the committed ones. No release run has been made on it yet.
 
