@@ -2,7 +2,7 @@
   "top": "fabric_router",
   "files": [
     "rtl/rtr_pkg.sv",
-    "rtl/rtr_revision.sv",
+    "rtl/release_2_1/rtr_revision.sv",
     "rtl/rtr_clock_gate.sv",
     "rtl/rtr_clock_mux.sv",
     "rtl/rtr_reset_pipe.sv",

@@ -17,7 +17,7 @@ FLOW_PLACED_DEF = $(FLOW_VIEWS)/3_place.def
 
 # RTL: the design's own file list; the macro's model is not synthesized
 # Design description: release 1.1 by default, revision 1 with FLOW_DESIGN = designs/fabric_router_2_0.json,
-# revision 2 with design.json
+# revision 2 with designs/fabric_router_2_1.json, revision 3 with design.json
 FLOW_DESIGN ?= designs/fabric_router_1_1.json
 RTL_FILES ?= $(addprefix $(FLOW_REPO)/,$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(FLOW_REPO)/$(FLOW_DESIGN)))
 
@@ -744,7 +744,7 @@ views-check-fault: $(FLOW_HANDOFF_WORK)/block_func-SS.txt
 	@echo "Flow: the read-back failed on the optimistic hold view, as it must"
 
 # Revision 2's patch in spare cells, on release 2.0's final netlist
-ifeq ($(FLOW_DESIGN),design.json)
+ifeq ($(FLOW_DESIGN),designs/fabric_router_2_1.json)
 include $(FLOW_REPO)/flow/revision_2_patch.mk
 endif
 

@@ -11,7 +11,7 @@ R21_SIGNOFF_DIR = $(FLOW_REPO)/build/signoff/fabric_router-2.1
 # Routing layers of the patched nets, tried in order until one routes clean
 R21_ROUTE_LAYERS ?= M2-M3 M2-M4
 
-R21_ECO_SETTINGS = FLOW_BUILD=$(R21_BUILD) FLOW_DESIGN=design.json DIE_SHAPE=L SPARE_CELLS=1 FINAL_STAGE=metal-eco \
+R21_ECO_SETTINGS = FLOW_BUILD=$(R21_BUILD) FLOW_DESIGN=designs/fabric_router_2_1.json DIE_SHAPE=L SPARE_CELLS=1 FINAL_STAGE=metal-eco \
   PLACE_SETUP_MARGIN=70 SIGNOFF_CONFIG=$(R21_SIGNOFF_CONFIG) SIGNOFF_RUN_DIR=$(R21_SIGNOFF_DIR) \
   LAYOUT_PICTURE=$(FLOW_REPO)/runs/layout_2_1.png SPARES_USED=$(FLOW_REPO)/runs/spares_2_1.csv \
   SPARES_STITCHED="$(shell sed -n 's/^\# Register map: .* = //p' $(R21_PATCH))" \

@@ -7,6 +7,7 @@ module rtr_output_unit
   input  logic reset,
   input  logic scan_en,
   input  logic [NUM_VCS-1:0][WEIGHT_BITS-1:0] weight,
+  input  logic [NUM_VCS-1:0][WEIGHT_BITS-1:0] weight_last,
   input  logic [NUM_VCS-1:0] tx_credit,
   input  logic [NUM_VCS-1:0] demand,
   input  logic [NUM_PORTS-1:0] grant_input,
@@ -140,7 +141,8 @@ module rtr_output_unit
 
   // Latch the quantum in the first cycle of a round
   // The weight is read for the VC that has just become current, which keeps the weight mux off the
-  // demand path. A weight change waits for the next refill.
+  // demand path. It is read from last cycle's weights, which are those that the move to this VC
+  // read for its single-slot test, so a write between the two cannot split the decision.
   logic [WEIGHT_BITS-1:0] current_weight;
   logic [WEIGHT_BITS-1:0] round_quantum;
   logic refilled;
@@ -148,7 +150,7 @@ module rtr_output_unit
   always_comb begin
     current_weight = '0;
     for (int vc = 0; vc < NUM_VCS; vc++) begin
-      current_weight = current_weight | ({WEIGHT_BITS{current[vc]}} & weight[vc]);
+      current_weight = current_weight | ({WEIGHT_BITS{current[vc]}} & weight_last[vc]);
     end
   end
 
@@ -265,16 +267,34 @@ module rtr_output_unit
   end
 
   // Load the sideband every cycle, zero when no slot is granted
+  // From revision 3 the internal reset clears these stages with the select pipeline. They still
+  // hold the grants of the cycles before the reset, which would reach the pins with tx_valid at 0.
+  localparam bit CLEAR_SIDEBAND = rtr_revision_pkg::REVISION >= 3;
+
   always_ff @(posedge clk) begin
-    vc_grant <= grant_vc_index;
-    vc_read <= vc_grant;
-    vc_data <= vc_read;
-    eop_grant <= grant_eop;
-    eop_read <= eop_grant;
-    eop_data <= eop_read;
-    tx_vc <= vc_data;
-    tx_eop <= eop_data;
-    tx_data <= slot;
+    if (CLEAR_SIDEBAND & reset) begin
+      vc_grant <= '0;
+      vc_read <= '0;
+      vc_data <= '0;
+      eop_grant <= 1'b0;
+      eop_read <= 1'b0;
+      eop_data <= 1'b0;
+      tx_vc <= '0;
+      tx_eop <= 1'b0;
+      tx_data <= '0;
+    end else begin
+      vc_grant <= grant_vc_index;
+      vc_read <= vc_grant;
+      vc_data <= vc_read;
+      eop_grant <= grant_eop;
+      eop_read <= eop_grant;
+      eop_data <= eop_read;
+      tx_vc <= vc_data;
+      tx_eop <= eop_data;
+      tx_data <= slot;
+    end
   end
+
+  assert property (@(posedge clk) disable iff (reset) ~tx_valid |-> ~tx_eop && tx_vc == '0 && tx_data == '0);
 
 endmodule

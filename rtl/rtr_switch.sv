@@ -52,12 +52,25 @@ module rtr_switch
     .starve_event(starve_event)
   );
 
+  // Hold last cycle's weights for the outputs' refills
+  // From revision 3 a refill reads the weights one cycle late, as the move before it read them.
+  logic [NUM_VCS-1:0][WEIGHT_BITS-1:0] weight_last;
+
+  if (rtr_revision_pkg::REVISION >= 3) begin : g_weight_last
+    always_ff @(posedge clk) begin
+      weight_last <= weight;
+    end
+  end else begin : g_weight_now
+    assign weight_last = weight;
+  end
+
   for (genvar out = 0; out < NUM_PORTS; out++) begin : g_output
     rtr_output_unit u_output (
       .clk(clk),
       .reset(reset),
       .scan_en(scan_en),
       .weight(weight),
+      .weight_last(weight_last),
       .tx_credit(tx_credit[out]),
       .demand(demand[out]),
       .grant_input(output_grant[out]),

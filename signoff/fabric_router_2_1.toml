@@ -1,6 +1,6 @@
 include = "signoff/fabric_router.limits.toml"
 name = "fabric_router-2.1"
-design = "design.json"
+design = "designs/fabric_router_2_1.json"
 # The timing checks ended 56 minutes into a whole run on one machine, and
 # their one-thread audit passed the 60-minute time-out on a slower one:
 # allow 160 minutes
