@@ -789,8 +789,10 @@ class Masters:
     """The cell masters that the patch may place."""
 
     def __init__(self, lists):
-        with open(os.path.join(lists, "logic.txt")) as handle:
-            self.allowed = {line.strip() for line in handle if line.strip()}
+        self.allowed = set()
+        for kind in ("logic", "tie"):
+            with open(os.path.join(lists, f"{kind}.txt")) as handle:
+                self.allowed.update(line.strip() for line in handle if line.strip())
         with open(os.path.join(lists, "dont_use.txt")) as handle:
             self.barred = [re.compile(re.escape(line.strip()).replace(r"\*", ".*") + "$")
                            for line in handle if line.strip()]
