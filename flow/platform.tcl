@@ -137,13 +137,19 @@ if {[lsearch $routing_layers $max_signal_layer] > [lsearch $routing_layers M7]} 
   fail "signals may not go above M7"
 }
 
-# Logic cells: the chosen flavors, less the don't-use patterns
+# Logic cells: the chosen flavors, less the don't-use patterns and the ties,
+# which stand in the tie list alone
 set logic_cells {}
 foreach flavor $flavors {
   foreach cell $flavor_cells($flavor) {
-    if {![matches_any $cell $dont_use]} { lappend logic_cells $cell }
+    if {![matches_any $cell [concat $dont_use TIE*]]} { lappend logic_cells $cell }
   }
 }
+
+# Hold cells: the delay cells and every logic buffer. The hold repair picks
+# any usable buffer by its delay, and gave 26 of release 3.0's hold buffers
+# BUFx4 after the tree.
+lappend hold_cells {*}[lsearch -all -inline -glob $logic_cells BUF*]
 set scan_cells {}
 foreach {flop scan} $scan_pairs {
   foreach flavor $flavors { lappend scan_cells ${scan}_ASAP7_75t_$flavor }
