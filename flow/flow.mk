@@ -185,16 +185,30 @@ check-floorplan-fault: $(FLOW_PLACED_DEF)
 	@grep -h "FAIL" $(FLOW_LOGS)/check_floorplan_fault.log
 	@echo "Flow: the floorplan check failed on the spoiled design, as it must"
 
-# Cell check, and its run on a netlist with cells outside the lists
+# Cell check of the synthesized netlist and the placed DEF
 .PHONY: check-cells check-cells-fault
 check-cells: $(FLOW_NETLIST) $(FLOW_PLACED_DEF)
 	@tclsh $(FLOW_REPO)/scripts/check_cells.tcl $(FLOW_PLATFORM)/lists $(FLOW_NETLIST)
 	@tclsh $(FLOW_REPO)/scripts/check_cells.tcl $(FLOW_PLATFORM)/lists $(FLOW_PLACED_DEF)
 
+# Netlists that the cell check must fail: cells outside every list, listed
+# cells in the wrong role, and SLVT over 28%. Each failure must name the words given.
+# $(1) case, $(2) words expected
+define cells_fault
+	@mkdir -p $(FLOW_LOGS)
+	@echo "Flow: cell fault $(1) started"
+	@if tclsh $(FLOW_REPO)/scripts/check_cells.tcl $(FLOW_PLATFORM)/lists $(FLOW_CASES)/$(1).v > $(FLOW_LOGS)/cells_fault_$(1).log 2>&1; then \
+	  echo "Flow: the cell check passed $(1), which must fail"; exit 1; fi
+	@for word in $(2); do grep "Cells: FAIL" $(FLOW_LOGS)/cells_fault_$(1).log | grep -q -- "$$word" \
+	  || { echo "Flow: the cell check failed on $(1) without naming $$word"; exit 1; }; done
+	@grep -h "Cells: FAIL" $(FLOW_LOGS)/cells_fault_$(1).log
+	@echo "Flow: the cell check failed on $(1), as it must"
+endef
+
 check-cells-fault: $(FLOW_PLATFORM)/config.mk
-	@if tclsh $(FLOW_REPO)/scripts/check_cells.tcl $(FLOW_PLATFORM)/lists $(FLOW_CASES)/cells_outside_lists.v; then \
-	  echo "Flow: the cell check passed a netlist with barred cells"; exit 1; fi
-	@echo "Flow: the cell check failed on the barred cells, as it must"
+	$(call cells_fault,cells_outside_lists,u_regular_vt u_no_scan_twin)
+	$(call cells_fault,cells_wrong_role,clock-tree.*HB1xp67.*clkbuf_0_clk clock-tree.*TIEHIx1.*clkbuf_leaf_2_clk hold-repair.*DECAPx2.*hold14)
+	$(call cells_fault,cells_slvt_share,SLVT.28.6%)
 
 # Placed timing at the slow corner, in each mode
 .PHONY: place-timing
