@@ -186,10 +186,17 @@ check-floorplan-fault: $(FLOW_PLACED_DEF)
 	@echo "Flow: the floorplan check failed on the spoiled design, as it must"
 
 # Cell check of the synthesized netlist and the placed DEF
-.PHONY: check-cells check-cells-fault
+.PHONY: check-cells check-cells-final check-cells-fault
 check-cells: $(FLOW_NETLIST) $(FLOW_PLACED_DEF)
 	@tclsh $(FLOW_REPO)/scripts/check_cells.tcl $(FLOW_PLATFORM)/lists $(FLOW_NETLIST)
 	@tclsh $(FLOW_REPO)/scripts/check_cells.tcl $(FLOW_PLATFORM)/lists $(FLOW_PLACED_DEF)
+
+# The same on the final netlist and DEF, which are read as they stand and
+# never built here, so a build without them fails
+check-cells-final: $(FLOW_PLATFORM)/config.mk
+	@failed=0; for view in $(FLOW_VIEWS)/6_final.v $(FLOW_VIEWS)/6_final.def; do \
+	  tclsh $(FLOW_REPO)/scripts/check_cells.tcl $(FLOW_PLATFORM)/lists $$view || failed=1; done; \
+	  if [ $$failed -ne 0 ]; then echo "Flow: the cell check failed on the final netlist or DEF"; exit 1; fi
 
 # Netlists that the cell check must fail: cells outside every list, listed
 # cells in the wrong role, and SLVT over 28%. Each failure must name the words given.
