@@ -22,6 +22,7 @@ help:
 	@echo "make synth      synthesis and the cell-list check"
 	@echo "make place      floorplan and placement"
 	@echo "make final      every stage to GDS, the ECO stage included"
+	@echo "make check-cells-final  the cell-list check on the final netlist and DEF, each instance against its role's list"
 	@echo "make ci         the checks that run on every landing"
 	@echo "make rev1-patch revision 1's ECO patch generated again and compared with eco/revision_1.patch"
 	@echo "make rev1-patch-check  the patch applied to the final netlist and proved equal to revision 1's synthesis"
