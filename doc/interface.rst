@@ -9,7 +9,7 @@ Parameters
 ========================= ======= ==========================================================
 Name                      Value   Meaning
 ========================= ======= ==========================================================
-``BUFFER_DEPTH``          112     Slots in each input buffer (64 to 128 are legal)
+``BUFFER_DEPTH``          112     Slots in each input buffer (112 to 128 are legal)
 ``CREDIT_INIT_DELAY``     16      Cycles from the end of the internal reset to the first credit
 ``RESET_STAGES``          2       Registers between ``rst_n`` and the internal reset
 Minimum reset length      21      Cycles for which ``rst_n`` must be low (see Reset)
@@ -166,7 +166,7 @@ All registers are 32 bits wide. Bits that the table does not list read 0 and ign
      - 0x140 + 4 *v*
      - 6:0
      - RW
-     - 13 [#]_
+     - 13
      - Reserved slots of VC *v*, beyond the hard-wired one
    * - ``CLASS_RESERVE[c]``
      - 0x160 + 4 *c*, *c* < 4
@@ -210,8 +210,6 @@ All registers are 32 bits wide. Bits that the table does not list read 0 and ign
      - RW1S
      - 0
      - ``ROUTE_LOCK``, from revision 2: a write with bit 0 set sets it, a write with bit 0 clear leaves it, and only reset clears it. While it is 1, ``ROUTE`` writes get ERROR and are not applied
-
-.. [#] 13 at depths of 112 and more, and (``BUFFER_DEPTH`` - 8) / 8 below, so that the reset values pass the reserve check.
 
 A read whose address phase is in cycle *a* returns the counters as they stand in cycle *a* + 1. RC registers are cleared by a write of any value, applied at edge *a* + 2. When a clear and an increment fall on the same edge, the clear wins and that increment is lost. A discarded slot that is valid at an ``rx`` pin in cycle *n* is counted at edge *n* + 3.
 
