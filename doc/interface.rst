@@ -36,7 +36,7 @@ Signal          Dir  Width Meaning
 ``P_tx_credit`` in   8     Bit *v* gives the router one credit for VC *v*
 =============== ==== ===== ==================================================================
 
-``P_tx_eop``, ``P_tx_vc`` and ``P_tx_data`` are 0 in every cycle in which ``P_tx_valid`` is 0. A credit that is valid at ``P_tx_credit`` in cycle *c* can be used by the allocator in cycle *c* + 2.
+``P_tx_eop``, ``P_tx_vc`` and ``P_tx_data`` are 0 in every cycle in which ``P_tx_valid`` is 0. The router ignores ``P_rx_eop``, ``P_rx_vc`` and ``P_rx_data`` in every cycle in which ``P_rx_valid`` is 0. A credit that is valid at ``P_tx_credit`` in cycle *c* can be used by the allocator in cycle *c* + 2.
 
 The ports and their indices are fixed. The route table and the per-port registers use the index.
 
@@ -62,11 +62,11 @@ The sender must obey two rules. It sends a slot on VC *v* only while it holds a 
 Routing and discard
 ~~~~~~~~~~~~~~~~~~~
 
-The header's destination ID selects one of the 64 entries of the route table (``ROUTE``). An entry of 0 to 4 names the output port, and every slot of the packet goes there on the same VC. An entry of 5 to 7 means unrouted. Every slot of an unrouted packet is discarded at the input, counted in ``DISCARDED`` and never sent, and its credit is owed back to the sender at once. A packet may be routed back to the port it came from, with one exception from revision 1.
+The header's destination ID selects one of the 64 entries of the route table (``ROUTE``). An entry of 0 to 4 names the output port, and every slot of the packet goes there on the same VC. An entry of 5 to 7 means unrouted. Every slot of an unrouted packet is discarded at the input, counted in ``DISCARDED`` and never sent, and its credit is owed back to the sender at once. For a slot that is valid at an ``rx`` pin in cycle *n*, that credit is at the ``rx_credit`` pin in cycle *n* + 3, unless earlier credits of its VC are still waiting. A packet may be routed back to the port it came from, with one exception from revision 1.
 
 From revision 1, a header that arrives on port 2 (``tw``) and whose entry is 2 is unrouted, exactly as for an entry of 5 to 7. Every slot of its packet is discarded at the input, counted in ``DISCARDED[2]``, and its credit is owed back at once. Without this rule, a destination that both twins' tables send across would circulate between them without end and hold twin-link credits and buffer slots in both. The other four ports keep their U-turns. Release 1.1's netlist is revision 0, on which a ``tw`` header with entry 2 is sent back out of ``tw``. ``INFO`` tells the two apart.
 
-The table is read only for the header, so a route change never splits a packet. A write to an entry whose address phase is in cycle *a* is applied at edge *a* + 2. A header looked up in cycle *a* + 2 or later uses the new entry, and one looked up earlier uses the old entry.
+The table is read only for the header, so a route change never splits a packet. A write to an entry whose address phase is in cycle *a* is applied at edge *a* + 2. A header looked up in cycle *a* + 2 or later uses the new entry, and one looked up earlier uses the old entry. A header that is valid at an ``rx`` pin in cycle *n* is looked up in cycle *n* + 1.
 
 Ordering
 ~~~~~~~~
@@ -88,19 +88,19 @@ The router owns the credit count of each of its inputs. It grants credits on ``P
 * The rest of the buffer is the shared pool. A VC may hold pool slots only while its use beyond its reserves stays below 2\ :sup:`k` times the pool's free slots, with *k* from ``THRESHOLD``.
 * After reset, and whenever a reserve is raised, the router issues the reserve credits. While any VC is below its reserve, no pool credit is granted, so free slots go to unmet reserves first.
 * Pool credits go only to VCs that are sending. Each arrival on a VC that is within its allowance earns it one more credit, at most one for each input in a cycle.
-* When a slot leaves the buffer, its credit goes back to its VC if the VC is still within its allowance. Otherwise the slot returns to the pool.
+* When a slot leaves the buffer, its credit goes back to its VC if, at the start of the cycle, the VC holds no more than its reserve, or its class no more than its class reserve, or no VC is below its reserve and the VC's use beyond its reserves is at most 2\ :sup:`k` times the pool's free slots. Otherwise the slot returns to the pool.
 * The router sends at most one credit per VC per cycle. Credits that fall due in the same cycle, for example a departure and a discard on one VC, are kept and sent in later cycles, so no credit is lost.
 * Every credit is backed by a free slot. The slots in the buffer plus the credits held by the sender and those not yet sent never exceed ``BUFFER_DEPTH``.
 * A lowered reserve is released only as its VC sends.
 
-At the outputs the router counts the credits that arrive on ``P_tx_credit``, one per set bit, and sends a slot on VC *v* only while its count for *v* is above 0. The counts are 0 after reset until the neighbor returns its credits.
+At the outputs the router counts the credits that arrive on ``P_tx_credit``, one per set bit, and sends a slot on VC *v* only while its count for *v* is above 0. The counts are 0 after reset until the neighbor returns its credits. Each count holds up to 255, so a neighbor must never have more than 255 credits of one VC given and not yet used.
 
 The specification derives the credit round trip and the throughput cases in the plan. With the reset values, each VC's own reserve covers the round trip of the twin link, so any VC alone runs at one slot per cycle.
 
 Allocation and quality of service
 ---------------------------------
 
-Each output serves its VCs by deficit-weighted round robin (DWRR) that counts slots, with the weight ``WEIGHT[v]`` as the quantum of VC *v*. The weights act between VCs of one input as well as between inputs. When two VCs *a* and *b* are both backlogged toward one output, and credits do not limit them, the output sends slots of *a* and *b* in the ratio ``WEIGHT[a]`` : ``WEIGHT[b]`` over every window of whole rounds. A weight change takes effect the next time that VC's deficit is refilled. The first slot that an output sends after it was idle, or after its current VC emptied, may go uncharged, so the ratio is exact under sustained backlog and may be off by one slot in the first round after an idle spell. After reset VC 0 comes first. Ties between inputs for one output go round robin in least-recently-served order: the input that this output served longest ago wins, and inputs that it has not served since reset rank by index, lowest first. Under sustained contention of a fixed set of inputs, each input is therefore served once per round, in index order from the last one served. When an input joins the contention, it ranks by when the output last served it, not by its index relative to the last one served.
+Each output serves its VCs by deficit-weighted round robin (DWRR) that counts slots, with the weight ``WEIGHT[v]`` as the quantum of VC *v*. The weights act between VCs of one input as well as between inputs. When two VCs *a* and *b* are both backlogged toward one output, and credits do not limit them, the output sends slots of *a* and *b* in the ratio ``WEIGHT[a]`` : ``WEIGHT[b]`` over every window of whole rounds. A weight change takes effect the next time that VC's deficit is refilled. The first slot that an output sends after it was idle, or after its current VC emptied, may go uncharged, so the ratio is exact under sustained backlog and may be off by one slot in the first round after an idle spell. An output takes its requesting VCs in turn in rising index order, from 7 back to 0. After reset VC 0 comes first. Ties between inputs for one output go round robin in least-recently-served order: the input that this output served longest ago wins, and inputs that it has not served since reset rank by index, lowest first. Under sustained contention of a fixed set of inputs, each input is therefore served once per round, in index order from the last one served. When an input joins the contention, it ranks by when the output last served it, not by its index relative to the last one served.
 
 The age of a head slot is the number of cycles it has waited at the head of its VC's queue, saturating at 255. A new head is always the youngest. A head whose age is greater than ``AGE_LIMIT[v]`` of its VC is past its limit. Heads past their limit go before all others, at the input and at the output, and among them the oldest goes first. The order is the order in which they became heads, so it holds after their ages saturate. The order of heads that became heads in the same cycle is free. Each head that passes its limit adds 1 to ``STARVED`` of its input, once.
 
@@ -211,7 +211,9 @@ All registers are 32 bits wide. Bits that the table does not list read 0 and ign
      - 0
      - ``ROUTE_LOCK``, from revision 2: a write with bit 0 set sets it, a write with bit 0 clear leaves it, and only reset clears it. While it is 1, ``ROUTE`` writes get ERROR and are not applied
 
-A read whose address phase is in cycle *a* returns the counters as they stand in cycle *a* + 1. RC registers are cleared by a write of any value, applied at edge *a* + 2. When a clear and an increment fall on the same edge, the clear wins and that increment is lost. A discarded slot that is valid at an ``rx`` pin in cycle *n* is counted at edge *n* + 3.
+A read whose address phase is in cycle *a* returns the counters as they stand in cycle *a* + 1. RC registers are cleared by a write of any value, applied at edge *a* + 2, and a read leaves them unchanged. When a clear and an increment fall on the same edge, the clear wins and that increment is lost. A discarded slot that is valid at an ``rx`` pin in cycle *n* is counted at edge *n* + 3.
+
+A routed slot that is valid at an ``rx`` pin in cycle *n* and at a ``tx`` pin in cycle *m* is in ``OCCUPANCY`` from cycle *n* + 2 to cycle *m* - 4. It becomes a head in cycle *n* + 3, or in cycle *m'* - 3 if that is later, where *m'* is the cycle in which the slot ahead of it on its VC is at a ``tx`` pin. Its age is 0 in that cycle, and ``STARVED`` counts it at the end of its first cycle past its limit.
 
 Up to revision 1, 0x1E4 is not in the map, so an access to it gets ERROR.
 
@@ -232,7 +234,7 @@ Every configuration register may be written while traffic flows. A new value tak
 * ``ROUTE``: headers looked up from then on use the new entry. Packets already past their header keep their route. This holds for a write that makes port 2's entry 2 too. A ``tw`` header looked up in the cycle after the write is applied is discarded, and a packet whose header was looked up before keeps its old route to the end.
 * ``WEIGHT``: as stated under allocation.
 * ``AGE_LIMIT``: heads are compared with the new limit from then on. A head that was counted as starved is not counted again.
-* ``VC_RESERVE``, ``CLASS_RESERVE`` and ``THRESHOLD``: the credit decisions use the new values from cycle *a* + 3. A raised reserve is issued as free slots allow, ahead of any pool credit. A lowered one is released as its VC sends. The pool's free count is clamped at 0 while credits issued under the old values are still held. A raised reserve waits for free slots as long as the buffer is held by VCs whose outputs are stalled, and its VC keeps its old reserve meanwhile.
+* ``VC_RESERVE``, ``CLASS_RESERVE`` and ``THRESHOLD``: the credit decisions use the new values from cycle *a* + 3. A raised reserve is issued as free slots allow, ahead of any pool credit. A lowered one is released as its VC sends. The pool's free count is clamped at 0 while credits issued under the old values are still held. A raised reserve waits for free slots as long as the buffer is held, by VCs whose outputs are stalled or by credits that idle VCs keep, and its VC keeps its old reserve meanwhile.
 
 Clocks, modes and test
 ----------------------
@@ -249,7 +251,7 @@ Signal          Dir  Meaning
 ``scan_out``    out  16 scan chain outputs
 =============== ==== ============================================================================
 
-In functional mode ``test_mode`` and ``scan_en`` are 0. In shift mode both are 1 and only ``scan_clk`` runs. The two clocks never run together.
+In functional mode ``test_mode`` and ``scan_en`` are 0. In shift mode both are 1 and only ``scan_clk`` runs. The two clocks never run together. After shift mode, hold ``rst_n`` low for the minimum reset length before functional use.
 
 Reset
 -----
@@ -268,7 +270,7 @@ First credit at an ``rx_credit`` pin                             *L* + 3 + 16
 First address phase that is taken                                *L*
 ================================================================ ==========================
 
-An AHB access whose address phase is in cycle *L*, the first cycle after release, is held with wait states until the internal reset has ended, and it is never lost. Its data phase ends in cycle *L* + 3, and a write is applied.
+An AHB access whose address phase is in cycle *L*, the first cycle after release, is held with wait states until the internal reset has ended, and it is never lost. Its data phase ends in cycle *L* + 3 with OKAY, and a write is applied. An access in cycle *L* that gets ERROR has ``ahb_hresp`` 1 in cycles *L* + 3 and *L* + 4.
 
 Reset clears the route table to unrouted, the configuration registers to the values in the register map, every counter, every list and every credit count. The outputs' credit counts are 0 until the neighbor returns credits.
 

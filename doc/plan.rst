@@ -105,11 +105,11 @@ From the state at the start of each cycle the unit derives:
 A VC may take a pool credit when no VC is below its reserve, a physical slot is free, and either its class has room or *F* ≥ 1 and *s*\ :sub:`v` < *T*. The events of a cycle are then applied together.
 
 * An arrival on *v* moves a credit from *out* to *occ*. An unrouted slot is not written, and its credit is owed at once. If *v* may take a pool credit, the arrival earns one more.
-* A departure on *v* frees the slot. Its credit is owed back to *v* if *v* stays within its allowance after the departure, and otherwise the slot returns to the pool.
+* A departure on *v* frees the slot. Its credit is owed back to *v* if, at the start of the cycle, *v* holds no more than its reserve, or its class no more than its class reserve, or no VC is below its reserve and the use of *v* beyond its reserves is at most 2\ :sup:`k` times the pool's free slots. Otherwise the slot returns to the pool.
 * Every VC below its reserve is topped up by one owed credit, if the free slots cover all of them; otherwise only the lowest-numbered one is, if a slot is free.
 * Every VC with an owed credit sends one on its sideband bit.
 
-Every rule is evaluated on the state at the start of the cycle, also when an arrival and a departure fall on one VC in the same cycle, and ``rx_credit`` is driven from the owed count at the start of the cycle. Free slots therefore go to unmet reserves before any pool credit: while any VC of an input is below its reserve, that input grants no pool credit at all. A raised reserve is issued as slots free up, and a lowered one is released only as its VC sends. Class reserves are never topped up, they only widen the allowance of their two VCs. A raised reserve can wait as long as the buffer is held by a VC whose output has stopped, and its VC keeps its old reserve meanwhile, so it still makes progress. The loop from the free count through the threshold, the compare and the grant back to the free count closes in one cycle.
+Every rule is evaluated on the state at the start of the cycle, also when an arrival and a departure fall on one VC in the same cycle, and ``rx_credit`` is driven from the owed count at the start of the cycle. Free slots therefore go to unmet reserves before any pool credit: while any VC of an input is below its reserve, that input grants no pool credit at all. A raised reserve is issued as slots free up, and a lowered one is released only as its VC sends. Class reserves are never topped up, they only widen the allowance of their two VCs. A raised reserve waits for free slots as long as the buffer is held, by VCs whose outputs are stalled or by credits that idle VCs keep, and its VC keeps its old reserve meanwhile. The loop from the free count through the threshold, the compare and the grant back to the free count closes in one cycle.
 
 Credit round trip
 ~~~~~~~~~~~~~~~~~
