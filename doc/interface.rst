@@ -100,7 +100,7 @@ The specification derives the credit round trip and the throughput cases in the 
 Allocation and quality of service
 ---------------------------------
 
-Each output serves its VCs by deficit-weighted round robin (DWRR) that counts slots, with the weight ``WEIGHT[v]`` as the quantum of VC *v*. The weights act between VCs of one input as well as between inputs. When two VCs *a* and *b* are both backlogged toward one output, and credits do not limit them, the output sends slots of *a* and *b* in the ratio ``WEIGHT[a]`` : ``WEIGHT[b]`` over every window of whole rounds. A weight change takes effect the next time that VC's deficit is refilled. The first slot that an output sends after it was idle, or after its current VC emptied, may go uncharged, so the ratio is exact under sustained backlog and may be off by one slot in the first round after an idle spell. An output takes its requesting VCs in turn in rising index order, from 7 back to 0. After reset VC 0 comes first. Ties between inputs for one output go round robin in least-recently-served order: the input that this output served longest ago wins, and inputs that it has not served since reset rank by index, lowest first. Under sustained contention of a fixed set of inputs, each input is therefore served once per round, in index order from the last one served. When an input joins the contention, it ranks by when the output last served it, not by its index relative to the last one served.
+Each output serves its VCs by deficit-weighted round robin (DWRR) that counts slots, with the weight ``WEIGHT[v]`` as the quantum of VC *v*. The weights act between VCs of one input as well as between inputs. When two VCs *a* and *b* are both backlogged toward one output, and credits do not limit them, the output sends slots of *a* and *b* in the ratio ``WEIGHT[a]`` : ``WEIGHT[b]`` over every window of whole rounds. A weight change takes effect the next time that VC's deficit is refilled. The first slot that an output sends after it was idle, or after its current VC emptied, may go uncharged, so the ratio is exact under sustained backlog and may be off by one slot in the first round after an idle spell. An output takes its requesting VCs in turn in index order, from 7 back to 0. After reset VC 0 comes first. Ties between inputs for one output go round robin in least-recently-served order: the input that this output served longest ago wins, and inputs that it has not served since reset rank by index, lowest first. Under sustained contention of a fixed set of inputs, each input is therefore served once per round, in index order from the last one served. When an input joins the contention, it ranks by when the output last served it, not by its index relative to the last one served.
 
 The age of a head slot is the number of cycles it has waited at the head of its VC's queue, saturating at 255. A new head is always the youngest. A head whose age is greater than ``AGE_LIMIT[v]`` of its VC is past its limit. Heads past their limit go before all others, at the input and at the output, and among them the oldest goes first. The order is the order in which they became heads, so it holds after their ages saturate. The order of heads that became heads in the same cycle is free. Each head that passes its limit adds 1 to ``STARVED`` of its input, once.
 
@@ -270,7 +270,7 @@ First credit at an ``rx_credit`` pin                             *L* + 3 + 16
 First address phase that is taken                                *L*
 ================================================================ ==========================
 
-An AHB access whose address phase is in cycle *L*, the first cycle after release, is held with wait states until the internal reset has ended, and it is never lost. Its data phase ends in cycle *L* + 3 with OKAY, and a write is applied. An access in cycle *L* that gets ERROR has ``ahb_hresp`` 1 in cycles *L* + 3 and *L* + 4.
+An AHB access whose address phase is in cycle *L*, the first cycle after release, is held with wait states until the internal reset has ended, and it is never lost. Its data phase ends in cycle *L* + 3, and a write is applied. An access in cycle *L* that gets ERROR has ``ahb_hresp`` 1 in cycles *L* + 3 and *L* + 4.
 
 Reset clears the route table to unrouted, the configuration registers to the values in the register map, every counter, every list and every credit count. The outputs' credit counts are 0 until the neighbor returns credits.
 
