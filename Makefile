@@ -6,15 +6,16 @@ include flow/flow.mk
 include flow/release_2_0.mk
 include flow/release_2_1.mk
 include flow/release_3_0.mk
+include flow/revision_3.mk
 include formal/model.mk
 
 SIGNOFF_CONFIG = signoff/fabric_router.toml
 
-.PHONY: help bench bench-3.0 bench-2.0 bench-1.1 bench-faults ci signoff signoff-releases
+.PHONY: help bench bench-3.0 bench-2.0 bench-1.1 bench-faults ci signoff signoff-1.1 signoff-releases
 
 help:
-	@echo "make bench      testbench runs on revision 2's RTL"
-	@echo "make bench-3.0  testbench runs on the 1 GHz grade's design file (revision 2)"
+	@echo "make bench      testbench runs on revision 3's RTL"
+	@echo "make bench-3.0  testbench runs on release 3.0's design file (revision 2)"
 	@echo "make bench-2.0  testbench runs on revision 1's RTL, that of releases 1.2 and 2.0"
 	@echo "make bench-1.1  testbench runs on release 1.1's RTL"
 	@echo "make bench-faults  edited copies of the RTL that the bench's own checks must stop"
@@ -30,11 +31,14 @@ help:
 	@echo "make rev1-eco-fault  the patch check on wrong patches, where it must fail"
 	@echo "make views      hand-off views of the routed block: GDS, DEF, netlist, SPEF, SDC, LEF, Liberty for setup and hold"
 	@echo "make views-check  each view read back in a fresh session, failing where a timing view is optimistic"
-	@echo "make signoff    release 1.1: every stage from a clean checkout to GDS, the views and own measurements, then sign-off"
+	@echo "make signoff    both parts of revision 3 from a clean checkout: release 2.2 at 900 MHz, then release 3.1 at 1 GHz"
+	@echo "make signoff-2.2  release 2.2 alone: layout, views, own measurements and sign-off"
+	@echo "make signoff-3.1  release 3.1 alone, with release 2.2's layout as its frozen start"
+	@echo "make signoff-1.1  release 1.1: every stage from a clean checkout to GDS, the views and own measurements, then sign-off"
 	@echo "make signoff-rev1  revision 1: synthesis, patch, ECO layout, views, checks and sign-off on release 1.1's layout"
 	@echo "make signoff-releases  both of the above in one piece"
 
-# Testbench runs on revision 2's RTL, on the 1 GHz grade's, on revision 1's and on release 1.1's
+# Testbench runs on revision 3's RTL, on revision 2's, on revision 1's and on release 1.1's
 bench:
 	bash tb/run_bench.sh $(if $(BENCH_JOBS),--jobs $(BENCH_JOBS))
 
@@ -64,14 +68,23 @@ bench-fault/%:
 ci:
 	sh scripts/ci.sh
 
-# Every stage to GDS, the views and own measurements, then the sign-off command
-signoff: signoff-all
+# Both parts of revision 3, one sign-off run at a time. Each failure is
+# reported, and the target fails at the end.
+signoff:
+	@failed=""; \
+	$(MAKE) --no-print-directory signoff-2.2 || failed="$$failed release-2.2"; \
+	$(MAKE) --no-print-directory signoff-3.1 || failed="$$failed release-3.1"; \
+	if [ -n "$$failed" ]; then echo "Revision 3: failed:$$failed"; exit 1; fi; \
+	echo "Revision 3: both parts signed off"
 
-# Both releases in one piece: release 1.1's layout and sign-off, then revision 1
-# on that layout. Each failure is reported, and the target fails at the end.
+# Release 1.1: every stage to GDS, the views and own measurements, then the sign-off command
+signoff-1.1: signoff-all
+
+# Releases 1.1 and 1.2 in one piece: release 1.1's layout and sign-off, then
+# revision 1 on that layout. Each failure is reported, and the target fails at the end.
 signoff-releases:
 	@failed=""; \
-	$(MAKE) --no-print-directory signoff || failed="$$failed release-1.1"; \
+	$(MAKE) --no-print-directory signoff-1.1 || failed="$$failed release-1.1"; \
 	$(MAKE) --no-print-directory signoff-rev1 || failed="$$failed revision-1"; \
 	if [ -n "$$failed" ]; then echo "Releases: failed:$$failed"; exit 1; fi; \
 	echo "Releases: both signed off"

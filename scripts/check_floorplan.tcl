@@ -284,10 +284,20 @@ proc next_stops {net} {
   }
   return $stops
 }
+# Count the scan flops, less the spare flops, which stay off the chains
+# until a change stitches one in
+set spare_prefix [expr {[dict exists $flow SPARE_PREFIX] ? [dict get $flow SPARE_PREFIX] : ""}]
 set scan_flops 0
+set spare_flops 0
 foreach inst [$block getInsts] {
-  if {[string match SDF* [[$inst getMaster] getName]]} { incr scan_flops }
+  if {![string match SDF* [[$inst getMaster] getName]]} continue
+  if {$spare_prefix ne "" && [string match ${spare_prefix}* [$inst getName]]} {
+    incr spare_flops
+  } else {
+    incr scan_flops
+  }
 }
+if {$spare_flops > 0} { puts "Floorplan check: $spare_flops spare flops are off the chains" }
 set lengths {}
 set seen {}
 set broken 0

@@ -1,9 +1,8 @@
 #!/bin/sh
 # Checks of every landing
 
-config=signoff/fabric_router.toml
-revision_config=signoff/fabric_router_2_1.toml
-grade_config=signoff/fabric_router_1g.toml
+config=signoff/fabric_router_2_2.toml
+grade_config=signoff/fabric_router_3_1.toml
 passed=0
 failed=0
 failures=""
@@ -26,17 +25,14 @@ step() {
 # Tools of the flow
 step tools_present make tools-present
 
-# Sign-off of the specification's lock, revision 2's design files, benches, mutants and coverage
-step signoff_function signoff run $revision_config -j 8 --only lock,design,bench,mutants,coverage
+# Sign-off of the specification's lock, revision 3's design files, benches, mutants and coverage
+step signoff_function signoff run $config -j 8 --only lock,design,bench,mutants,coverage
 
-# The 1 GHz grade's lock and design file
+# The 1 GHz part's lock and design file
 step signoff_grade signoff run $grade_config -j 8 --only lock,design
 
-# Every run of both benches on revision 2, the two-router bench included, with the local cell models
+# Every run of both benches on revision 3, the two-router bench included, with the local cell models
 step bench_runs make bench
-
-# The same on the 1 GHz grade's design file
-step bench_grade make bench-3.0 BENCH_JOBS=4
 
 # Edited copies of the RTL that the bench's own assertions must stop
 step bench_faults make bench-faults BENCH_FAULT_JOBS=7 BENCH_JOBS=2
@@ -44,20 +40,21 @@ step bench_faults make bench-faults BENCH_FAULT_JOBS=7 BENCH_JOBS=2
 # No control output unknown after reset, from an unknown start in four states
 step four_state make four-state
 
-# Flow through global placement, with its own checks and their deliberate faults
-step flow_global_place make ci-place
-step flow_check_faults make ci-place-faults
-step equivalence make ci-equivalence
+# Flow of release 2.2 through global placement, on the L die with its spare cells, with its own checks and their
+# deliberate faults
+step flow_global_place make r22-ci-place
+step flow_check_faults make r22-ci-place-faults
+step equivalence make r22-ci-equivalence
 
 # Early sign-off of constraints and taps on the placed design
-step placed_def make placed-def
-step signoff_early signoff run $config -j 8 --early build/flow/results/3_place.def
+step placed_def make r22-placed-def
+step signoff_early signoff run $config -j 8 --early build/r22/results/3_place.def
 
 # Floorplan, scan and cell-list targets on the placed design
-step floorplan make check-floorplan
-step floorplan_fault make check-floorplan-fault
-step cell_lists make check-cells
-step cell_lists_fault make check-cells-fault
+step floorplan make r22-check-floorplan
+step floorplan_fault make r22-check-floorplan-fault
+step cell_lists make r22-check-cells
+step cell_lists_fault make r22-check-cells-fault
 
 # The split of the router's markers on the L, on a report with markers that must count
 step route_markers_fault make route-markers-fault
