@@ -615,7 +615,7 @@ SIGNOFF_ARGS ?=
 # steps are separate goals of one make of the flow scripts.
 FLOW_CHECK_JOBS ?= 3
 FLOW_PRODUCTS = views congestion-map place-picture $(if $(filter 1,$(SPARE_CELLS)),layout-picture)
-FLOW_CHECKS = clock-report rc-correlation stage-margins scan-shift views-check clock-report-fault rc-correlation-fault \
+FLOW_CHECKS = check-cells-final clock-report rc-correlation stage-margins scan-shift views-check clock-report-fault rc-correlation-fault \
   stage-margins-fault route-overflow-fault scan-shift-fault views-check-fault \
   $(if $(filter 1,$(SPARE_CELLS)),spares-check spares-check-fault) $(if $(filter L,$(DIE_SHAPE)),eco-spoil route-markers-fault)
 

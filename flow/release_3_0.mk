@@ -97,7 +97,7 @@ r30-abstract-compare:
 # before sign-off starts, so that nothing rewrites it during the frozen check.
 # Each failure is reported, and the target fails at the end.
 R30_PRODUCTS = views congestion-map place-picture layout-picture
-R30_CHECKS = clock-report rc-correlation stage-margins scan-shift views-check clock-report-fault rc-correlation-fault \
+R30_CHECKS = check-cells-final clock-report rc-correlation stage-margins scan-shift views-check clock-report-fault rc-correlation-fault \
   stage-margins-fault route-overflow-fault scan-shift-fault views-check-fault spares-check spares-check-fault eco-spoil route-markers-fault
 
 .PHONY: signoff-3.0
