@@ -75,7 +75,7 @@ failed=0
 build_bench() {
   local name=$1 top=$2 list=$3
   echo "build $name ($top)"
-  if ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j "$jobs" \
+  if ! verilator --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style -j "$jobs" \
       --top-module "$top" -Mdir "$build_dir/$name" -o "$top" \
       "${rtl_files[@]}" -f "$list" > "$build_dir/logs/build_$name.log" 2>&1; then
     echo "build $name failed, see $build_dir/logs/build_$name.log"
