@@ -153,6 +153,11 @@ module fabric_router_tb;
   // Credit bound checks per input
   bit bound_check = 1;
 
+  // Transmit fields while tx_valid is 0, checked from the first reset on
+  bit idle_fields_armed = 0;
+  bit idle_fields_in_reset = REVISION >= 3;
+  int idle_fields_breaks = 0;
+
   // Every slot at the tx pins, matched or not, while raw_log is set
   bit raw_log = 0;
   int raw_sink [$];
@@ -200,6 +205,7 @@ module fabric_router_tb;
 
     control_reset();
     check_reset_pins();
+    check_idle_fields();
 
     for (int p = 0; p < NUM_PORTS; p++) begin
       receiver[p].active = reset_seen && (cycle > reset_cycle0 + reset_length + 2);
@@ -303,6 +309,33 @@ module fabric_router_tb;
     if (cycle > reset_cycle0 + RESET_STAGES && (cycle > release_cycle + RESET_STAGES)) begin
       if ($isunknown(ahb_hreadyout) || $isunknown(ahb_hresp)) rtr_log::error("AHB outputs unknown after reset");
     end
+  endtask
+
+  // Network ports: tx_eop, tx_vc and tx_data are 0 in every cycle in which tx_valid is 0
+  // Before revision 3 the sideband stages have no reset and drain the last grants in cycles 3 to 6
+  // after rst_n falls. Those four cycles are left out there unless a run sets idle_fields_in_reset,
+  // so that the runs of earlier revisions keep passing.
+  task automatic check_idle_fields();
+    int since_reset;
+    string ports;
+    if (!reset_seen) return;
+    since_reset = cycle - reset_cycle0;
+    if (since_reset >= RESET_STAGES + 1) idle_fields_armed = 1;
+    if (!idle_fields_armed) return;
+    if (!idle_fields_in_reset && since_reset >= RESET_STAGES + 1 &&
+        since_reset <= RESET_STAGES + 1 + POPPED_IN_FLIGHT) begin
+      return;
+    end
+    ports = "";
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      if (tx_valid[p] !== 1'b0) continue;
+      if (tx_eop[p] !== 1'b0 || tx_vc[p] !== 3'd0 || tx_data[p] !== '0) begin
+        ports = {ports, $sformatf(" port %0d (eop %b vc %0d data %h)", p, tx_eop[p], tx_vc[p], tx_data[p])};
+        idle_fields_breaks++;
+      end
+    end
+    if (ports == "") return;
+    rtr_log::error($sformatf("tx fields not 0 while tx_valid is 0, cycle %0d after rst_n fell:%s", since_reset, ports));
   endtask
 
   // Slots at the rx pins while the router is in reset are ignored

@@ -154,6 +154,10 @@ module twin_tb;
   bit [NUM_VCS-1:0] hold_after_reset [NUM_ENDPOINTS];
   bit respond_after_reset [NUM_ENDPOINTS];
 
+  // Transmit fields while valid is 0, checked from each router's first reset on
+  bit idle_fields_armed [NUM_ROUTERS];
+  bit idle_fields_in_reset = REVISION >= 3;
+
   // Link monitor per direction d: slots from router d, credits from router 1-d
   int link_slots [NUM_ROUTERS][NUM_VCS];
   int link_credits [NUM_ROUTERS][NUM_VCS];
@@ -213,6 +217,7 @@ module twin_tb;
 
     control_resets();
     for (int i = 0; i < NUM_ROUTERS; i++) check_reset_pins(i);
+    for (int i = 0; i < NUM_ROUTERS; i++) check_idle_fields(i);
     monitor_link();
 
     // Observe local outputs and credits
@@ -350,6 +355,40 @@ module twin_tb;
         end
       end
     end
+  endtask
+
+  // Fields of every output of one router, the twin link included, are 0 while its valid is 0
+  // Before revision 3 the sideband stages drain the last grants in cycles 3 to 6 after rst_n falls, so
+  // those four cycles are left out there, as in the main bench.
+  task automatic check_idle_fields(int r);
+    int since_reset;
+    logic valid_now;
+    logic eop_now;
+    logic [2:0] vc_now;
+    logic [127:0] data_now;
+    string ports;
+    if (!reset_seen[r]) return;
+    since_reset = cycle - reset_cycle0[r];
+    if (since_reset >= RESET_STAGES + 1) idle_fields_armed[r] = 1;
+    if (!idle_fields_armed[r]) return;
+    if (!idle_fields_in_reset && since_reset >= RESET_STAGES + 1 &&
+        since_reset <= RESET_STAGES + 1 + POPPED_IN_FLIGHT) begin
+      return;
+    end
+    ports = "";
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      valid_now = (p == PORT_TWIN) ? link_valid[r] : tx_valid[r][p];
+      eop_now = (p == PORT_TWIN) ? link_eop[r] : tx_eop[r][p];
+      vc_now = (p == PORT_TWIN) ? link_vc[r] : tx_vc[r][p];
+      data_now = (p == PORT_TWIN) ? link_data[r] : tx_data[r][p];
+      if (valid_now !== 1'b0) continue;
+      if (eop_now !== 1'b0 || vc_now !== 3'd0 || data_now !== '0) begin
+        ports = {ports, $sformatf(" port %0d (eop %b vc %0d data %h)", p, eop_now, vc_now, data_now)};
+      end
+    end
+    if (ports == "") return;
+    rtr_log::error($sformatf("router %0d: tx fields not 0 while tx_valid is 0, cycle %0d after rst_n fell:%s", r,
+                             since_reset, ports));
   endtask
 
   // Count the link from each sender's own release, so that a credit lost by a router still in reset shows up
