@@ -58,7 +58,8 @@
       "+test=random",
       "+test=single",
       "+test=twin_loop",
-      "+test=route_lock"
+      "+test=route_lock",
+      "+test=reset_sideband"
     ]
   },
   "spec": "doc/plan.rst",

@@ -2534,6 +2534,53 @@ module fabric_router_tb;
     check_quiescent("route lock after reset");
   endtask
 
+  function automatic bit outputs_sending();
+    for (int p = 0; p < NUM_PORTS; p++) if (receiver[p].last_slot_cycle != cycle) return 0;
+    return 1;
+  endfunction
+
+  // Network ports: tx_eop, tx_vc and tx_data stay 0 while tx_valid is 0, through resets in mid-traffic
+  task automatic test_reset_sideband();
+    int traffic;
+    int start;
+    int breaks;
+    int rounds = 6;
+    idle_fields_in_reset = 1;
+    reset_router();
+    for (int round = 0; round < rounds; round++) begin
+      traffic = (round == 0) ? 300 : rng.range(150, 450);
+      for (int d = 0; d < ROUTE_ENTRIES; d++) set_route(d, rng.below(NUM_PORTS));
+      for (int p = 0; p < NUM_PORTS; p++) begin
+        stream_vcs[p] = 8'hFF;
+        stream_dest_count[p] = 0;
+        for (int d = 0; d < ROUTE_ENTRIES; d++) add_stream_dest(p, d);
+        stream_len_min[p] = 1;
+        stream_len_max[p] = 6;
+        stream_on[p] = 1;
+      end
+      rtr_log::info($sformatf("round %0d: random traffic on every input for %0d cycles, then rst_n low for %0d",
+                              round, traffic, MIN_RESET_CYCLES));
+      wait_cycles(traffic);
+
+      // Reset right after a cycle in which every output sent a slot, so that each has grants in flight
+      start = cycle;
+      while (!outputs_sending() && cycle - start < 200) @(posedge clk);
+      if (!outputs_sending()) begin
+        rtr_log::error($sformatf("round %0d: no cycle in 200 with every output sending", round));
+      end
+      breaks = idle_fields_breaks;
+      reset_garbage = round % 2;
+      reset_router();
+      reset_garbage = 0;
+      rtr_log::info($sformatf("round %0d: rst_n low from cycle %0d, %0d port-cycles with tx fields set while tx_valid is 0",
+                              round, reset_cycle0, idle_fields_breaks - breaks));
+    end
+    for (int d = 0; d < NUM_PORTS; d++) set_route(d, d);
+    for (int p = 0; p < NUM_PORTS; p++) void'(send(p, p, (p + 1) % NUM_PORTS, 3));
+    wait_drain(1000, "traffic after the last reset");
+    check_quiescent("reset sideband");
+  endtask
+
   initial begin
     for (int p = 0; p < NUM_PORTS; p++) begin
       rx_valid[p] = 1'b0;
@@ -2577,6 +2624,7 @@ module fabric_router_tb;
       "single": test_single();
       "twin_loop": test_twin_loop();
       "route_lock": test_route_lock();
+      "reset_sideband": test_reset_sideband();
       default: rtr_log::error($sformatf("unknown run %s", test_name));
     endcase
     rtr_log::info($sformatf("done after %0d cycles", cycle));
