@@ -59,7 +59,8 @@
       "+test=single",
       "+test=twin_loop",
       "+test=route_lock",
-      "+test=reset_sideband"
+      "+test=reset_sideband",
+      "+test=weight_edge"
     ]
   },
   "spec": "doc/plan.rst",

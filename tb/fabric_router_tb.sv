@@ -781,33 +781,39 @@ module fabric_router_tb;
     end
   endtask
 
-  task automatic dwrr_case(int source_a, int vc_a, int weight_a, int source_b, int vc_b, int weight_b, int length,
-                           string what);
+  // Both VCs backlogged toward one output, destination sink routed to it, over rounds whole rounds
+  task automatic dwrr_backlog(int source_a, int vc_a, int weight_a, int source_b, int vc_b, int weight_b, int length,
+                              int sink, int rounds, string what);
     int window;
     int target;
+    receiver[sink].hold = 8'(1 << vc_a) | 8'(1 << vc_b);
+    if (source_a == source_b) begin
+      stream(source_a, 8'(1 << vc_a) | 8'(1 << vc_b), sink, length, length);
+    end else begin
+      stream(source_a, 8'(1 << vc_a), sink, length, length);
+      stream(source_b, 8'(1 << vc_b), sink, length, length);
+    end
+    wait_cycles(120);
+    scoreboard.clear_log();
+    scoreboard.log_enable = 1;
+    receiver[sink].hold = 8'h00;
+    window = rounds * (((weight_a == 0) ? 1 : weight_a) + ((weight_b == 0) ? 1 : weight_b));
+    target = cycle + 40 + window + 100;
+    wait_until(target);
+    stop_streams();
+    scoreboard.log_enable = 0;
+    check_dwrr(vc_a, weight_a, vc_b, weight_b, sink, window, what);
+    wait_drain(3000, what);
+  endtask
+
+  task automatic dwrr_case(int source_a, int vc_a, int weight_a, int source_b, int vc_b, int weight_b, int length,
+                           string what);
     rtr_log::info(what);
     reg_write(ADDR_WEIGHT + 12'(4 * vc_a), 32'(weight_a));
     reg_write(ADDR_WEIGHT + 12'(4 * vc_b), 32'(weight_b));
     reg_expect(ADDR_WEIGHT + 12'(4 * vc_a), 32'(weight_a), "WEIGHT");
     reg_expect(ADDR_WEIGHT + 12'(4 * vc_b), 32'(weight_b), "WEIGHT");
-    receiver[3].hold = 8'(1 << vc_a) | 8'(1 << vc_b);
-    if (source_a == source_b) begin
-      stream(source_a, 8'(1 << vc_a) | 8'(1 << vc_b), 3, length, length);
-    end else begin
-      stream(source_a, 8'(1 << vc_a), 3, length, length);
-      stream(source_b, 8'(1 << vc_b), 3, length, length);
-    end
-    wait_cycles(120);
-    scoreboard.clear_log();
-    scoreboard.log_enable = 1;
-    receiver[3].hold = 8'h00;
-    window = 100 * (((weight_a == 0) ? 1 : weight_a) + ((weight_b == 0) ? 1 : weight_b));
-    target = cycle + 40 + window + 100;
-    wait_until(target);
-    stop_streams();
-    scoreboard.log_enable = 0;
-    check_dwrr(vc_a, weight_a, vc_b, weight_b, 3, window, what);
-    wait_drain(3000, what);
+    dwrr_backlog(source_a, vc_a, weight_a, source_b, vc_b, weight_b, length, 3, 100, what);
   endtask
 
   // Ties between inputs at one output VC under sustained contention, from reset
@@ -2581,6 +2587,54 @@ module fabric_router_tb;
     check_quiescent("reset sideband");
   endtask
 
+  // A WEIGHT write applied on the edge that grants a VC's first slot after idle
+  // The slot at ll0 in cycle n leaves in cycle n + 7, so it is granted at edge n + 4, where a write whose
+  // address phase is in cycle n + 2 is applied.
+  task automatic weight_edge(int sink, int old_weight, int new_weight);
+    rtr_ahb_op write;
+    rtr_packet packet;
+    int start;
+    int partner = (new_weight > 1) ? 1 : 4;
+    string what = $sformatf("output %0d, WEIGHT[2] from %0d to %0d", sink, old_weight, new_weight);
+    reg_write(ADDR_WEIGHT + 12'h8, 32'(old_weight));
+    reg_write(ADDR_WEIGHT + 12'h14, 32'(partner));
+    wait_drain(1000, what);
+
+    // Idle output for 20 cycles, then the slot and the write
+    start = cycle + 20;
+    rtr_log::info($sformatf("%s: slot on VC 2 at ll0 in cycle %0d, write address phase in cycle %0d, grant and write at edge %0d",
+                            what, start, start + 2, start + 4));
+    ahb_master.hold_until = start + 2;
+    write = new(ADDR_WEIGHT + 12'h8, 1, 32'(new_weight));
+    ahb_master.push(write);
+    scoreboard.required_latency = ZERO_LOAD_LATENCY;
+    packet = send(0, 2, sink, 1, start);
+    while (!write.done) @(posedge clk);
+    wait_drain(1000, what);
+    scoreboard.required_latency = -1;
+    if (packet.sent_cycle[0] != start || write.address_cycle != start + 2 || write.error) begin
+      rtr_log::error($sformatf("%s: slot sent in cycle %0d and write taken in cycle %0d (error %0d), planned for %0d and %0d",
+                               what, packet.sent_cycle[0], write.address_cycle, write.error, start, start + 2));
+    end
+    reg_expect(ADDR_WEIGHT + 12'h8, 32'(new_weight), $sformatf("%s: WEIGHT[2]", what));
+
+    // Runs of VC 2 with its new weight against VC 5 under backlog
+    dwrr_backlog((sink + 1) % NUM_PORTS, 2, new_weight, (sink + 2) % NUM_PORTS, 5, partner, 1, sink, 25,
+                 $sformatf("%s, then VC 2 and VC 5 at %0d:%0d", what, new_weight, partner));
+  endtask
+
+  // Changes in mid-traffic: WEIGHT written on the grant edge of every output, from above 1 to 1 or 0 and others
+  task automatic test_weight_edge();
+    int old_weights [8] = '{4, 4, 2, 9, 1, 4, 0, 1};
+    int new_weights [8] = '{1, 0, 1, 0, 4, 2, 1, 0};
+    reset_router();
+    for (int d = 0; d < NUM_PORTS; d++) set_route(d, d);
+    for (int o = 0; o < NUM_PORTS; o++) begin
+      for (int i = 0; i < 8; i++) weight_edge(o, old_weights[i], new_weights[i]);
+    end
+    check_quiescent("weight edge");
+  endtask
+
   initial begin
     for (int p = 0; p < NUM_PORTS; p++) begin
       rx_valid[p] = 1'b0;
@@ -2625,6 +2679,7 @@ module fabric_router_tb;
       "twin_loop": test_twin_loop();
       "route_lock": test_route_lock();
       "reset_sideband": test_reset_sideband();
+      "weight_edge": test_weight_edge();
       default: rtr_log::error($sformatf("unknown run %s", test_name));
     endcase
     rtr_log::info($sformatf("done after %0d cycles", cycle));

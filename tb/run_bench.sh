@@ -7,9 +7,10 @@ cd "$(dirname "$0")/.."
 build_dir=build/tb
 period_ns=1.111
 jobs=$(nproc)
-main_runs=(workload throughput dwrr age admission discard ahb reset random single twin_loop route_lock reset_sideband)
+main_runs=(workload throughput dwrr age admission discard ahb reset random single twin_loop route_lock reset_sideband
+  weight_edge)
 # Runs that only revision 3 and later pass, run by default where the design lists them in its bench plusargs
-listed_runs=(reset_sideband)
+listed_runs=(reset_sideband weight_edge)
 twin_runs=(crossing release_skew_1 release_skew_2 release_skew_15 assert_skew single_vc twin_loop twin_lock)
 
 # Read the options ahead of the run names
