@@ -11,7 +11,7 @@ include formal/model.mk
 
 SIGNOFF_CONFIG = signoff/fabric_router.toml
 
-.PHONY: help bench bench-3.0 bench-2.0 bench-1.1 bench-faults ci signoff signoff-1.1 signoff-releases
+.PHONY: help bench bench-3.0 bench-2.0 bench-1.1 bench-faults bench-revision-faults ci signoff signoff-1.1 signoff-releases
 
 help:
 	@echo "make bench      testbench runs on revision 3's RTL"
@@ -19,6 +19,7 @@ help:
 	@echo "make bench-2.0  testbench runs on revision 1's RTL, that of releases 1.2 and 2.0"
 	@echo "make bench-1.1  testbench runs on release 1.1's RTL"
 	@echo "make bench-faults  edited copies of the RTL that the bench's own checks must stop"
+	@echo "make bench-revision-faults  the runs of the two faults mended in revision 3, which must fail on revision 2"
 	@echo "make model      Murphi models of the credit protocol and the buffer pipeline"
 	@echo "make synth      synthesis and the cell-list check"
 	@echo "make place      floorplan and placement"
@@ -63,6 +64,17 @@ bench-faults:
 
 bench-fault/%:
 	@bash tb/run_bench.sh $(if $(BENCH_JOBS),--jobs $(BENCH_JOBS)) --fault $* || { echo "FAIL bench fault $* was not caught"; exit 1; }
+
+# The runs of the faults that revision 3 mends, on revision 2's design file, where
+# each must be stopped by its own check: the bench's line for the transmit fields
+# in reset, and the output unit's deficit assertion for the weight write
+BENCH_DEFICIT_LINE = $(shell grep -n 'live |-> spent < round_quantum' rtl/rtr_output_unit.sv | cut -d: -f1)
+
+bench-revision-faults:
+	bash tb/run_bench.sh $(if $(BENCH_JOBS),--jobs $(BENCH_JOBS)) --design designs/fabric_router_3_0.json \
+	  --expect "tx fields not 0 while tx_valid is 0, cycle 3 after rst_n fell" main:reset_sideband
+	bash tb/run_bench.sh $(if $(BENCH_JOBS),--jobs $(BENCH_JOBS)) --design designs/fabric_router_3_0.json \
+	  --expect "rtr_output_unit.sv:$(BENCH_DEFICIT_LINE): Assertion failed" main:weight_edge
 
 # Checks of every landing
 ci:

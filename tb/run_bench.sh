@@ -15,11 +15,13 @@ twin_runs=(crossing release_skew_1 release_skew_2 release_skew_15 assert_skew si
 
 # Read the options ahead of the run names
 fault=""
+expect=""
 design=design.json
 while [ $# -gt 0 ]; do
   case "$1" in
     --jobs) jobs=$2; shift 2 ;;
     --fault) fault=$2; shift 2 ;;
+    --expect) expect=$2; shift 2 ;;
     --design) design=$2; build_dir=build/tb_$(basename "$design" .json); shift 2 ;;
     *) break ;;
   esac
@@ -130,8 +132,8 @@ for entry in "${selected[@]}"; do
   # Verilator's closing report and the figures come after the verdict
   last=$(grep -v '^- \|^FIGURE \|^ *$' "$log" | tail -n 1)
 
-  # A fault run passes only when the expected check is the first to stop it
-  if [ -n "$fault" ]; then
+  # A fault run, or one given --expect, passes only when the expected check is the first to stop it
+  if [ -n "$expect" ]; then
     first=$(grep -m 1 "^ERROR\|BENCH FAIL\|%Error" "$log")
     if [ $status -ne 0 ] && [[ "$first" == *"$expect"* ]]; then
       printf "PASS %-24s %6.2f s, stopped by %s\n" "$entry" "$seconds" "$expect"
