@@ -34,6 +34,9 @@ step signoff_grade signoff run $grade_config -j 8 --only lock,design
 # Every run of both benches on revision 3, the two-router bench included, with the local cell models
 step bench_runs make bench
 
+# The runs of the faults that revision 3 mends, which must fail on revision 2
+step bench_revision_faults make bench-revision-faults BENCH_JOBS=4
+
 # Edited copies of the RTL that the bench's own assertions must stop
 step bench_faults make bench-faults BENCH_FAULT_JOBS=7 BENCH_JOBS=2
 
