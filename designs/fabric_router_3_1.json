@@ -58,9 +58,7 @@
       "+test=random",
       "+test=single",
       "+test=twin_loop",
-      "+test=route_lock",
-      "+test=reset_sideband",
-      "+test=weight_edge"
+      "+test=route_lock"
     ]
   },
   "spec": "doc/plan.rst",

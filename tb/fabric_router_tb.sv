@@ -2594,7 +2594,7 @@ module fabric_router_tb;
     rtr_ahb_op write;
     rtr_packet packet;
     int start;
-    int partner = (new_weight > 1) ? 1 : 4;
+    int partner = (new_weight > 1) ? 1 : 3;
     string what = $sformatf("output %0d, WEIGHT[2] from %0d to %0d", sink, old_weight, new_weight);
     reg_write(ADDR_WEIGHT + 12'h8, 32'(old_weight));
     reg_write(ADDR_WEIGHT + 12'h14, 32'(partner));
@@ -2635,6 +2635,19 @@ module fabric_router_tb;
     check_quiescent("weight edge");
   endtask
 
+  // Take the runs of the faults that revision 3 mends into the dwrr and reset runs
+  // The bench allows twelve runs, so these two ride on runs that exist. Earlier revisions keep
+  // both faults, so there they run only when named alone.
+  task automatic weight_edge_from_revision_3();
+    if (REVISION >= 3) test_weight_edge();
+    else rtr_log::info($sformatf("revision %0d keeps the weight-edge fault, so weight_edge is left out", REVISION));
+  endtask
+
+  task automatic reset_sideband_from_revision_3();
+    if (REVISION >= 3) test_reset_sideband();
+    else rtr_log::info($sformatf("revision %0d keeps the reset sideband fault, so reset_sideband is left out", REVISION));
+  endtask
+
   initial begin
     for (int p = 0; p < NUM_PORTS; p++) begin
       rx_valid[p] = 1'b0;
@@ -2668,12 +2681,18 @@ module fabric_router_tb;
     case (test_name)
       "workload": test_workload();
       "throughput": test_throughput();
-      "dwrr": test_dwrr();
+      "dwrr": begin
+        test_dwrr();
+        weight_edge_from_revision_3();
+      end
       "age": test_age();
       "admission": test_admission();
       "discard": test_discard();
       "ahb": test_ahb();
-      "reset": test_reset();
+      "reset": begin
+        test_reset();
+        reset_sideband_from_revision_3();
+      end
       "random": test_random();
       "single": test_single();
       "twin_loop": test_twin_loop();

@@ -7,10 +7,7 @@ cd "$(dirname "$0")/.."
 build_dir=build/tb
 period_ns=1.111
 jobs=$(nproc)
-main_runs=(workload throughput dwrr age admission discard ahb reset random single twin_loop route_lock reset_sideband
-  weight_edge)
-# Runs that only revision 3 and later pass, run by default where the design lists them in its bench plusargs
-listed_runs=(reset_sideband weight_edge)
+main_runs=(workload throughput dwrr age admission discard ahb reset random single twin_loop route_lock)
 twin_runs=(crossing release_skew_1 release_skew_2 release_skew_15 assert_skew single_vc twin_loop twin_lock)
 
 # Read the options ahead of the run names
@@ -66,14 +63,7 @@ fi
 # Select runs (main:NAME or twin:NAME), all of them by default
 selected=()
 if [ $# -eq 0 ]; then
-  plusargs=$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["bench"]["plusargs"]))' "$design")
-  for run in "${main_runs[@]}"; do
-    if [[ " ${listed_runs[*]} " == *" $run "* ]] && [[ " $plusargs " != *" +test=$run "* ]]; then
-      echo "skip main:$run, not in the bench plusargs of $design"
-      continue
-    fi
-    selected+=("main:$run")
-  done
+  for run in "${main_runs[@]}"; do selected+=("main:$run"); done
   for run in "${twin_runs[@]}"; do selected+=("twin:$run"); done
 else
   selected=("$@")
