@@ -193,3 +193,15 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - The grade's configuration includes the 1 GHz limits unchanged. ``--release`` is used only after SIGNOFF PASS. A miss would stay listed in ``signoff/pending`` with its best slack and cause, the release would be given from an ordinary run reading SIGNOFF OPEN, and the README would say that the grade is not signed off.
      - Run 41 (``make signoff-3.0 SIGNOFF_ARGS=--record``), then run 42 (``signoff run signoff/fabric_router_1g.toml --release``).
      - Did not arise: run 41 gave SIGNOFF PASS at 1.0 ns. The release run with ``--release`` has not been made yet, so release 3.0 is listed as signed off and not given.
+   * - REV3-1
+     - After ``rst_n`` falls in mid-traffic, ``P_tx_vc`` and ``P_tx_eop`` carry the last grants in cycles 3 to 6 and ``P_tx_data`` the last slot in cycle 3, while ``P_tx_valid`` is 0. The output unit's sideband stages and ``tx_data`` had no reset and shifted out the grants made before the internal reset.
+     - medium
+     - From revision 3 the internal reset clears the sideband stages and ``tx_data`` with the select pipeline.
+     - Both benches check the rule in every cycle at every port, reset cycles included. Bench run ``reset_sideband``: six resets of 21 cycles in random traffic. ``make bench-revision-faults``: the run fails on revision 2.
+     - Passes on revision 3 (``make bench``). Releases 1.1 to 3.0 keep the fault.
+   * - REV3-2
+     - A ``WEIGHT`` write from above 1 to 1 or 0 that is applied on the edge granting a VC's first slot after idle breaks the output unit's deficit assertion in every output. The move read the old weight for its single-slot test, and the refill one cycle later took the new weight as the quantum.
+     - medium
+     - From revision 3 the refill reads a copy of the weights one cycle old, so the move and its refill use the weights of the move cycle.
+     - Bench run ``weight_edge`` on every output, with the design's assertions enabled in the bench. ``make bench-revision-faults``: the run fails on revision 2 at the deficit assertion.
+     - Passes on revision 3 (``make bench``). Releases 1.1 to 3.0 keep the fault.

@@ -3,7 +3,7 @@ Release 3.0
 
 Release 3.0 is the 1 GHz speed grade of revision 2. It has the function, pins, outline and spare-cell mix of release 2.1, so the chip can take either part's abstract, and it runs the fabric clock at 1.0 ns at the slow corner (SS, 0.63 V, 100 C) instead of 1.111 ns. The speed comes from the implementation alone. The RTL is revision 2's, unchanged, and the layout is made afresh on release 2.0's L die with the clock at 1.0 ns in every stage. What the chip's team sees change is in ``doc/integration.rst``, section Release 3.0.
 
-``make signoff-3.0 SIGNOFF_ARGS=--record`` of commit ``6b41ff8`` from a clean checkout, one make call that builds releases 2.0 and 2.1 and then the grade, gave **SIGNOFF PASS** with 28 checks at 1.0 ns (run 41, ``runs/signoff_3_0.rst``): setup +42.7 ps at SS at 1.0 ns, hold +29.9 / +19.3 / +13.2 ps at SS / TT / FF in both modes, IR drop 0.98% and 1.16%, and 99.6 mW at the TT workload. Its figures are the ``fabric_router-3.0`` rows of ``runs/signoff.csv``. The make call reported only the project's own path-correlation check as failed, which is listed. Release 3.0 is therefore signed off at 1 GHz, but it is not yet given: the release run, ``signoff run signoff/fabric_router_1g.toml --release`` on run 41's build, takes about 90 minutes alone and did not fit before this submission. It is the next step, and until then the README lists release 3.0 as signed off, not given.
+``make signoff-3.0 SIGNOFF_ARGS=--record`` of commit ``6b41ff8`` from a clean checkout, one make call that builds releases 2.0 and 2.1 and then the grade, gave **SIGNOFF PASS** with 28 checks at 1.0 ns (run 41, ``runs/signoff_3_0.rst``): setup +42.7 ps at SS at 1.0 ns, hold +29.9 / +19.3 / +13.2 ps at SS / TT / FF in both modes, IR drop 0.98% and 1.16%, and 99.6 mW at the TT workload. Its figures are the ``fabric_router-3.0`` rows of ``runs/signoff.csv``. The make call reported only the project's own path-correlation check as failed, which is listed. Release 3.0 is signed off at 1 GHz but was never given. Revision 3 mends two faults of the output units that release 3.0 keeps, and release 3.1 is the 1 GHz part of revision 3 (``doc/revision_3.rst``).
 
 The grade's limits
 ------------------
@@ -129,7 +129,7 @@ The hand-off views were made at 1.0 ns and read back in fresh sessions (``make r
 Building it
 -----------
 
-``make r30-final`` builds release 3.0 in ``build/r30``, from revision 2's synthesis at 1.0 ns to GDS on the L die with spare cells, and ``make r30-TARGET`` runs any other flow target on that build. The period is the setting ``CLK_PERIOD_PS``, which ``flow/release_3_0.mk`` sets to 1000 and which counts into every stage's key. ``make signoff-3.0`` runs from a clean checkout to sign-off in one call. It builds release 2.0 and release 2.1's stage first, because release 2.1's final DEF is where the frozen check starts, then the grade, its views, checks and tables beside sign-off. ``make bench-3.0`` runs the locked bench on the grade's design file.
+``make r30-final`` builds release 3.0 in ``build/r30``, from revision 2's synthesis at 1.0 ns to GDS on the L die with spare cells, and ``make r30-TARGET`` runs any other flow target on that build. The period is the setting ``CLK_PERIOD_PS``, which ``flow/release_3_0.mk`` sets to 1000 and which counts into every stage's key. ``make signoff-3.0`` runs from a clean checkout to sign-off in one call. It builds release 2.0 and release 2.1's stage first, because release 2.1's final DEF is where the frozen check starts, then the grade, its views, checks and tables beside sign-off. ``make bench-3.0`` runs the bench on the grade's design file.
 
 The earlier releases still rebuild to their recorded final DEFs after the period became a setting: ``make final``, ``make rev1-final``, ``make r2-final`` and release 2.1's stage gave 1b69d1c91576..., 24822960a35f..., ad073c2634ba... and 36adc5a6361c... (run 39, and releases 2.0 and 2.1 again inside run 40).
 

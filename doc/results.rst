@@ -1,7 +1,88 @@
+Release 2.2
+~~~~~~~~~~~
+
+Release 2.2 is revision 3 at 900 MHz, laid out afresh on the L die with spare cells and signed off against ``signoff/fabric_router.limits.toml``. Its figures come from run 42, ``make signoff-2.2`` of commit ``75b8344`` in a clean clone with ``--record`` (the ``fabric_router-2.2`` rows of ``runs/signoff.csv``, and ``runs/signoff_2_2.rst``). Sign-off gave **SIGNOFF PASS** with 29 checks passed, the lock and the frozen check against release 3.0's final DEF included. No release run with ``--release`` has been made, so release 2.2 is signed off but not given.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Limit
+     - Measured
+     - Source
+   * - Setup at SS, mode ``func``
+     - slack at least 0
+     - +37.0 ps (release 2.1 +30.7 ps), TT +193.1, FF +265.3
+     - run 42, sign-off; ``runs/worst_paths_2_2.rst``
+   * - Hold at SS, TT and FF, both modes
+     - at least 0
+     - +24.9 / +20.7 / +14.2 ps
+     - run 42, sign-off
+   * - Shift clock, 100 MHz
+     - setup and hold at least 0
+     - setup +6.50 ns at SS, hold as above
+     - run 42, sign-off
+   * - ``P_tx_eop``, ``P_tx_vc``, ``P_tx_data`` 0 while ``P_tx_valid`` is 0, reset included
+     - every cycle
+     - 0 port-cycles over six resets in mid-traffic, and in every run of both benches
+     - bench runs ``reset`` and ``reset_sideband``
+   * - Deficit assertion under a ``WEIGHT`` write on the grant edge
+     - never fails
+     - holds on every output for 8 weight pairs
+     - bench runs ``dwrr`` and ``weight_edge``
+   * - Pins, pin order, outline
+     - unchanged against release 3.0, whose pins are release 2.1's
+     - 0 changes in each
+     - run 42, sign-off's frozen check
+   * - Abstract LEF
+     - identical to release 3.0's, or each difference shown
+     - identical, byte for byte
+     - run 42, ``make r22-abstract-compare``
+   * - SLVT share, cell lists
+     - at most 28% of instances, every instance within its role's list
+     - 2.7% of the final netlist (2,121 of 78,319), every instance within its list
+     - run 42, ``make r22-check-cells-final``
+   * - Clock skew
+     - within 50 ps
+     - 25.6 ps at SS, 19.4 ps at FF
+     - run 42, ``make r22-clock-report``
+   * - Spares
+     - release 2.0's mix, about 1%, every row location within about 20 um; gates, ties and tie nets dont_touch
+     - 714 in 42 clusters, 0.95%, farthest 19.9 um; marks checked at five stages
+     - run 42, ``make r22-spares-check``; ``runs/spares_2_2.csv``
+   * - Routing, DRC, LVS
+     - no marker
+     - pass
+     - run 42, sign-off
+   * - Static IR drop
+     - 2% per rail
+     - VDD 0.86%, VSS 1.12%
+     - run 42, sign-off
+   * - Throughput and latency
+     - 1.0 slot per port per cycle, 7 cycles
+     - 1 and 7
+     - run 42, sign-off's goals
+   * - Power at the workload, TT
+     - none
+     - 91.7 mW; clock tree 7.9 mW, leakage 1.43 mW, macros 70.1 mW
+     - run 42, sign-off
+   * - Per-layer R and C, M2 to M7
+     - within 5%
+     - within 1.4%
+     - run 42, ``make r22-rc-correlation``
+   * - 100 worst setup paths at global route against extraction
+     - within 15 ps
+     - 55 over, worst 39.4 ps (listed in ``signoff/pending``)
+     - run 42, ``make r22-rc-correlation``
+   * - Stage margins
+     - each covers the slack lost from its stage
+     - placement 70 ps (largest loss 53.3 ps), tree 20 ps (4.5 ps), global route 10 ps (-3.8 ps)
+     - run 42, ``make r22-stage-margins``
+
 Release 3.0
 ~~~~~~~~~~~
 
-Release 3.0 is the 1 GHz speed grade of revision 2, laid out afresh on the L die with spare cells and signed off against ``signoff/fabric_router_1g.limits.toml``, whose only change from the 900 MHz limits is ``clk`` at 1.0 ns. Its figures come from run 41, ``make signoff-3.0`` of commit ``4a70c78`` from a clean checkout with ``--record`` (the ``fabric_router-3.0`` rows of ``runs/signoff.csv``, and ``runs/signoff_3_0.rst``). Sign-off gave **SIGNOFF PASS** with 28 checks passed, the frozen check against release 2.1's final DEF included. The release run with ``--release`` has not been run yet, so release 3.0 is signed off but not given.
+Release 3.0 is the 1 GHz speed grade of revision 2, laid out afresh on the L die with spare cells and signed off against ``signoff/fabric_router_1g.limits.toml``, whose only change from the 900 MHz limits is ``clk`` at 1.0 ns. Its figures come from run 41, ``make signoff-3.0`` of commit ``4a70c78`` from a clean checkout with ``--record`` (the ``fabric_router-3.0`` rows of ``runs/signoff.csv``, and ``runs/signoff_3_0.rst``). Sign-off gave **SIGNOFF PASS** with 28 checks passed, the frozen check against release 2.1's final DEF included. Release 3.0 was never given, since revision 3 replaces it with release 3.1.
 
 .. list-table::
    :header-rows: 1

@@ -41,6 +41,20 @@ fabric_router-2.1,setup_slack_ns,0.030683
 fabric_router-2.1,synth_cells,66195
 fabric_router-2.1,timed_endpoints,63516
 fabric_router-2.1,wire_length_um,597826
+fabric_router-2.2,bench_latency_cycles,7
+fabric_router-2.2,bench_port_slots_per_cycle,1
+fabric_router-2.2,cell_area_um2,12243
+fabric_router-2.2,core_area_um2,33361.5
+fabric_router-2.2,die_area_um2,34226.3
+fabric_router-2.2,excepted_endpoints,0
+fabric_router-2.2,exceptions,6
+fabric_router-2.2,hold_slack_ns,0.014215
+fabric_router-2.2,period_ns,1.111
+fabric_router-2.2,power_mw,91.7258
+fabric_router-2.2,setup_slack_ns,0.037043
+fabric_router-2.2,synth_cells,65592
+fabric_router-2.2,timed_endpoints,63772
+fabric_router-2.2,wire_length_um,605768
 fabric_router-3.0,bench_latency_cycles,7
 fabric_router-3.0,bench_port_slots_per_cycle,1
 fabric_router-3.0,cell_area_um2,12289.6
