@@ -3,6 +3,30 @@ Integration notes
 
 These notes are for the chip team that places the router and for the next block that takes over its flow. They give the views that the block hands over, how it connects, its power, and what a new block changes in the flow. Figures come from layout run 25, the one-piece ``make signoff`` of commit ``76c0ae8``, unless they name another run. The wire models, stage margins and correlation figures are in ``flow_note.rst``.
 
+Revision 3: releases 2.2 and 3.1
+--------------------------------
+
+Revision 3 is delivered as two parts, release 2.2 at 900 MHz and release 3.1 at 1 GHz, each laid out afresh. Its registers, pins and outline are release 2.1's, so your firmware and floorplan take either part unchanged, and ``INFO`` reads revision 3. Two things change at the ports and registers:
+
+* ``P_tx_eop``, ``P_tx_vc`` and ``P_tx_data`` are 0 in every cycle in which ``P_tx_valid`` is 0, in reset too. On releases 1.1 to 3.0 they can carry the last grants for up to four cycles after ``rst_n`` falls, so a neighbour of those releases must qualify them with ``P_tx_valid``.
+* A ``WEIGHT`` write while traffic flows no longer breaks the output unit's deficit assertion when it lands on the edge that grants a VC's first slot after idle.
+
+================================ ====================================== ======================================
+Item                             Release 2.2                            Release 3.1
+================================ ====================================== ======================================
+``clk`` at SS                    1.111 ns                               1.0 ns
+Replaces                         Release 2.1                            Release 3.0
+Ports, pin shapes, pin order     Release 2.1's, unchanged               Release 2.1's, unchanged
+Abstract LEF                     Release 3.0's, byte for byte           Release 2.2's, byte for byte
+Registers, scan chains           14,771 in 16 chains of 923 or 924      14,771 in 16 chains of 923 or 924
+Spare cells                      714 in 42 clusters, none in use        714 in 42 clusters, none in use
+Power at the TT workload         91.7 mW (clock 7.9, leakage 1.43)      100.0 mW at 1.0 ns (clock 9.0, leakage
+                                                                        1.49)
+Static IR drop, VDD and VSS      0.86% and 1.12%                        0.90% and 1.24%
+================================ ====================================== ======================================
+
+Take the abstract, the netlist, the SPEF and the chain order of the part that you build with. The two parts' abstracts are identical to each other and to release 3.0's, and the pins are release 2.1's. Each part's timing views describe its own paths, so time your top with the views of the part in use.
+
 Release 3.0
 -----------
 

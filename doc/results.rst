@@ -79,6 +79,79 @@ Release 2.2 is revision 3 at 900 MHz, laid out afresh on the L die with spare ce
      - placement 70 ps (largest loss 53.3 ps), tree 20 ps (4.5 ps), global route 10 ps (-3.8 ps)
      - run 42, ``make r22-stage-margins``
 
+Release 3.1
+~~~~~~~~~~~
+
+Release 3.1 is revision 3 at 1 GHz, laid out afresh on the L die with spare cells and signed off against ``signoff/fabric_router_1g.limits.toml``. Its figures come from run 43, ``make signoff-3.1`` of commit ``75b8344`` in a clean clone with ``--record`` (the ``fabric_router-3.1`` rows of ``runs/signoff.csv``, and ``runs/signoff_3_1.rst``). Sign-off gave **SIGNOFF PASS** with 29 checks passed, the lock and the frozen check against release 2.2's final DEF included. No release run with ``--release`` has been made, so release 3.1 is signed off but not given.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Limit
+     - Measured
+     - Source
+   * - Setup at SS, mode ``func``, at 1.0 ns
+     - slack at least 0
+     - +43.8 ps (release 3.0 +42.7 ps), TT +154.7, FF +206.8
+     - run 43, sign-off; ``runs/worst_paths_3_1.rst``
+   * - Hold at SS, TT and FF, both modes
+     - at least 0
+     - +27.6 / +20.6 / +13.8 ps
+     - run 43, sign-off
+   * - Shift clock, 100 MHz
+     - setup and hold at least 0
+     - setup +6.61 ns at SS, hold as above
+     - run 43, sign-off
+   * - ``P_tx_eop``, ``P_tx_vc``, ``P_tx_data`` 0 while ``P_tx_valid`` is 0, reset included; deficit assertion under a ``WEIGHT`` write on the grant edge
+     - every cycle; never fails
+     - as release 2.2, the same RTL
+     - bench runs ``reset`` and ``dwrr`` on ``designs/fabric_router_3_1.json``, in sign-off's bench
+   * - Pins, pin order, outline
+     - unchanged against release 2.2
+     - 0 changes in each
+     - run 43, sign-off's frozen check
+   * - Abstract LEF
+     - identical to release 2.2's, or each difference shown
+     - identical, byte for byte
+     - run 43, ``make r31-abstract-compare``
+   * - SLVT share, cell lists
+     - at most 28% of instances, every instance within its role's list
+     - 8.5% of the final netlist (6,885 of 81,394), every instance within its list
+     - run 43, ``make r31-check-cells-final``
+   * - Clock skew
+     - within 50 ps
+     - 24.4 ps at SS, 21.5 ps at FF
+     - run 43, ``make r31-clock-report``
+   * - Routing, DRC, LVS
+     - no marker
+     - pass
+     - run 43, sign-off
+   * - Static IR drop
+     - 2% per rail
+     - VDD 0.90%, VSS 1.24%
+     - run 43, sign-off
+   * - Throughput and latency
+     - 1.0 slot per port per cycle, 7 cycles
+     - 1 and 7
+     - run 43, sign-off's goals
+   * - Power at the workload, TT, 1.0 ns
+     - none
+     - 100.0 mW; clock tree 9.0 mW, leakage 1.49 mW, macros 75.5 mW
+     - run 43, sign-off
+   * - Per-layer R and C, M2 to M7
+     - within 5%
+     - within 1.7%; the check's own test of the measurement fails on M7 (2.9% between halves of its nets, against 2.5%)
+     - run 43, ``make r31-rc-correlation``
+   * - 100 worst setup paths at global route against extraction
+     - within 15 ps
+     - 94 over, worst 44.5 ps (listed in ``signoff/pending``)
+     - ``make -i r31-rc-correlation`` on run 43's layout
+   * - Stage margins
+     - each covers the slack lost from its stage
+     - placement 70 ps (largest loss 6.1 ps), tree 20 ps (2.3 ps), global route 10 ps (-6.0 ps)
+     - run 43, ``make r31-stage-margins``
+
 Release 3.0
 ~~~~~~~~~~~
 

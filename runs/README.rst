@@ -403,6 +403,24 @@ Each row is a run that decided something, failed ones too. The record named in t
      - 0 router, 0 deck
      - 12,289.6 of cells (sign-off); 9,264 of 79,715 instances SLVT (11.6%)
      - ``signoff_3_0.rst``, ``worst_paths_3_0.rst``
+   * - 42
+     - Release 2.2, revision 3 at 900 MHz laid out afresh (``make r22-final``), then ``make signoff-2.2 SIGNOFF_ARGS=--record`` in a clean clone: SIGNOFF PASS, 29 checks; the make call failed only on the listed path correlation
+     - +36.5 (flow), +37.0 (sign-off)
+     - 0
+     - +14.2 (flow), +14.2 (sign-off)
+     - 0
+     - 0 router, 0 deck
+     - 12,243.0 of cells (sign-off); 2,121 of 78,319 instances SLVT (2.7%)
+     - ``revision_3.rst``, ``signoff_2_2.rst``, ``worst_paths_2_2.rst``
+   * - 43
+     - Release 3.1, revision 3 at 1 GHz laid out afresh (``make r31-final``), then ``make signoff-3.1 SIGNOFF_ARGS=--record`` in the same clone: SIGNOFF PASS, 29 checks; the make call failed on the layer RC check's own test on M7, and the path correlation is listed
+     - +43.7 (flow), +43.8 (sign-off)
+     - 0
+     - +12.3 (flow), +13.8 (sign-off)
+     - 0
+     - 0 router, 0 deck
+     - 12,468.4 of cells (sign-off); 6,885 of 81,394 instances SLVT (8.5%)
+     - ``revision_3.rst``, ``signoff_3_1.rst``, ``worst_paths_3_1.rst``
 
 Run 12 was made from the files of commit ``69ae5f8`` (its flow scripts were committed there after the run). Run 21 is ``make signoff`` of commit ``df1ae92`` from a clean checkout, and its sign-off figures are in ``signoff.csv``, written by ``signoff run --record``. Runs 20 and 21 are the same layout, byte for byte. The flow's own extraction gave +25.7 and +12.8 ps on run 11 and +32.5 and +13.6 ps on run 12. Cell counts leave out taps and fill.
 
@@ -445,4 +463,7 @@ Run 39 is ``make final``, ``make rev1-final``, ``make r2-final`` and ``make r21-
 Run 40 is ``make signoff-3.0 SIGNOFF_ARGS=--record`` of commit ``4a70c78`` from a clean checkout, with 8 threads. It rebuilt releases 2.0 and 2.1 to their recorded DEFs and gave run 38's final DEF byte for byte. Its sign-off failed the electrical check on the scan enable's port net (``layout_3_0.rst``, ``doc/release_3_0.rst``), and the 22 other checks that ended passed. It was stopped during the timing audit of the clocks, sdc, constrained and exceptions checks, once run 41 was under way, so its verdict is not complete and its record is not committed. Release 2.1's stage ran a second time inside the call, after sign-off had started, because its route key had read the layers before the technology set-up existed. The frozen check had read release 2.1's DEF before then, and the second pass wrote the same files. Commit ``b54d38a`` mends both.
 
 Run 41 is ``make signoff-3.0 SIGNOFF_ARGS=--record`` of commit ``6b41ff8`` from a clean checkout, with 8 threads, in 3 hours 32 minutes, beside a CI run for its first hour. It rebuilt release 2.0 (``ad073c2634ba...``) and release 2.1's stage (``36adc5a6361c...``), the latter once only, and gave release 3.0's final DEF with MD5 ``09723b47...``, the same as ``make r30-final`` in the main build. Its sign-off took 168 minutes. The one-thread timing audit of the last four checks took 153 of them, close to the 160 minutes that ``patience = 8`` allows, because the machine was loaded while it began. It gave SIGNOFF PASS with 28 checks, lock not applicable in the clone. Its figures are the ``fabric_router-3.0`` rows of ``signoff.csv`` (``signoff_3_0.rst``). Every own check and fault passed except the path correlation (66 of 100 paths over 15 ps, worst 27.6 ps), which is listed, so the make call ended with "failed: rc-correlation" and exit 1. The tables that it wrote equal the committed ones. No release run has been made on it yet.
+
+Run 42 is release 2.2's layout, ``make r22-final`` with 8 threads on the tree of commit ``812ad34``, built again with the same final DEF at ``9e3d807`` after the cell lists were split by role, and in a clean clone, and then ``make signoff-2.2 SIGNOFF_ARGS=--record`` of commit ``75b8344`` in that clone, whose stage keys were unchanged, so that it built nothing again. Sign-off took 64 minutes and gave SIGNOFF PASS with 29 checks, the lock included. Its figures are the ``fabric_router-2.2`` rows of ``signoff.csv`` (``signoff_2_2.rst``). The make call ended with "failed: rc-correlation" (55 of 100 paths over 15 ps, worst 39.4 ps), which is listed. A CI run of commit ``75b8344`` passed every step beside it. The run that came before it, on commit ``3847364``, had failed sign-off's design check on fourteen bench runs and was stopped (``revision_3.rst``).
+Run 43 is release 3.1's layout, ``make r31-final`` with 8 threads on the tree of commit ``812ad34``, built again with the same final DEF at ``9e3d807`` and in the clean clone of run 42, and then ``make signoff-3.1 SIGNOFF_ARGS=--record`` of commit ``75b8344`` in that clone, right after run 42. Sign-off took 92 minutes and gave SIGNOFF PASS with 29 checks, the lock and the frozen check against release 2.2 included. Its figures are the ``fabric_router-3.1`` rows of ``signoff.csv`` (``signoff_3_1.rst``). The make call failed on ``rc-correlation``: its layer step failed its own test of the measurement on M7 (2.9% between the halves of M7's nets, against 2.5%), which stopped the target before the path step. The path step, run after with ``make -i r31-rc-correlation`` on the same build, gave 94 of 100 paths over 15 ps, worst 44.5 ps. Both are listed (``revision_3.rst``).
 

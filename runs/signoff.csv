@@ -69,6 +69,20 @@ fabric_router-3.0,setup_slack_ns,0.042666
 fabric_router-3.0,synth_cells,66152
 fabric_router-3.0,timed_endpoints,63516
 fabric_router-3.0,wire_length_um,607265
+fabric_router-3.1,bench_latency_cycles,7
+fabric_router-3.1,bench_port_slots_per_cycle,1
+fabric_router-3.1,cell_area_um2,12468.4
+fabric_router-3.1,core_area_um2,33361.5
+fabric_router-3.1,die_area_um2,34226.3
+fabric_router-3.1,excepted_endpoints,0
+fabric_router-3.1,exceptions,6
+fabric_router-3.1,hold_slack_ns,0.013776
+fabric_router-3.1,period_ns,1
+fabric_router-3.1,power_mw,99.9516
+fabric_router-3.1,setup_slack_ns,0.043797
+fabric_router-3.1,synth_cells,67024
+fabric_router-3.1,timed_endpoints,63772
+fabric_router-3.1,wire_length_um,613083
 fabric_router-rev1,bench_latency_cycles,7
 fabric_router-rev1,bench_port_slots_per_cycle,1
 fabric_router-rev1,cell_area_um2,12033.1
