@@ -1,7 +1,7 @@
 Release 2.2
 ~~~~~~~~~~~
 
-Release 2.2 is revision 3 at 900 MHz, laid out afresh on the L die with spare cells and signed off against ``signoff/fabric_router.limits.toml``. Its figures come from run 42, ``make signoff-2.2`` of commit ``75b8344`` in a clean clone with ``--record`` (the ``fabric_router-2.2`` rows of ``runs/signoff.csv``, and ``runs/signoff_2_2.rst``). Sign-off gave **SIGNOFF PASS** with 29 checks passed, the lock and the frozen check against release 3.0's final DEF included. No release run with ``--release`` has been made, so release 2.2 is signed off but not given.
+Release 2.2 is revision 3 at 900 MHz, laid out afresh on the L die with spare cells and signed off against ``signoff/fabric_router.limits.toml``. Its figures come from run 42, ``make signoff-2.2`` of commit ``75b8344`` in a clean clone with ``--record`` (the ``fabric_router-2.2`` rows of ``runs/signoff.csv``, and ``runs/signoff_2_2.rst``). Sign-off gave **SIGNOFF PASS** with 29 checks passed, the lock and the frozen check against release 3.0's final DEF included. Release 2.2 was given by ``signoff run signoff/fabric_router_2_2.toml --release`` on commit ``7740f9c`` with run 42's build: **SIGNOFF PASS** with 30 checks, the lock, frozen and record checks included (run 44, ``runs/release_2_2.rst``).
 
 .. list-table::
    :header-rows: 1

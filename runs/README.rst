@@ -421,6 +421,15 @@ Each row is a run that decided something, failed ones too. The record named in t
      - 0 router, 0 deck
      - 12,468.4 of cells (sign-off); 6,885 of 81,394 instances SLVT (8.5%)
      - ``revision_3.rst``, ``signoff_3_1.rst``, ``worst_paths_3_1.rst``
+   * - 44
+     - ``signoff run signoff/fabric_router_2_2.toml --release`` on run 42's build: SIGNOFF PASS, 30 checks, release 2.2 given
+     - +37.0 (sign-off)
+     - 0
+     - +14.2 (sign-off)
+     - 0
+     - 0 router, 0 deck
+     - as run 42
+     - ``release_2_2.rst``
 
 Run 12 was made from the files of commit ``69ae5f8`` (its flow scripts were committed there after the run). Run 21 is ``make signoff`` of commit ``df1ae92`` from a clean checkout, and its sign-off figures are in ``signoff.csv``, written by ``signoff run --record``. Runs 20 and 21 are the same layout, byte for byte. The flow's own extraction gave +25.7 and +12.8 ps on run 11 and +32.5 and +13.6 ps on run 12. Cell counts leave out taps and fill.
 
