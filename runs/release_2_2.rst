@@ -1,7 +1,7 @@
 Release 2.2's release run, run 44
 =================================
 
-Run 44 is ``signoff run signoff/fabric_router_2_2.toml --release --out build/signoff/release-2.2`` on commit ``7740f9c`` in the clone of runs 42 and 43, with run 42's build, started at 17:55 (UTC, on the day of the run) beside a CI run. It gave **SIGNOFF PASS** with 30 checks, the lock, frozen and record checks included, and its 16 record items equal run 42's rows of ``signoff.csv``. Release 2.2 is therefore given. These are its verdict lines:
+Run 44 is ``signoff run signoff/fabric_router_2_2.toml --release --out build/signoff/release-2.2`` on commit ``7740f9c`` in the clone of runs 42 and 43, with run 42's build, started at 17:55 (UTC, on the day of the run) beside a CI run. It gave **SIGNOFF PASS** with 30 checks, the lock, frozen and record checks included, and its record check passed 16 of 16 items against run 42's rows of ``signoff.csv``. Release 2.2 is therefore given. These are its verdict lines:
 
 ::
 
