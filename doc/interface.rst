@@ -203,7 +203,7 @@ All registers are 32 bits wide. Bits that the table does not list read 0 and ign
      - 15:0
      - RO
      - see meaning
-     - Bits 15:8 the design revision (0 for release 1.1's netlist, 1 for releases 1.2 and 2.0, 2 from revision 2), bits 7:0 ``BUFFER_DEPTH``
+     - Bits 15:8 the design revision (0 for release 1.1, 1 for releases 1.2 and 2.0, 2 for releases 2.1 and 3.0, 3 for releases 2.2 and 3.1), bits 7:0 ``BUFFER_DEPTH``
    * - ``CONTROL``
      - 0x1E4
      - 0

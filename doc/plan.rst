@@ -165,7 +165,7 @@ Clock        Pin          Period    Mode
 
 ``rtr_clock_mux`` selects ``scan_clk`` when ``test_mode`` is 1. The two clocks never run together, so there is no functional crossing. Mode ``func`` holds ``test_mode`` and ``scan_en`` at 0, and mode ``shift`` holds both at 1. Setup uncertainty is 35 ps and hold uncertainty 8 ps in both modes.
 
-``rst_n`` is synchronous to ``clk`` and passes two registers to become the internal reset, which resets only the control state. Slot data, write commands and read data are not reset, and every use of them is qualified by a reset valid bit. The internal reset is part of every clock gate's enable, so gated registers see an edge while reset is asserted. The AHB front end is reset by ``rst_n`` directly, which lets it take an access in the first cycle after release and hold it until the internal reset ends. The reset timing at the pins is given in the interface specification.
+``rst_n`` is synchronous to ``clk`` and passes two registers to become the internal reset, which resets the control state and the transmit registers. Slot data in the buffers, write commands and read data are not reset, and every use of them is qualified by a reset valid bit. The internal reset is part of every clock gate's enable, so gated registers see an edge while reset is asserted. The AHB front end is reset by ``rst_n`` directly, which lets it take an access in the first cycle after release and hold it until the internal reset ends. The reset timing at the pins is given in the interface specification.
 
 The minimum reset length is 21 cycles. A router alone needs only the two reset stages and one gated edge, but a router and its neighbors must all be in reset together before any of them leaves it. Otherwise a router that leaves first can take a body slot of an old packet from a neighbor that is still running as a header. The expander's reset controller skews the routers' resets by at most 16 cycles, and two link registers can still hold old traffic, so 16 + 2 + 2 + 1 = 21.
 
