@@ -82,7 +82,7 @@ Release 2.2 is revision 3 at 900 MHz, laid out afresh on the L die with spare ce
 Release 3.1
 ~~~~~~~~~~~
 
-Release 3.1 is revision 3 at 1 GHz, laid out afresh on the L die with spare cells and signed off against ``signoff/fabric_router_1g.limits.toml``. Its figures come from run 43, ``make signoff-3.1`` of commit ``75b8344`` in a clean clone with ``--record`` (the ``fabric_router-3.1`` rows of ``runs/signoff.csv``, and ``runs/signoff_3_1.rst``). Sign-off gave **SIGNOFF PASS** with 29 checks passed, the lock and the frozen check against release 2.2's final DEF included. No release run with ``--release`` has been made, so release 3.1 is signed off but not given.
+Release 3.1 is revision 3 at 1 GHz, laid out afresh on the L die with spare cells and signed off against ``signoff/fabric_router_1g.limits.toml``. Its figures come from run 43, ``make signoff-3.1`` of commit ``75b8344`` in a clean clone with ``--record`` (the ``fabric_router-3.1`` rows of ``runs/signoff.csv``, and ``runs/signoff_3_1.rst``). Sign-off gave **SIGNOFF PASS** with 29 checks passed, the lock and the frozen check against release 2.2's final DEF included. Release 3.1 was given by ``signoff run signoff/fabric_router_3_1.toml --release`` on commit ``bcfc728`` with run 43's build: **SIGNOFF PASS** with 30 checks, the lock, frozen and record checks included (run 45, ``runs/release_3_1.rst``).
 
 .. list-table::
    :header-rows: 1

@@ -55,7 +55,7 @@ Both parts take the flow of release 3.0: every stage repairs at the part's perio
 Results
 -------
 
-Both parts were signed off with ``--record`` in clean clones (``runs/revision_3.rst``), release 2.2 in run 42 and release 3.1 in run 43, and their figures are the ``fabric_router-2.2`` and ``fabric_router-3.1`` rows of ``runs/signoff.csv``. Release 2.2 was given by a release run with ``--release`` on run 42's build (run 44, SIGNOFF PASS with 30 checks). Release 3.1 has had no release run yet.
+Both parts were signed off with ``--record`` in clean clones (``runs/revision_3.rst``), release 2.2 in run 42 and release 3.1 in run 43, and their figures are the ``fabric_router-2.2`` and ``fabric_router-3.1`` rows of ``runs/signoff.csv``. Release 2.2 was given by a release run with ``--release`` on run 42's build (run 44, SIGNOFF PASS with 30 checks). Release 3.1 was given by one on run 43's build (run 45, SIGNOFF PASS with 30 checks).
 
 ============================== ============================= =============================
 Figure                         Release 2.2 (run 42)          Release 3.1 (run 43)

@@ -430,6 +430,15 @@ Each row is a run that decided something, failed ones too. The record named in t
      - 0 router, 0 deck
      - as run 42
      - ``release_2_2.rst``
+   * - 45
+     - ``signoff run signoff/fabric_router_3_1.toml --release`` on run 43's build: SIGNOFF PASS, 30 checks, release 3.1 given
+     - +43.8 at 1.0 ns (sign-off)
+     - 0
+     - +13.8 (sign-off)
+     - 0
+     - 0 router, 0 deck
+     - as run 43
+     - ``release_3_1.rst``
 
 Run 12 was made from the files of commit ``69ae5f8`` (its flow scripts were committed there after the run). Run 21 is ``make signoff`` of commit ``df1ae92`` from a clean checkout, and its sign-off figures are in ``signoff.csv``, written by ``signoff run --record``. Runs 20 and 21 are the same layout, byte for byte. The flow's own extraction gave +25.7 and +12.8 ps on run 11 and +32.5 and +13.6 ps on run 12. Cell counts leave out taps and fill.
 
