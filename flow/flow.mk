@@ -459,6 +459,14 @@ rc-correlation: $(FLOW_FINAL) $(FLOW_RESULTS)/5_1_grt.odb
 	  $(PNR_COMMAND) $(FLOW_REPO)/scripts/rc_correlation.tcl)
 	@grep -h "^RC correlation:" $(FLOW_LOGS)/rc_paths.log
 
+# How far two halves of a layer's nets may differ by chance, from the table
+# that the layer step of rc-correlation writes
+.PHONY: rc-split
+rc-split:
+	@test -s $(FLOW_MEASURE)/layers/layer_nets.csv || { echo "Flow: no $(FLOW_MEASURE)/layers/layer_nets.csv; run rc-correlation first"; exit 1; }
+	@python3 $(FLOW_REPO)/scripts/rc_split.py --limit $(call flow_setting,LAYER_RC_LIMIT) $(FLOW_MEASURE)/layers/layer_nets.csv \
+	  > $(FLOW_MEASURE)/layers/split.txt; status=$$?; cat $(FLOW_MEASURE)/layers/split.txt; exit $$status
+
 # Global against detailed route length on the nets of the worst setup paths and
 # on all signal nets, split into its parts. ROUTE_EXCESS_RUN names the run in the table.
 ROUTE_EXCESS_TABLE ?= $(FLOW_REPO)/runs/route_excess.rst

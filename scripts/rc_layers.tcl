@@ -200,6 +200,10 @@ set step 0.1
 set scaled_file $::env(WORK_DIR)/scaled.rules
 set groups {all left right even odd}
 set share {}
+# Each net's share of each layer, for the statistics of the split (scripts/rc_split.py)
+set nets_file $::env(WORK_DIR)/layer_nets.csv
+set nets_channel [open $nets_file w]
+puts $nets_channel "layer,net,length_um,c_ff,r_ohm,parity,side"
 foreach layer [concat M1 $layers] {
   puts "RC layers: extracting with $layer raised by [expr {100 * $step}]%"
   scaled_rules $rules $scaled_file [[$tech findLayer $layer] getRoutingLevel] [expr {1.0 + $step}]
@@ -211,6 +215,10 @@ foreach layer [concat M1 $layers] {
     lassign [dict get $base $name] c0 r0
     lassign [dict get $scaled $name] c1 r1
     set parity [expr {[zlib crc32 $name] % 2 ? "odd" : "even"}]
+    if {$length > 0} {
+      puts $nets_channel [format "%s,%s,%.4f,%.6g,%.6g,%s,%s" $layer $name $length [expr {($c1 - $c0) / $step}] \
+        [expr {($r1 - $r0) / $step}] $parity [dict get $side_of $name]]
+    }
     foreach group [list all [dict get $side_of $name] $parity] {
       set sum($group,c) [expr {$sum($group,c) + ($c1 - $c0) / $step}]
       set sum($group,r) [expr {$sum($group,r) + ($r1 - $r0) / $step}]
@@ -221,6 +229,8 @@ foreach layer [concat M1 $layers] {
   foreach group $groups { foreach kind {c r l n} { dict set share $layer $group $kind $sum($group,$kind) } }
 }
 file delete $scaled_file
+close $nets_channel
+puts "RC layers: each net's share of each layer written to $nets_file"
 
 # Close the sums: layers and vias must make up the extracted totals
 set c_layers 0.0
