@@ -439,6 +439,15 @@ Each row is a run that decided something, failed ones too. The record named in t
      - 0 router, 0 deck
      - as run 43
      - ``release_3_1.rst``
+   * - 46
+     - Layer RC check's split on M7 traced (``make r31-rc-split``, ``r22-rc-split``): chance, random halves differ by 1.66% (release 3.1) and 1.49% (2.2)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``revision_3.rst``
 
 Run 12 was made from the files of commit ``69ae5f8`` (its flow scripts were committed there after the run). Run 21 is ``make signoff`` of commit ``df1ae92`` from a clean checkout, and its sign-off figures are in ``signoff.csv``, written by ``signoff run --record``. Runs 20 and 21 are the same layout, byte for byte. The flow's own extraction gave +25.7 and +12.8 ps on run 11 and +32.5 and +13.6 ps on run 12. Cell counts leave out taps and fill.
 

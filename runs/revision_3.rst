@@ -54,6 +54,15 @@ Both make calls failed on the project's own RC check, for different reasons. On 
 
    RC layers: FAIL M7 differs between the even/odd halves by +2.9% in C and -0.0% in R
 
-The measured M7 value is within 1.7% of the flow's, and every layer within 1.7%, so the 5% bar is met, but the test holds the two halves of each layer's nets, split by name, to 2.5%. M7 carries 2,113 nets on release 3.1, and the other layers' halves agree to 0.2%. The cause was not traced, and the failure is listed in the README. Since the layer step stopped the target, the path step was run on the same build with ``make -i r31-rc-correlation``: 94 of the 100 worst paths over 15 ps, worst 44.5 ps, against 66 and 27.6 ps on release 3.0. It is listed in ``signoff/pending``.
+The measured M7 value is within 1.7% of the flow's, and every layer within 1.7%, so the 5% bar is met, but the test holds the two halves of each layer's nets, split by name, to 2.5%. M7 carries 2,113 nets on release 3.1, and the other layers' halves agree to 0.2%. The failure is listed in the README.
+
+Run 46 traced its cause to chance. The layer step now writes each net's share of each layer (``layer_nets.csv``), and ``scripts/rc_split.py`` (``make r31-rc-split``, ``make r22-rc-split``) reports for each layer the spread between nets and the spread of 1,000 random halves, with a fixed seed. Run 46 ran the layer and path steps again on the builds of runs 42 and 43 (the tree of commit ``f500f60``, which adds them), with the same figures as before, and then the statistics. On M7 these were:
+
+::
+
+   RC split: M7 2113 nets (822 effective), 26363 um, C 0.1384 fF/um with a length-weighted spread of 24.2% between nets; by name C +2.93% R -0.01%; random halves C sd 1.66%, 12.9% of 1000 beyond 2.5%
+   RC split: M7 strongest pulls on the split by name: ll1_tx_data[9] 40.4 um at 0.265 fF/um (even, +5.10 fF), ll1_tx_data[113] 51.2 um at 0.232 fF/um (odd, -4.80 fF), ll1_tx_data[34] 37.0 um at 0.264 fF/um (odd, -4.66 fF), ll1_tx_data[90] 52.3 um at 0.218 fF/um (odd, -4.15 fF), scan_out[13] 66.3 um at 0.198 fF/um (even, +3.95 fF)
+
+Release 2.2's M7 is alike (2,197 nets, 876 effective, 25.6% between nets, random halves 1.49% with 10.4% beyond 2.5%), and its split by name gave -0.7%. M2 to M5 hold thousands of effective nets, and no random half of them misses 2.5%; M6 misses it in 0.5 and 1.1% of halves. M7's few long nets, with capacitance per length from 0.08 fF/um on lone wires to 0.27 on output buses in bundles, make the halves differ by chance, and release 3.1's split by name, at 1.8 standard deviations, is within that spread. The test's fixed bar is too tight for a layer with so few nets, and it is kept as it is, so the miss stays listed. Since the layer step stopped the target, the path step was run on the same build with ``make -i r31-rc-correlation``: 94 of the 100 worst paths over 15 ps, worst 44.5 ps, against 66 and 27.6 ps on release 3.0. It is listed in ``signoff/pending``.
 
 Every other own measurement and each fault passed on both parts: the cell check on the final netlist and DEF, the stage margins, the clock report, the scan shift through 14,771 flops, the views read back within 0.00 ps, the spares at five stages, the ECO stage on a spoiled copy and the router's markers. The abstract LEFs of releases 3.0, 2.2 and 3.1 are identical. A CI run of ``75b8344`` passed 17 of 17 steps in 35 minutes beside run 42.
