@@ -56,7 +56,7 @@ Both make calls failed on the project's own RC check, for different reasons. On 
 
 The measured M7 value is within 1.7% of the flow's, and every layer within 1.7%, so the 5% bar is met, but the test holds the two halves of each layer's nets, split by name, to 2.5%. M7 carries 2,113 nets on release 3.1, and the other layers' halves agree to 0.2%. The failure is listed in the README.
 
-Run 46 traced its cause to chance. The layer step now writes each net's share of each layer (``layer_nets.csv``), and ``scripts/rc_split.py`` (``make r31-rc-split``, ``make r22-rc-split``) reports for each layer the spread between nets and the spread of 1,000 random halves, with a fixed seed. Run 46 ran the layer and path steps again on the builds of runs 42 and 43 (the tree of commit ``f500f60``, which adds them), with the same figures as before, and then the statistics. On M7 these were:
+Run 46 traced its cause to chance. The layer step now writes each net's share of each layer (``layer_nets.csv``), and ``scripts/rc_split.py`` (``make r31-rc-split``, ``make r22-rc-split``) reports for each layer the spread between nets and the spread of 1,000 random halves, with a fixed seed. Run 46 ran ``rc-correlation`` again on the builds of runs 42 and 43 (the tree of commit ``f500f60``, which adds them), and then the statistics. The layer step gave the same figures as before on both, so it failed again on release 3.1 and that call ended before its path step; release 2.2's path step gave 55 of 100 over 15 ps and 39.4 ps again. On M7 these were:
 
 ::
 
